@@ -1,0 +1,92 @@
+// Link memory wrapper with BIST collar
+module qm_link_ram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        bist_mode,
+  input  logic        bist_ren,
+  input  logic        bist_wen,
+  input  logic [6:0]  bist_addr,
+  input  logic        bist_wdata,
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail,
+  output logic [6:0]  bist_fail_addr
+);
+
+  logic        write_clock;
+  logic        macro_ren;
+  logic [6:0]  macro_raddr;
+  logic        write_enable;
+  logic [6:0]  write_address;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+  logic [6:0]  check_address;
+  logic        mismatch;
+
+  // Select the read leg with a single mux level, because raddr arrives late
+  // from the walk and allocation loops.
+  assign macro_ren = bist_mode ? bist_ren : ren;
+  assign macro_raddr = bist_mode ? bist_addr : raddr;
+
+  // register the write leg
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= bist_mode ? bist_wen : wen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= bist_mode ? bist_addr : waddr;
+    write_data <= bist_mode ? {64{bist_wdata}} : wdata;
+    write_mask <= bist_mode ? {64{1'b1}} : wmask;
+  end
+
+  // The write port runs on the inverted clock, so a registered write lands in
+  // the middle of the cycle and never shares an edge with a read.
+  qm_clock_inverter u_write_clock_inverter (
+    .clk_in  (clk),
+    .clk_out (write_clock)
+  );
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (write_clock),
+    .ren_in    (macro_ren),
+    .wen_in    (write_enable),
+    .raddr_in  (macro_raddr),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rdata_out (rdata)
+  );
+
+  // hold the address under check
+  always_ff @(posedge clk) begin
+    check_address <= bist_addr;
+  end
+
+  // compare with the background
+  assign mismatch = |(rdata ^ {64{bist_expect}});
+
+  // keep the first failure
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      bist_fail <= 1'b0;
+      bist_fail_addr <= 7'd0;
+    end else if (bist_check && mismatch && !bist_fail) begin
+      bist_fail <= 1'b1;
+      bist_fail_addr <= check_address;
+    end
+  end
+
+endmodule
