@@ -1,0 +1,369 @@
+================
+Ashland-QM plan
+================
+
+Ashland-QM is the cell queue manager of the traffic manager in a 64-port 12.8 Tb/s shallow-buffered
+fabric switch. For each egress queue it keeps a linked list of packets, and for each packet a linked
+list of 256-byte cells held in the chip's packet buffer. The block is built in ASAP7 for 850 MHz
+(1.176 ns) as eight identical hardened slices under a top level that holds the shared logic, about
+206,000 cells and 64 SRAM macros in all. What the block does at its ports and registers is specified
+in the Ashland-QM interface.
+
+
+Levels
+======
+
+=====  ==============  ============================  ================
+Level  Module          Instances                     Cells (estimate)
+=====  ==============  ============================  ================
+top    ``ashland_qm``  1                             14,000
+slice  ``qm_slice``    ``u_slice0`` to ``u_slice7``  24,000 each
+=====  ==============  ============================  ================
+
+Slice *s* serves egress ports 8\ *s* to 8\ *s*\ +7. The slices are instantiated one per line rather
+than in a generate loop, so that names in the netlist and the parasitics stay plain. Each slice is
+placed and routed once and used eight times as an abstract.
+
+The slice is sized by the parameter ``QUEUES_PER_SLICE`` (24, 32 or 40, that is three to five
+classes for each of eight ports). 32 is planned. Queue state is held in flops and is the part of the
+slice that grows with this parameter, while throughput does not depend on it. The value is set after
+the first synthesis to the one that brings a slice nearest 24,000 cells.
+
+
+Slice
+=====
+
+=================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================
+Unit               Function
+=================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================
+enqueue unit       Takes one cell record per cycle from the top. Keeps one open packet for each of the eight ingress sources, links each cell to the previous cell of its packet, and links the packet into its queue when the last cell arrives. Returns each cell of a dropped packet to the free-cell manager at once, as a one-cell chain that needs no link write.
+free-cell manager  Issues one pointer per cycle on ``alloc_``, first from a counter after reset and then from a FIFO of released chains (first and last cell), walking each chain through the allocation copy of the cell links. Past half full, allocation parks the chain it is walking and takes the newest released chain, so that chains are used as they arrive. Two queued chains are joined by one link write only when releases outrun allocation.
+queue state        Flops for each queue: head packet (head cell and length), the next packet prefetched from the packet link, the tail packet and the packet count. Drives ``qstat_nonempty``.
+request skid       Holds up to two requests from the single ``sched_req_`` lane, covering the one-cycle lag of the top's copy of ``sched_req_ready``.
+dequeue engines    Eight, one per port, each with request places of its own. An engine walks the cells of its packets through the walk copy. Drives ``qstat_port_ready``.
+walk arbiter       Grants the walk read port and the ``deq_`` output register to one engine per cycle. First cells of idle ports go first, and a continuing engine near its wait bound gets a slot that the slice frees by lowering ``sched_req_ready`` for one cycle.
+SEC-DED            An encoder on each link write and a decoder on each link read. Counts corrected and uncorrectable errors, and injects an error mask into the next write for tests.
+link memories      Eight macro wrappers, each with a BIST collar (input muxes, read comparator, fail flag, first failing address).
+BIST sequencer     March C- on the eight macros at once, started and read by the top.
+slice registers    Counters and controls on the core-clock register bus ``reg_``.
+=================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================
+
+
+Memories
+========
+
+Each macro is ``fakeregfile_128x64``: 128 words of 64 bits, one read port and one write port with
+separate clock pins (``rclk``, ``wclk``), a bit write mask, 8.36 by 33.6 um, with all signal pins on
+its west edge on M4. Its only timing view is typical, so timing derates it by 10% and all figures
+that depend on it are estimates. The shipped simulation model does not match its LEF, so the
+project has a model of its own (``sim/fakeregfile_128x64.sv``).
+
+==========================  ================  ==========================================================  ================
+Memory                      Macros per slice  Entry                                                       Entries per word
+==========================  ================  ==========================================================  ================
+cell link, walk copy        2                 next cell (10), end flag (1), check (5)                     4
+cell link, allocation copy  2                 the same                                                    4
+packet link                 4                 next head cell (10), next length (14), check (6), 2 unused  2
+==========================  ================  ==========================================================  ================
+
+The entry layouts and the end-flag convention are in the interface. Each enqueued cell causes at most
+one cell-link write and each packet at most one packet-link write. Each cell-link write goes to both
+copies with a lane mask, so the copies stay equal, and each copy has a separate read port.
+
+The wrapper clocks ``wclk`` from the inverted ``core_clk`` and launches the write address, data, mask
+and enable from rising-edge registers. A write therefore lands in the middle of the cycle after it is
+presented, and a read at the next rising edge sees it. Reads and writes never share an edge, so
+neighbouring entries of one word cannot collide.
+
+
+Loops
+=====
+
+Three paths must close in one cycle, because one hot port streams a jumbo packet at one cell per
+cycle and one queue can send single-cell packets back to back.
+
+===========  ============================================================================================================================================================
+Loop         Path
+===========  ============================================================================================================================================================
+cell walk    walk-copy ``rdata_out``, lane select, SEC-DED correction, continue or next-packet select, engine grant mux, BIST collar mux, ``raddr_in`` of both walk banks
+allocation   the same on the allocation copy
+packet link  ``rdata_out``, half select, SEC-DED correction, next read address and queue-state update
+===========  ============================================================================================================================================================
+
+Selects, grants and bank enables come from registers, and only the read data takes the late path.
+When ``deq_ready`` is low, the decoded next pointer is held in a register and the read is repeated.
+
+The loop budget is derived from the period less the setup uncertainty, with the 10% derate on the
+macro's typical figures:
+
+===================================  =====
+Item                                 ps
+===================================  =====
+period                               1,176
+setup uncertainty                    -30
+macro clock to read data, 218 +10%   -240
+macro address setup, 50 +10%         -55
+left for logic and wire, before OCV  851
+===================================  =====
+
+The review of the plan estimated the whole walk loop at about 1,185 ps in RVT cells and about 930 ps
+in SLVT cells against 1,146 ps. The loops are therefore the first place for SLVT cells, within the
+limit of 32% of all cells. The cell decoder is built as syndrome trees followed by a one-hot flip per
+data bit to keep it shallow.
+
+
+Top
+===
+
+===================  ============================================================================================================================================================================================
+Unit                 Function
+===================  ============================================================================================================================================================================================
+ingress registers    Register ``enq_`` at the west edge, one record per source.
+enqueue crossbar     A queue of ``VOQ_DEPTH`` records for each source and slice, one round-robin arbiter per slice over the eight sources, and pipeline registers along the spine to the slices.
+admission            One per slice in the path to the slice. Charges a packet's cells at its first cell against the port, slice and block counters and their thresholds, and marks the cells of a dropped packet.
+return paths         ``alloc_`` through a two-entry FIFO at the west edge, ``rel_`` through a two-entry FIFO at the east edge, ``deq_`` as wires from the slices to the east pins.
+scheduler paths      ``sched_req_`` as buffered wires from the east pins to a register at each slice pin. ``qstat_`` and ``sched_req_ready`` from top registers beside the east pins, one cycle behind the slice.
+register ring node   On ``ring_clk``, crossing to the core-clock register bus that reaches the top registers and the eight slices.
+TAP                  IEEE 1149.1 on ``tck``, chained in by the chip's TAP.
+BIST controller      On ``core_clk``. Starts the eight slice sequencers, gathers done and fail, and holds the results for the TAP.
+reset synchronizers  One for each clock domain in the top, and one in each slice for ``core_clk``.
+===================  ============================================================================================================================================================================================
+
+``VOQ_DEPTH`` is sized by a cycle model of the crossbar with eight sources offering a record in each
+cycle to random slices, so that each slice takes at least 0.92 records per cycle. That figure is
+what eight 200G ports need at 1.74 Tb/s per slice (1.6/1.74). The default depth is 4, and the
+queues are part of the top's cell estimate.
+
+
+Floorplan
+=========
+
+::
+
+    west                                                          east
+    +--------------------------------------------------------------+
+    | u_slice0 R0   | u_slice1 R0   | u_slice2 R0   | u_slice3 R0   |
+    |  pins south   |               |               |               |
+    |==============================================================|  spine
+    | u_slice4 MX   | u_slice5 MX   | u_slice6 MX   | u_slice7 MX   |
+    |  pins north   |               |               |               |
+    +--------------------------------------------------------------+
+           south edge: ring, TAP, scan, clocks and resets
+
+The die is a 2:1 rectangle with two rows of four slices along an east-west spine that holds the top's
+logic. The lower row is flipped (MX), so each slice has its ports on its spine edge. Channels between
+slices are at most 12 um wide. Ingress pins are on the west edge, egress and scheduler pins on the
+east edge, and ring, TAP, scan, clock and reset pins on the south edge. From west to east the spine
+holds the ingress registers, crossbar and admission, then the register bus master, BIST controller and
+clock root at mid-width, then the dequeue return and scheduler trunks.
+
+In a slice, enqueue and allocation pins are on the western part of the spine edge, dequeue, release,
+scheduler and status pins on the eastern part, and register, BIST, scan, clock and reset pins between
+them. The eight macros stand in a row along the far edge, in pairs that face each other (MY and R0)
+across a shared pin channel. From west to east the pairs are the allocation copy, two packet-link
+pairs and the walk copy. The read-data pins, at the low end of each macro, face the logic. The
+enqueue unit and the free-cell manager sit in the west, the queue state in the middle and the dequeue
+engines in the east, with the walk-loop logic directly under the walk pair.
+
+Slice utilization is 52% at the routed slice, after scan flops, the clock tree, repair and hold
+buffers, so the outline is sized from the routed area and not from synthesis. The first estimate:
+
+=====================================================================  ===============================
+Item                                                                   Figure (estimate)
+=====================================================================  ===============================
+synthesized cells, 24,000 at about 0.15 um2                            3,600 um2
+growth to routing (52% at synthesis became about 62%)                  x 1.19, 4,284 um2
+macros, 8 x 8.36 x 33.6 um                                             2,247 um2
+core area at 52%                                                       about 12,600 um2
+slice outline with the macro channel and halos                         about 120 x 108 um (13,000 um2)
+die, four slices and three channels wide, two rows and the spine high  about 530 x 265 um
+spine                                                                  about 30 um high
+=====================================================================  ===============================
+
+The spine then has room for the top's 14,000 cells (about 2,100 um2) and its buffers. The longest
+spine route, from the east edge to the pins of slice 0 or 4, is about 430 um. The first full pass
+replaces these figures.
+
+
+Clocks
+======
+
+============  ==================  ==============
+Clock         Frequency           Where
+============  ==================  ==============
+``core_clk``  850 MHz (1.176 ns)  slices and top
+``ring_clk``  100 MHz             top, ring node
+``tck``       50 MHz              top, TAP
+============  ==================  ==============
+
+The three clocks are asynchronous to each other, and each crossing goes through a two-flop
+synchronizer or a four-phase handshake. Setup uncertainty is 30 ps, hold uncertainty 8 ps, and OCV is
+5% on cells and nets. Constraints are written in ps and fF.
+
+``core_clk`` enters at mid-width on the south edge, climbs the centre channel to the spine and feeds
+the eight slice clock pins through a balanced tree. The top's tree delivers the top registers at the
+slices' register arrival, which the slice Liberty gives, so that the port budgets and the crossings
+between the levels see one clock. ``ring_clk`` and ``tck`` stay in the south part of the spine,
+beside the ring node and the TAP. The macro write clock is ``core_clk`` inverted inside each
+memory wrapper.
+
+
+Resets and modes
+================
+
+``core_rst_n``, ``ring_rst_n`` and ``trst_n`` are active low, asserted asynchronously and released
+through a two-flop synchronizer in each domain, and each slice has a separate synchronizer for
+``core_clk``. All other flops use a synchronous reset from the synchronized reset, because ASAP7
+scan flops have no asynchronous reset. Ready and valid outputs towards the ports are gated with the
+synchronized reset, so they fall as soon as a reset is asserted. In scan mode the synchronizers pass
+the raw reset pins. The minimum lengths and what each reset does alone are in the interface.
+
+===========  ========================================================  ===============================================
+Mode         Clocks                                                    Case analysis
+===========  ========================================================  ===============================================
+``func``     ``core_clk`` 1.176 ns, ``ring_clk`` 10 ns, ``tck`` 20 ns  ``scan_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+``shift``    all clocks 10 ns, from the tester                         ``scan_mode`` 1
+``capture``  as in ``func``                                            ``scan_mode`` 1, ``scan_en`` 0
+``bist``     as in ``func``                                            ``scan_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+===========  ========================================================  ===============================================
+
+``bist_mode`` is the register ``bist_mode_q`` in the top's BIST controller and the input
+``bist_mode`` of each slice. BIST overwrites every link, so starting it takes the data paths out of
+service until the next core reset. All modes are timed at both levels. ``scan_en`` is left free in
+``shift``, so that it is timed there.
+
+
+Port budgets
+============
+
+The top's budgets are given outside the block. The part inside is the period less that, and the
+setup uncertainty comes out of the part inside.
+
+===================================  =====  =======  ======  ==============================================================================
+Ports                                Edge   Outside  Inside  Path inside the top
+===================================  =====  =======  ======  ==============================================================================
+``sched_req_`` in                    east   765 ps   411 ps  buffered wires along the spine to a register at the slice pin
+``qstat_``, ``sched_req_ready`` out  east   765 ps   411 ps  from a top register beside the east pins
+``enq_`` in                          west   647 ps   529 ps  to the ingress register at the west edge
+``alloc_`` out                       west   529 ps   647 ps  from the FIFO register at the west edge
+``deq_`` out, ``deq_ready`` in       east   470 ps   706 ps  between the slice pin and the east pin, no register in the top
+``rel_`` in                          east   470 ps   706 ps  to the FIFO register at the east edge
+``ring_in_``, ``ring_out_``          south  4 ns     6 ns    to and from the ring node registers
+``tap_tms``, ``tap_tdi``             south  8 ns     12 ns   to the TAP registers
+``tap_tdo``                          south  8 ns     2 ns    launched on the falling edge of ``tck``, half a period before the capture edge
+``scan_`` in ``shift``               south  4 ns     6 ns    to the first top segment, from the last
+===================================  =====  =======  ======  ==============================================================================
+
+The scheduler closes its one-cycle selection loop through ``sched_req_`` and ``qstat_``, which is
+why those two have 65% of the period outside. That leaves 411 ps to cross up to 430 um of spine to
+eight slices, and the review of the plan showed that a slice register cannot reach the east pins in
+that time (R4). So ``qstat_`` and ``sched_req_ready`` come from top registers beside the east pins, and
+``sched_req_`` goes to a register at the slice pin.
+
+The slice budgets are derived from these. Each slice share includes the 30 ps setup uncertainty, and
+the slice is constrained with an external delay of the period less its share. Where the top has a
+register at one end of the crossing, the rest of the cycle belongs to the top.
+
+=================================================================  ==================  ==============  ==========================================================
+Slice ports                                                        Share in the slice  External delay  Left for the top
+=================================================================  ==================  ==============  ==========================================================
+``sched_req_valid``, ``_port``, ``_class`` in                      70 ps               1,106 ps        341 ps of the 411 ps for the spine
+``sched_req_ready``, ``qstat_nonempty``, ``qstat_port_ready`` out  300 ps              876 ps          876 ps to the register beside the east pins
+``deq_`` out, ``deq_ready`` in                                     250 ps              926 ps          456 ps of the 706 ps for the spine
+``rel_`` in, ``rel_ready`` out                                     300 ps              876 ps          876 ps to or from the FIFO at the east edge
+``alloc_`` out, ``alloc_ready`` in                                 300 ps              876 ps          876 ps to or from the FIFO at the west edge
+``enq_`` in                                                        600 ps              576 ps          576 ps from the last spine register, placed near the slice
+``enq_ready`` out                                                  300 ps              876 ps          876 ps to the crossbar
+``reg_`` in and out                                                300 ps              876 ps          876 ps to or from the register bus master
+``bist_mode``, ``bist_start``, ``bist_select`` in                  500 ps              676 ps          676 ps from the BIST controller at mid-width
+``bist_done``, ``bist_fail``, ``bist_fail_addr`` out               300 ps              876 ps          876 ps to the BIST controller
+``scan_in``, ``scan_out`` in ``shift``                             2 ns                8 ns            lockup latch at the crossing
+``scan_en`` in ``shift``                                           5 ns                5 ns            tree from the south pin
+=================================================================  ==================  ==============  ==========================================================
+
+``sched_req_`` is the tightest crossing. The 70 ps share leaves 40 ps for a flop at the pin and its
+setup, and the spine gets the rest. The other crossings have a register at each end and far more room.
+``core_rst_n`` goes only to the slice's synchronizer and is asynchronous, and ``scan_mode`` is static.
+These shares are a first split, and flat timing across the hierarchy checks them.
+
+
+Hold on macro inputs
+====================
+
+The macro needs 50 ps of hold at its typical corner, taken as 55 ps with the 10% derate at all
+corners. Write address, data, mask and enable are launched on the rising edge and captured by the
+inverted write clock, so they meet hold by half a period and need no hold buffers. Read address and
+enable are launched and captured on the rising edge, so they need 55 ps plus the 8 ps hold
+uncertainty of delay. That delay goes on the register outputs ahead of the grant and collar muxes and
+never on the late path from the read data. The late path cannot fail hold, because it starts with the
+macro access time.
+
+
+Latency
+=======
+
+A request to an idle port has its first cell leave the block within six cycles. A first cell needs no
+walk read, because its pointer is in the queue state, so it leaves at a fixed depth from the pins: the
+east-pin wires and the register at the slice pin, the skid and the queue lookup, the engine and the
+grant, and the ``deq_`` output register. The design aims at 3 or 4 cycles. The walk arbiter keeps
+this depth when several idle ports start together, because the slice takes at most one request per
+cycle, and it keeps the starvation bound for continuing ports by lowering ``sched_req_ready`` for one
+cycle when a continuing engine nears its bound.
+
+
+Power
+=====
+
+Each slice has M1 and M2 rails and M5 and M6 straps, and it reaches the macros' M4 supply pins. Its
+supply pins are on its highest supply layer. The top adds M7 where it needs it and an M8 and M9 mesh
+fed by alternating VDD and VSS bumps at a 50 um pitch over the whole die. Each bump is given to the
+analysis as feed points on the M9 straps under its pad rather than as one point.
+
+The static drop limit is 3% of the supply at 1.25 times the larger of two loads: full-rate traffic on
+every slice, or BIST on all macros. Static drop scales with current, so the limit is 3%/1.25 = 2.4%
+at the measured load. A slice's drop and the top mesh's drop add at the slice's cells, so the limit is
+shared: 0.6% for the slice and 1.8% for the top. The top gets the larger share because its mesh
+carries the current of the whole die from the bumps, while a slice only spreads the current of its cells over
+its straps. The review of the plan estimated the top's drop at about 1.0% with a dense M8 and M9 mesh
+and bumps given as points across their pads, and at about 2.0% with one point per bump.
+
+Macro power is at least 4 mW per active macro at 850 MHz, that is at least 256 mW for 64 macros in
+BIST (estimate). The macro Liberty gives about 4.6 mW per macro with both clocks running, and the
+first power run shows whether the analysis must add to that. The traffic load comes from the
+workload run of the testbench, and a script of the project covers the BIST load.
+
+
+Test
+====
+
+Scan is full, with 64 chains. Each chain is one top segment followed by one slice segment, and slice
+*s* carries chains 8\ *s* to 8\ *s*\ +7, so all slices carry an equal share. The top's flops are
+split evenly over the 64 top segments, and chain lengths stay within 5% of the mean. A lockup latch
+(``DLLx1``) sits at every change of clock domain and at every crossing between a slice and the top.
+Chains are stitched in placement order after the first global placement, with no hop over 40 um
+outside the boundary crossings. The TAP controller's state and instruction registers stay out of the
+chains. ASAP7 scan flops have no asynchronous reset and only a QN output, which the scan insertion
+handles.
+
+The loops begin and end at macro pins. In capture the read data is unknown and the read address ends
+at a macro pin with no scan flop to observe it, while BIST compares raw read data and so bypasses the
+lane select, the correction and the grant mux. Test points are therefore planned with the scan
+insertion: a scan-mode leg from a scanned register at each lane and half select, and scanned
+observation registers on the outputs of the collar muxes, both timed in capture. They are not built
+yet.
+
+Memory BIST runs March C- on all 64 macros at once at 850 MHz. The collar muxes sit inside the loops
+and are timed there. Through the TAP you can start BIST, read done and one pass or fail bit for each
+macro, and read the first failing address of any macro. The instructions are described in Ashland-QM
+TAP and BIST.
+
+
+Verification
+============
+
+The specification and a reference model come before the RTL. The self-checking top-level testbench
+is written from the interface specification and tests each slice where it stands. Its figures and
+goals are listed under Performance in the interface. Scripts of the project cover a scan shift
+simulation through all chains, a four-state simulation in which no control output is unknown after
+reset, flat timing across the hierarchy, the static drop at the BIST load, utilization, channel
+widths, pin sides, macro orientation, chain lengths and hops, routing layers and the SLVT share.
