@@ -147,6 +147,7 @@ module ashland_qm
   logic [SLICES-1:0]                  slice_rel_ready;
   logic [SLICES*CELL_W-1:0]           slice_rel_head;
   logic [SLICES*CELL_W-1:0]           slice_rel_tail;
+  logic [SLICES*CELLS_PER_PACKET_W-1:0] slice_rel_cells;
   logic [SLICES-1:0]                  slice_sched_req_valid;
   logic [SLICES-1:0]                  slice_sched_req_ready;
   logic [SLICES*QUEUES_PER_SLICE-1:0] slice_qstat_nonempty;
@@ -366,6 +367,7 @@ module ashland_qm
     .slice_rel_ready(slice_rel_ready),
     .slice_rel_head(slice_rel_head),
     .slice_rel_tail(slice_rel_tail),
+    .slice_rel_cells(slice_rel_cells),
     .release_valid(release_valid),
     .release_port(release_port),
     .release_cells(release_cells)
@@ -400,6 +402,7 @@ module ashland_qm
     .deq_valid(deq_valid[0]), .deq_ready(deq_ready[0]), .deq_port(deq_port[0*PORT_W +: PORT_W]), .deq_class(deq_class[0*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[0*CELL_W +: CELL_W]), .deq_start(deq_start[0]), .deq_end(deq_end[0]), .deq_error(deq_error[0]),
     .rel_valid(slice_rel_valid[0]), .rel_ready(slice_rel_ready[0]), .rel_head(slice_rel_head[0*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[0*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[0*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[0]), .sched_req_ready(slice_sched_req_ready[0]),
     .sched_req_port(sched_req_port[0*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[0*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[0*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[0*PORTS_PER_SLICE +: PORTS_PER_SLICE]),
@@ -421,6 +424,7 @@ module ashland_qm
     .deq_valid(deq_valid[1]), .deq_ready(deq_ready[1]), .deq_port(deq_port[1*PORT_W +: PORT_W]), .deq_class(deq_class[1*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[1*CELL_W +: CELL_W]), .deq_start(deq_start[1]), .deq_end(deq_end[1]), .deq_error(deq_error[1]),
     .rel_valid(slice_rel_valid[1]), .rel_ready(slice_rel_ready[1]), .rel_head(slice_rel_head[1*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[1*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[1*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[1]), .sched_req_ready(slice_sched_req_ready[1]),
     .sched_req_port(sched_req_port[1*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[1*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[1*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[1*PORTS_PER_SLICE +: PORTS_PER_SLICE]),
@@ -442,6 +446,7 @@ module ashland_qm
     .deq_valid(deq_valid[2]), .deq_ready(deq_ready[2]), .deq_port(deq_port[2*PORT_W +: PORT_W]), .deq_class(deq_class[2*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[2*CELL_W +: CELL_W]), .deq_start(deq_start[2]), .deq_end(deq_end[2]), .deq_error(deq_error[2]),
     .rel_valid(slice_rel_valid[2]), .rel_ready(slice_rel_ready[2]), .rel_head(slice_rel_head[2*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[2*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[2*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[2]), .sched_req_ready(slice_sched_req_ready[2]),
     .sched_req_port(sched_req_port[2*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[2*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[2*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[2*PORTS_PER_SLICE +: PORTS_PER_SLICE]),
@@ -463,6 +468,7 @@ module ashland_qm
     .deq_valid(deq_valid[3]), .deq_ready(deq_ready[3]), .deq_port(deq_port[3*PORT_W +: PORT_W]), .deq_class(deq_class[3*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[3*CELL_W +: CELL_W]), .deq_start(deq_start[3]), .deq_end(deq_end[3]), .deq_error(deq_error[3]),
     .rel_valid(slice_rel_valid[3]), .rel_ready(slice_rel_ready[3]), .rel_head(slice_rel_head[3*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[3*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[3*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[3]), .sched_req_ready(slice_sched_req_ready[3]),
     .sched_req_port(sched_req_port[3*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[3*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[3*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[3*PORTS_PER_SLICE +: PORTS_PER_SLICE]),
@@ -484,6 +490,7 @@ module ashland_qm
     .deq_valid(deq_valid[4]), .deq_ready(deq_ready[4]), .deq_port(deq_port[4*PORT_W +: PORT_W]), .deq_class(deq_class[4*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[4*CELL_W +: CELL_W]), .deq_start(deq_start[4]), .deq_end(deq_end[4]), .deq_error(deq_error[4]),
     .rel_valid(slice_rel_valid[4]), .rel_ready(slice_rel_ready[4]), .rel_head(slice_rel_head[4*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[4*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[4*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[4]), .sched_req_ready(slice_sched_req_ready[4]),
     .sched_req_port(sched_req_port[4*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[4*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[4*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[4*PORTS_PER_SLICE +: PORTS_PER_SLICE]),
@@ -505,6 +512,7 @@ module ashland_qm
     .deq_valid(deq_valid[5]), .deq_ready(deq_ready[5]), .deq_port(deq_port[5*PORT_W +: PORT_W]), .deq_class(deq_class[5*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[5*CELL_W +: CELL_W]), .deq_start(deq_start[5]), .deq_end(deq_end[5]), .deq_error(deq_error[5]),
     .rel_valid(slice_rel_valid[5]), .rel_ready(slice_rel_ready[5]), .rel_head(slice_rel_head[5*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[5*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[5*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[5]), .sched_req_ready(slice_sched_req_ready[5]),
     .sched_req_port(sched_req_port[5*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[5*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[5*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[5*PORTS_PER_SLICE +: PORTS_PER_SLICE]),
@@ -526,6 +534,7 @@ module ashland_qm
     .deq_valid(deq_valid[6]), .deq_ready(deq_ready[6]), .deq_port(deq_port[6*PORT_W +: PORT_W]), .deq_class(deq_class[6*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[6*CELL_W +: CELL_W]), .deq_start(deq_start[6]), .deq_end(deq_end[6]), .deq_error(deq_error[6]),
     .rel_valid(slice_rel_valid[6]), .rel_ready(slice_rel_ready[6]), .rel_head(slice_rel_head[6*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[6*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[6*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[6]), .sched_req_ready(slice_sched_req_ready[6]),
     .sched_req_port(sched_req_port[6*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[6*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[6*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[6*PORTS_PER_SLICE +: PORTS_PER_SLICE]),
@@ -547,6 +556,7 @@ module ashland_qm
     .deq_valid(deq_valid[7]), .deq_ready(deq_ready[7]), .deq_port(deq_port[7*PORT_W +: PORT_W]), .deq_class(deq_class[7*CLASS_W +: CLASS_W]),
     .deq_cell(deq_cell[7*CELL_W +: CELL_W]), .deq_start(deq_start[7]), .deq_end(deq_end[7]), .deq_error(deq_error[7]),
     .rel_valid(slice_rel_valid[7]), .rel_ready(slice_rel_ready[7]), .rel_head(slice_rel_head[7*CELL_W +: CELL_W]), .rel_tail(slice_rel_tail[7*CELL_W +: CELL_W]),
+    .rel_cells(slice_rel_cells[7*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W]),
     .sched_req_valid(slice_sched_req_valid[7]), .sched_req_ready(slice_sched_req_ready[7]),
     .sched_req_port(sched_req_port[7*PORT_W +: PORT_W]), .sched_req_class(sched_req_class[7*CLASS_W +: CLASS_W]),
     .qstat_nonempty(slice_qstat_nonempty[7*QUEUES_PER_SLICE +: QUEUES_PER_SLICE]), .qstat_port_ready(slice_qstat_port_ready[7*PORTS_PER_SLICE +: PORTS_PER_SLICE]),

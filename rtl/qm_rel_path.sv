@@ -17,6 +17,7 @@ module qm_rel_path
   input  logic [SLICES-1:0]                    slice_rel_ready,
   output logic [SLICES*CELL_W-1:0]             slice_rel_head,
   output logic [SLICES*CELL_W-1:0]             slice_rel_tail,
+  output logic [SLICES*CELLS_PER_PACKET_W-1:0] slice_rel_cells,
 
   output logic [SLICES-1:0]                    release_valid,
   output logic [SLICES*PORT_W-1:0]             release_port,
@@ -49,6 +50,7 @@ module qm_rel_path
     assign rel_ready[s] = fifo_ready[s] & in_service;
     assign slice_rel_head[s*CELL_W +: CELL_W] = fifo_out[s][0 +: CELL_W];
     assign slice_rel_tail[s*CELL_W +: CELL_W] = fifo_out[s][CELL_W +: CELL_W];
+    assign slice_rel_cells[s*CELLS_PER_PACKET_W +: CELLS_PER_PACKET_W] = fifo_out[s][2*CELL_W+PORT_W +: CELLS_PER_PACKET_W];
 
     // report the release to admission as the slice takes it
     always_ff @(posedge clk) begin

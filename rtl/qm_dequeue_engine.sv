@@ -1,0 +1,191 @@
+// Dequeue engine of one port
+module qm_dequeue_engine
+  import qm_pkg::*;
+#(
+  parameter int REQUEST_PLACES = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          in_service,
+
+  input  logic                          lane_open,
+  input  logic                          granted,
+  input  logic                          link_pending,
+  input  logic [CELL_W-1:0]             link_next,
+  input  logic                          link_bad,
+
+  input  logic                          fresh_load,
+  input  logic [CELLS_PER_PACKET_W-1:0] fresh_cells,
+  input  logic [CLASS_W-1:0]            fresh_class,
+
+  input  logic                          packet_load,
+  input  logic [CELL_W-1:0]             packet_head,
+  input  logic [CELLS_PER_PACKET_W-1:0] packet_cells,
+  input  logic [CLASS_W-1:0]            packet_class,
+
+  output logic                          busy,
+  output logic                          sendable,
+  output logic                          first_pending,
+  output logic [CELL_W-1:0]             current_cell,
+  output logic [CLASS_W-1:0]            current_class,
+  output logic                          current_start,
+  output logic                          current_last,
+  output logic [2:0]                    wait_cycles,
+  output logic                          places_waiting,
+  output logic                          ending_soon,
+  output logic [$clog2(REQUEST_PLACES+2)-1:0] held,
+  output logic [CELLS_PER_PACKET_W-1:0] cells_lost
+);
+
+  localparam int PLACE_W = $clog2(REQUEST_PLACES + 1);
+
+  logic                          busy_q;
+  logic                          dead_q;
+  logic                          first_q;
+  logic                          live;
+  logic                          broken;
+  logic [CELL_W-1:0]             cell_q;
+  logic [CELLS_PER_PACKET_W-1:0] cells_left_q;
+  logic [CLASS_W-1:0]            class_q;
+  logic                          start_q;
+  logic [2:0]                    wait_q;
+
+  logic [PLACE_W-1:0]            places_q;
+  logic [CELL_W-1:0]             place_head_q [REQUEST_PLACES];
+  logic [CELLS_PER_PACKET_W-1:0] place_cells_q [REQUEST_PLACES];
+  logic [CLASS_W-1:0]            place_class_q [REQUEST_PLACES];
+
+  logic                          sent;
+  logic                          ends;
+  logic                          load_next;
+  logic                          from_places;
+  logic                          from_packet;
+  logic                          place_pop;
+  logic                          place_push;
+  logic [PLACE_W-1:0]            places_after_pop;
+
+  // A bad link kills the packet at the cell already sent. The engine then
+  // sits dead for one cycle and takes its next packet from a register, which
+  // keeps the link decoder off the request places.
+  assign live = busy_q && !dead_q;
+  assign broken = live && link_pending && link_bad;
+  assign sent = granted && live && !broken;
+  assign ends = dead_q || (granted && live && (cells_left_q == CELLS_PER_PACKET_W'(1)));
+
+  // choose the next packet
+  assign load_next = ends || !busy_q;
+  assign from_places = load_next && (places_q != '0);
+  assign from_packet = load_next && (places_q == '0) && packet_load;
+  assign place_pop = from_places;
+  assign place_push = packet_load && !from_packet;
+  assign places_after_pop = places_q - PLACE_W'(place_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_service)
+      dead_q <= 1'b0;
+    else
+      dead_q <= broken && !ends;
+  end
+
+  // A packet popped for an idle port whose first cell could not go at once
+  // waits here ahead of continuing packets. It is not yet in progress.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_service)
+      first_q <= 1'b0;
+    else if (from_packet && !busy_q)
+      first_q <= 1'b1;
+    else if (granted || load_next)
+      first_q <= 1'b0;
+  end
+
+  // walk the current packet
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_service) begin
+      busy_q <= 1'b0;
+    end else if (fresh_load) begin
+      busy_q <= 1'b1;
+    end else if (load_next) begin
+      busy_q <= from_places || from_packet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh_load) begin
+      cells_left_q <= fresh_cells - CELLS_PER_PACKET_W'(1);
+      class_q <= fresh_class;
+      start_q <= 1'b0;
+    end else if (from_places) begin
+      cell_q <= place_head_q[0];
+      cells_left_q <= place_cells_q[0];
+      class_q <= place_class_q[0];
+      start_q <= 1'b1;
+    end else if (from_packet) begin
+      cell_q <= packet_head;
+      cells_left_q <= packet_cells;
+      class_q <= packet_class;
+      start_q <= 1'b1;
+    end else begin
+      if (sent) begin
+        cells_left_q <= cells_left_q - CELLS_PER_PACKET_W'(1);
+        start_q <= 1'b0;
+      end
+      if (link_pending && !sent)
+        cell_q <= link_next;
+    end
+  end
+
+  // Count cycles since the last grant, frozen while the lane is full.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_service)
+      wait_q <= '0;
+    else if (granted || !busy_q || first_q)
+      wait_q <= '0;
+    else if (lane_open && (wait_q != 3'd7))
+      wait_q <= wait_q + 3'd1;
+  end
+
+  // queue waiting packets in order
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_service)
+      places_q <= '0;
+    else
+      places_q <= places_after_pop + PLACE_W'(place_push);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REQUEST_PLACES; i++) begin
+      if (place_push && (places_after_pop == PLACE_W'(i))) begin
+        place_head_q[i] <= packet_head;
+        place_cells_q[i] <= packet_cells;
+        place_class_q[i] <= packet_class;
+      end else if (place_pop && (i < REQUEST_PLACES - 1)) begin
+        place_head_q[i] <= place_head_q[(i + 1) % REQUEST_PLACES];
+        place_cells_q[i] <= place_cells_q[(i + 1) % REQUEST_PLACES];
+        place_class_q[i] <= place_class_q[(i + 1) % REQUEST_PLACES];
+      end
+    end
+  end
+
+  assign busy = busy_q;
+  assign sendable = live;
+  assign first_pending = first_q;
+  assign current_cell = cell_q;
+  assign current_class = class_q;
+  assign current_start = start_q;
+  assign current_last = (cells_left_q == CELLS_PER_PACKET_W'(1));
+  assign wait_cycles = wait_q;
+  assign places_waiting = (places_q != '0);
+  assign ending_soon = busy_q && (places_q == '0) && (cells_left_q <= CELLS_PER_PACKET_W'(4));
+  assign held = ($clog2(REQUEST_PLACES+2))'(places_q) + ($clog2(REQUEST_PLACES+2))'(busy_q);
+  assign cells_lost = broken ? cells_left_q : '0;
+
+  // places never overflow, and a packet in progress never starves
+  always_ff @(posedge clk) begin
+    if (rst_n && in_service) begin
+      places_overflow: assert (!(place_push && (places_after_pop == PLACE_W'(REQUEST_PLACES))));
+      fresh_on_idle: assert (!(fresh_load && (busy_q || places_q != '0)));
+      starvation_bound: assert (!(busy_q && !first_q && lane_open && !granted && (wait_q == 3'd7)));
+    end
+  end
+
+endmodule
