@@ -2,7 +2,6 @@
 module ashland_qm
   import qm_pkg::*;
 #(
-  parameter int          QUEUES_PER_SLICE = 32,
   parameter logic [5:0]  NODE_ID = 6'd0,
   parameter logic [31:0] IDCODE = 32'h0A51_D0C1,
   parameter int          VOQ_DEPTH = 4
@@ -47,7 +46,7 @@ module ashland_qm
   output logic [SLICES-1:0]                  sched_req_ready,
   input  logic [SLICES*PORT_W-1:0]           sched_req_port,
   input  logic [SLICES*CLASS_W-1:0]          sched_req_class,
-  output logic [SLICES*QUEUES_PER_SLICE-1:0] qstat_nonempty,
+  output logic [SLICES*SLICE_QUEUES-1:0]     qstat_nonempty,
   output logic [PORTS-1:0]                   qstat_port_ready,
 
   input  logic                               ring_in_valid,
@@ -67,6 +66,8 @@ module ashland_qm
   output logic [63:0]                        scan_out
 );
 
+  localparam int QUEUES_PER_SLICE = SLICE_QUEUES;
+
   localparam int ENQ_RECORD_W = LEN_W + 2 + CELL_W + CLASS_W + PORT_W;
   localparam int PORT_COUNT_W = 11;
   localparam int SLICE_COUNT_W = 12;
@@ -79,6 +80,12 @@ module ashland_qm
   logic ring_rst_sync_n;
   logic tap_rst_sync_n;
   logic in_service;
+  logic west_rst_sync_n;
+  logic east_rst_sync_n;
+  logic west_service_q;
+  logic east_service_q;
+  logic west_in_service;
+  logic east_in_service;
 
   // register ring crossing and bus
   logic                       cdc_req;
@@ -175,9 +182,37 @@ module ashland_qm
     .rst_n_out(tap_rst_sync_n)
   );
 
-  // Drop every ready and valid at the pins as soon as the core reset is
-  // asserted, through the synchronizer output, and for good once BIST starts.
   assign in_service = core_rst_sync_n & ~bist_mode;
+
+  // The west and east pins each take their own reset synchronizer and a
+  // registered service flag placed beside them, so that every ready and valid
+  // falls as soon as the core reset is asserted without a path across the die.
+  qm_reset_sync u_west_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(west_rst_sync_n)
+  );
+
+  qm_reset_sync u_east_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(east_rst_sync_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      west_service_q <= 1'b0;
+      east_service_q <= 1'b0;
+    end else begin
+      west_service_q <= ~bist_mode;
+      east_service_q <= ~bist_mode;
+    end
+  end
+
+  assign west_in_service = west_rst_sync_n & west_service_q;
+  assign east_in_service = east_rst_sync_n & east_service_q;
 
   // register ring
   qm_ring_node #(
@@ -280,7 +315,7 @@ module ashland_qm
   ) u_ingress (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .in_service(in_service),
+    .in_service(west_in_service),
     .enq_valid(enq_valid),
     .enq_ready(enq_ready),
     .enq_port(enq_port),
@@ -344,7 +379,7 @@ module ashland_qm
   qm_alloc_path u_alloc_path (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .in_service(in_service),
+    .in_service(west_in_service),
     .slice_alloc_valid(slice_alloc_valid),
     .slice_alloc_ready(slice_alloc_ready),
     .slice_alloc_cell(slice_alloc_cell),
@@ -356,7 +391,7 @@ module ashland_qm
   qm_rel_path u_rel_path (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .in_service(in_service),
+    .in_service(east_in_service),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_head(rel_head),
@@ -378,7 +413,7 @@ module ashland_qm
   ) u_sched_path (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .in_service(in_service),
+    .in_service(east_in_service),
     .sched_req_valid(sched_req_valid),
     .sched_req_ready(sched_req_ready),
     .qstat_nonempty(qstat_nonempty),
@@ -390,9 +425,7 @@ module ashland_qm
   );
 
   // slices
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice0 (
+  qm_slice u_slice0 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[0 +: 8]), .scan_out(scan_out[0 +: 8]),
     .enq_valid(slice_enq_valid[0]), .enq_ready(slice_enq_ready[0]), .enq_source(slice_enq_source[0*SOURCE_W +: SOURCE_W]),
@@ -412,9 +445,7 @@ module ashland_qm
     .bist_select(slice_bist_select), .bist_fail_addr(slice_bist_fail_addr[0*7 +: 7])
   );
 
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice1 (
+  qm_slice u_slice1 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[8 +: 8]), .scan_out(scan_out[8 +: 8]),
     .enq_valid(slice_enq_valid[1]), .enq_ready(slice_enq_ready[1]), .enq_source(slice_enq_source[1*SOURCE_W +: SOURCE_W]),
@@ -434,9 +465,7 @@ module ashland_qm
     .bist_select(slice_bist_select), .bist_fail_addr(slice_bist_fail_addr[1*7 +: 7])
   );
 
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice2 (
+  qm_slice u_slice2 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[16 +: 8]), .scan_out(scan_out[16 +: 8]),
     .enq_valid(slice_enq_valid[2]), .enq_ready(slice_enq_ready[2]), .enq_source(slice_enq_source[2*SOURCE_W +: SOURCE_W]),
@@ -456,9 +485,7 @@ module ashland_qm
     .bist_select(slice_bist_select), .bist_fail_addr(slice_bist_fail_addr[2*7 +: 7])
   );
 
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice3 (
+  qm_slice u_slice3 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[24 +: 8]), .scan_out(scan_out[24 +: 8]),
     .enq_valid(slice_enq_valid[3]), .enq_ready(slice_enq_ready[3]), .enq_source(slice_enq_source[3*SOURCE_W +: SOURCE_W]),
@@ -478,9 +505,7 @@ module ashland_qm
     .bist_select(slice_bist_select), .bist_fail_addr(slice_bist_fail_addr[3*7 +: 7])
   );
 
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice4 (
+  qm_slice u_slice4 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[32 +: 8]), .scan_out(scan_out[32 +: 8]),
     .enq_valid(slice_enq_valid[4]), .enq_ready(slice_enq_ready[4]), .enq_source(slice_enq_source[4*SOURCE_W +: SOURCE_W]),
@@ -500,9 +525,7 @@ module ashland_qm
     .bist_select(slice_bist_select), .bist_fail_addr(slice_bist_fail_addr[4*7 +: 7])
   );
 
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice5 (
+  qm_slice u_slice5 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[40 +: 8]), .scan_out(scan_out[40 +: 8]),
     .enq_valid(slice_enq_valid[5]), .enq_ready(slice_enq_ready[5]), .enq_source(slice_enq_source[5*SOURCE_W +: SOURCE_W]),
@@ -522,9 +545,7 @@ module ashland_qm
     .bist_select(slice_bist_select), .bist_fail_addr(slice_bist_fail_addr[5*7 +: 7])
   );
 
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice6 (
+  qm_slice u_slice6 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[48 +: 8]), .scan_out(scan_out[48 +: 8]),
     .enq_valid(slice_enq_valid[6]), .enq_ready(slice_enq_ready[6]), .enq_source(slice_enq_source[6*SOURCE_W +: SOURCE_W]),
@@ -544,9 +565,7 @@ module ashland_qm
     .bist_select(slice_bist_select), .bist_fail_addr(slice_bist_fail_addr[6*7 +: 7])
   );
 
-  qm_slice #(
-    .QUEUES_PER_SLICE(QUEUES_PER_SLICE)
-  ) u_slice7 (
+  qm_slice u_slice7 (
     .core_clk(core_clk), .core_rst_n(core_rst_n),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in[56 +: 8]), .scan_out(scan_out[56 +: 8]),
     .enq_valid(slice_enq_valid[7]), .enq_ready(slice_enq_ready[7]), .enq_source(slice_enq_source[7*SOURCE_W +: SOURCE_W]),

@@ -8,6 +8,7 @@ module qm_enqueue
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          in_service,
+  input  logic                          port_enable,
   input  logic                          accept_next,
 
   input  logic                          enq_valid,
@@ -77,11 +78,11 @@ module qm_enqueue
     if (!rst_n || !in_service)
       record_valid_q <= 1'b0;
     else
-      record_valid_q <= enq_valid && ready_q;
+      record_valid_q <= enq_valid && enq_ready;
   end
 
   always_ff @(posedge clk) begin
-    if (enq_valid && ready_q) begin
+    if (enq_valid && enq_ready) begin
       record_source_q <= enq_source;
       record_port_q <= enq_port;
       record_class_q <= enq_class;
@@ -100,7 +101,7 @@ module qm_enqueue
       ready_q <= accept_next;
   end
 
-  assign enq_ready = ready_q && in_service;
+  assign enq_ready = ready_q && port_enable;
   assign record_drop = record_valid_q && record_drop_q;
 
   // look up the open packet of the source

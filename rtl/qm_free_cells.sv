@@ -5,6 +5,7 @@ module qm_free_cells
   input  logic               clk,
   input  logic               rst_n,
   input  logic               in_service,
+  input  logic               port_enable,
 
   input  logic               rel_valid,
   output logic               rel_ready,
@@ -101,11 +102,11 @@ module qm_free_cells
     if (!rst_n || !in_service)
       released_valid_q <= 1'b0;
     else
-      released_valid_q <= rel_valid && ready_q;
+      released_valid_q <= rel_valid && rel_ready;
   end
 
   always_ff @(posedge clk) begin
-    if (rel_valid && ready_q) begin
+    if (rel_valid && rel_ready) begin
       released_head_q <= rel_head;
       released_tail_q <= rel_tail;
       released_cells_q <= rel_cells;
@@ -125,7 +126,7 @@ module qm_free_cells
       ready_q <= accept_next;
   end
 
-  assign rel_ready = ready_q && in_service;
+  assign rel_ready = ready_q && port_enable;
 
   // read the link of the current cell
   assign link_word = alloc_rdata[current_cell_q[CELL_W-1]][16 * current_cell_q[1:0] +: 16];
@@ -262,7 +263,7 @@ module qm_free_cells
   end
 
   // hold issued pointers for the pins
-  assign out_take = out_valid_q[0] && alloc_ready;
+  assign out_take = alloc_valid && alloc_ready;
   assign out_after_take = out_take ? (out_valid_q >> 1) : out_valid_q;
   assign out_free_slot = ~out_after_take & {out_after_take[0], 1'b1};
 
@@ -284,7 +285,7 @@ module qm_free_cells
       out_cell_q[1] <= current_cell_q;
   end
 
-  assign alloc_valid = out_valid_q[0] && in_service;
+  assign alloc_valid = out_valid_q[0] && port_enable;
   assign alloc_cell = out_cell_q[0];
 
   // count cells out on alloc_ and back by drop or release

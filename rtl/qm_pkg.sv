@@ -7,6 +7,11 @@ package qm_pkg;
   localparam int SOURCES = 8;
   localparam int PORTS = SLICES * PORTS_PER_SLICE;
 
+  // Queues in each slice, set after the first synthesis. Keep this the one
+  // place that sets it: the top must instantiate the hardened slice without a
+  // parameter override.
+  localparam int SLICE_QUEUES = 32;
+
   // field widths
   localparam int CELL_W = 10;
   localparam int CELLS = 1 << CELL_W;

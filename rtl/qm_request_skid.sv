@@ -8,6 +8,7 @@ module qm_request_skid
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        in_service,
+  input  logic                        port_enable,
 
   input  logic                        sched_req_valid,
   output logic                        sched_req_ready,
@@ -54,7 +55,7 @@ module qm_request_skid
 
   // Take a request only when the top's copy of ready (one cycle behind ours)
   // was high, which is the value the scheduler saw.
-  assign push = sched_req_valid && ready_top_q && in_service;
+  assign push = sched_req_valid && ready_top_q && port_enable;
   assign pop = entry_valid_q[0] && !stall_q;
   assign used_after_pop = pop ? (entry_valid_q >> 1) : entry_valid_q;
   assign free_slot = ~used_after_pop & {used_after_pop[0], 1'b1};
@@ -144,7 +145,7 @@ module qm_request_skid
     end
   end
 
-  assign sched_req_ready = ready_q && in_service;
+  assign sched_req_ready = ready_q && port_enable;
 
   // skid never overflows
   always_ff @(posedge clk) begin

@@ -2,7 +2,7 @@
 module qm_slice
   import qm_pkg::*;
 #(
-  parameter int QUEUES_PER_SLICE = 32
+  parameter int QUEUES_PER_SLICE = SLICE_QUEUES
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
@@ -71,6 +71,9 @@ module qm_slice
   logic rst_n;
   logic retired_q;
   logic in_service;
+  logic port_rst_n;
+  logic port_service_q;
+  logic port_enable;
 
   // enqueue
   logic                          accept_next;
@@ -193,7 +196,25 @@ module qm_slice
       retired_q <= 1'b1;
   end
 
-  assign in_service = rst_n && !bist_mode && !retired_q;
+  assign in_service = rst_n && !retired_q;
+
+  // The ports take their own synchronizer and a registered service flag,
+  // both placed at the pins, so the gating stays off the long reset tree.
+  qm_reset_sync u_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (port_rst_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      port_service_q <= 1'b0;
+    else
+      port_service_q <= in_service;
+  end
+
+  assign port_enable = port_rst_n && port_service_q;
 
   // enqueue unit
   qm_enqueue #(
@@ -202,6 +223,7 @@ module qm_slice
     .clk              (core_clk),
     .rst_n            (rst_n),
     .in_service       (in_service),
+    .port_enable      (port_enable),
     .accept_next      (accept_next),
     .enq_valid        (enq_valid),
     .enq_ready        (enq_ready),
@@ -232,6 +254,7 @@ module qm_slice
     .clk                 (core_clk),
     .rst_n               (rst_n),
     .in_service          (in_service),
+    .port_enable         (port_enable),
     .rel_valid           (rel_valid),
     .rel_ready           (rel_ready),
     .rel_head            (rel_head),
@@ -282,6 +305,7 @@ module qm_slice
     .clk             (core_clk),
     .rst_n           (rst_n),
     .in_service      (in_service),
+    .port_enable     (port_enable),
     .sched_req_valid (sched_req_valid),
     .sched_req_ready (sched_req_ready),
     .sched_req_port  (sched_req_port),
@@ -343,6 +367,7 @@ module qm_slice
     .clk              (core_clk),
     .rst_n            (rst_n),
     .in_service       (in_service),
+    .port_enable      (port_enable),
     .lane_open        (lane_open),
     .lane_open_next   (lane_open_next),
     .busy             (busy),
@@ -423,6 +448,7 @@ module qm_slice
     .clk             (core_clk),
     .rst_n           (rst_n),
     .in_service      (in_service),
+    .port_enable     (port_enable),
     .grant           (grant),
     .grant_valid     (grant_valid),
     .grant_fresh     (grant_fresh),

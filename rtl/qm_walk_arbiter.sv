@@ -8,6 +8,7 @@ module qm_walk_arbiter
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  in_service,
+  input  logic                                  port_enable,
 
   input  logic                                  lane_open,
   input  logic                                  lane_open_next,
@@ -236,7 +237,7 @@ module qm_walk_arbiter
     end
   end
 
-  assign qstat_port_ready = port_ready_q & {PORTS_PER_SLICE{in_service}};
+  assign qstat_port_ready = port_ready_q & {PORTS_PER_SLICE{port_enable}};
 
   // count cycles with the lane open
   always_ff @(posedge clk) begin

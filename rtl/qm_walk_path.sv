@@ -5,6 +5,7 @@ module qm_walk_path
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  in_service,
+  input  logic                                  port_enable,
 
   input  logic [PORTS_PER_SLICE-1:0]            grant,
   input  logic                                  grant_valid,
@@ -153,7 +154,7 @@ module qm_walk_path
                      sent_last_q || link_bad, link_bad};
 
   // hold cells for the lane in a three-entry queue
-  assign out_take = out_valid_q[0] && deq_ready;
+  assign out_take = deq_valid && deq_ready;
   assign out_after_take = out_take ? (out_valid_q >> 1) : out_valid_q;
   assign out_free_slot = ~out_after_take & {out_after_take[1:0], 1'b1};
 
@@ -190,7 +191,7 @@ module qm_walk_path
 
   assign lane_open = lane_open_q;
 
-  assign deq_valid = out_valid_q[0] && in_service;
+  assign deq_valid = out_valid_q[0] && port_enable;
   assign {deq_port, deq_class, deq_cell, deq_start, deq_end, deq_error} = out_entry_q[0];
 
   // the lane never overflows
