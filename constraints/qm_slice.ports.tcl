@@ -1,0 +1,40 @@
+# Slice ports
+
+source $constraints/budget.tcl
+set core [at_mean_arrival core_clk]
+
+if {$timing_mode eq "shift"} {
+
+  # tester pins
+  # In shift every port has the 4 ns outside the block that the scan pins have.
+  port_budget $core 4000 {scan_* enq_* alloc_* deq_* rel_* sched_req_* qstat_* reg_* bist_*}
+
+} else {
+
+  # scheduler request
+  # The top spends this lane on the spine, which leaves the slice just
+  # enough for a register at its pin.
+  port_budget $core 1066 {sched_req_valid sched_req_port* sched_req_class*}
+
+  # dequeue lane
+  # Wired straight between the slice and the east pins, with no register
+  # in the top.
+  port_budget $core 883 deq_*
+
+  # queue status and request ready
+  port_budget $core 650 {qstat_* sched_req_ready}
+
+  # enqueue, allocation, release, register bus and BIST
+  port_budget $core 650 {enq_* alloc_* rel_* reg_* bist_*}
+
+  # scan
+  # The scan pins carry data only in shift. At speed they keep the 40% of
+  # the cycle outside that they have in shift, only so that they stay timed.
+  port_budget $core 470 scan_*
+}
+
+# reset
+# The reset pin is asynchronous. Bound it to one clock period.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# Its release is timed by the reset synchronizer, so the pin has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]

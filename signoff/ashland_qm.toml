@@ -1,0 +1,125 @@
+# Ashland-QM top sign-off
+
+include = ["signoff/ashland_qm.limits.toml", "$bump_sources"]
+design = "design.json"
+
+# A full sign-off passes -D bump_sources=build/ashland_qm/power/bumps.toml,
+# which scripts/bump_sources.tcl writes from the placed DEF. A missing
+# include stops the whole configuration, so until the top is placed the
+# include names the limits file again, which is read only once.
+[vars]
+bump_sources = "signoff/ashland_qm.limits.toml"
+
+[files]
+synth = "build/ashland_qm/synth/ashland_qm.v"
+def = "build/ashland_qm/final/ashland_qm.def"
+gds = "build/ashland_qm/final/ashland_qm.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ashland_qm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ashland_qm.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ashland_qm.capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ashland_qm.bist.sdc"]
+
+# ports at speed and in shift, beside the specification's
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# slice
+[[macro]]
+name = "qm_slice"
+lef = "build/qm_slice/abstract/qm_slice.lef"
+gds = "build/qm_slice/final/qm_slice.gds"
+lib = { slow = "build/qm_slice/abstract/qm_slice_slow.lib", typical = "build/qm_slice/abstract/qm_slice_typical.lib", fast = "build/qm_slice/abstract/qm_slice_fast.lib" }
+
+# link macro
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains after placement"
+
+# The lockup latches (DLLx1) that stitching adds at every change of clock
+# domain and at every crossing between a slice and the top need an [[allow]]
+# entry of what "latch", naming them once the stitching script has fixed
+# their instance names.
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "each raw reset reaches only the reset synchronizers of its own domain, the slices' included"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "scan mode bypasses the reset synchronizers, and the tester drives the reset pins as data"
+
+# register ring and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_q*"]
+reason = "four-phase request level, synchronized in the register bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.head_q*"]
+reason = "write flag, address and write data, held while the synchronized request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.ack_q*"]
+reason = "four-phase acknowledge level, synchronized in the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rdata_q*", "u_reg_bridge.error_q*"]
+reason = "read data and error, held while the synchronized acknowledge is high"
+
+# TAP and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_level_q*"]
+reason = "BIST start level, synchronized in the BIST controller"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.select_q*"]
+reason = "BIST macro select, written through the TAP and static while a result is read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done_q*"]
+reason = "BIST done level, synchronized in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail_q*", "u_bist_ctrl.addr_valid_q*", "u_bist_ctrl.fail_addr_q*"]
+reason = "BIST results, static once done is set and masked in the TAP by the synchronized done"

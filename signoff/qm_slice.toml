@@ -1,0 +1,95 @@
+# Ashland-QM slice sign-off
+
+include = "signoff/qm_slice.limits.toml"
+design = "designs/qm_slice.json"
+
+[files]
+synth = "build/qm_slice/synth/qm_slice.v"
+def = "build/qm_slice/final/qm_slice.def"
+gds = "build/qm_slice/final/qm_slice.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/qm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qm_slice.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/qm_slice.capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/qm_slice.bist.sdc"]
+
+# link macro
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# port budgets, as derived in the Ashland-QM slice port budgets
+[[timing.port]]
+name = ["sched_req_valid", "sched_req_port*", "sched_req_class*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 1.066]
+
+[[timing.port]]
+name = "deq_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.883]
+output_ns = [0.0, 0.883]
+
+[[timing.port]]
+name = ["qstat_*", "sched_req_ready"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["enq_*", "alloc_*", "rel_*", "reg_*", "bist_*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains after placement"
+
+# The lockup latches (DLLx1) that stitching adds at the crossings between the
+# slice and the top need an [[allow]] entry of what "latch", naming them once
+# the stitching script has fixed their instance names.
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "the raw core reset reaches only the slice's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan mode bypasses the reset synchronizer, and the tester drives the reset pin as data"
