@@ -5,8 +5,9 @@ Ashland-QM design review
 The plan was reviewed before any design work by reviewers who had no part in it and were given only
 the requirements and the plan. They worked concrete cases through it by reading and arithmetic and
 reported only faults that they could show with a failing case. Each fix below is now part of the plan
-and the interface. Tests are named by their run in the top-level testbench (``+test=NAME``), and a
-run marked planned does not exist yet.
+and the interface. The last column names the run of the top-level testbench (``+test=NAME``) or the
+other check that covers the case. A check marked not yet run needs a routed or scan-inserted design
+that does not exist yet.
 
 First review
 ============
@@ -28,16 +29,17 @@ First review
      - The wrapper clocks the write port from the inverted ``core_clk``, so every write lands in the
        middle of the cycle and no read shares its edge. Hold on the write inputs is then met by half
        a cycle, which also saves about 5,400 hold buffers per slice.
-     - ``directed`` (planned): neighbouring entries of one word written and read in one cycle. Comparison with
-       the model on every link read in every run.
+     - ``directed``: two packets on neighbouring entries of the same words, one walked while the
+       other is written, at 12 offsets. The link memory unit bench reads beside writes of the same
+       word. Every run checks each cell on ``deq_`` against the reference model.
    * - R2
      - Eight requests to eight idle ports in one cycle leave their first cells in cycles 3 to 10, and
        one idle port among seven streaming ones waits up to seven grants.
      - serious
      - One ``sched_req_`` lane per slice, so at most one packet starts per slice per cycle, and first
        cells go ahead of continuing cells on the walk grant and ``deq_``.
-     - ``directed`` (planned): back-to-back requests to all eight idle ports, and one new port among seven
-       streaming. ``idle_dequeue_latency_cycles`` in every run.
+     - ``directed``: back-to-back requests to all eight idle ports of one slice, and one new port
+       among seven streaming. Every run checks ``idle_dequeue_latency_cycles``.
    * - R3
      - Eight sources start 36-cell packets for a slice with 34 free cells and all eight are dropped.
        A dropped packet was released only at its last cell, so ``alloc_`` stops and every ingress
@@ -46,8 +48,8 @@ First review
      - Each dropped cell returns to the pool at once as a one-cell chain. Admission charges the whole
        packet at its first cell against port, slice and block thresholds that leave room for the
        pointers that the buffer writer holds.
-     - ``admission``: incast onto one slice with jumbo drops, other slices keep moving, and
-       ``FREE_CELLS`` returns to 1,024 after the drain.
+     - ``admission``: incast of jumbo packets onto one slice with drops, while the other slices
+       keep moving, then the counters and ``FREE_CELLS`` after the drain.
    * - R4
      - From a slice register at slice 0 to the east edge is about 430 um, about 393 ps at SS with
        derates against 381 ps after uncertainty, before the slice's clock insertion.
@@ -55,7 +57,8 @@ First review
      - ``qstat_`` and ``sched_req_ready`` come from top registers beside the east pins, one cycle
        behind the slice, and the slice keeps a two-entry request skid. The top's clock tree delivers
        its registers at the slices' register arrival.
-     - Routed timing of the east-edge ports at SS, and flat timing across the hierarchy.
+     - Routed timing of the east-edge ports at SS, and flat timing across the hierarchy (not yet
+       run).
    * - R5
      - Allocation walks a released 64-cell chain while the egress releases one-cell packets and the
        ingress sends 64-cell packets. Joins are then needed about once per cycle and run at half that
@@ -63,15 +66,16 @@ First review
      - moderate
      - Past half full, allocation parks the chain it walks and takes the newest released chain, so a
        join is needed only when releases outrun allocation.
-     - ``directed`` (planned): that mix, checking ``rel_ready`` and the dequeue rate.
+     - ``backpressure``, in its second part: one-cell releases beside 64-cell enqueues on one
+       slice, checking the release stalls and ``chain_dequeue_cells_per_cycle``.
    * - R6
      - March C- leaves every word at zero, which is a valid codeword of a linear code. Without a reset,
        allocation reads next cell 0 from cell 0 for ever and counts no error.
      - moderate
      - Starting BIST takes the data paths out of service until the next core reset, and check bits
        [1:0] are stored inverted so that all-zero and all-one words are uncorrectable.
-     - ``bist``: BIST through the TAP, every port not ready afterwards, core reset, traffic passes.
-       The SEC-DED unit bench decodes the all-zero and all-one words.
+     - ``bist``: BIST through the TAP in mid-traffic, every lane out of service afterwards, core
+       reset, traffic passes. The SEC-DED unit bench decodes the all-zero and all-one words.
    * - R7
      - In the 16-bit cell code, flipping check bits alone never uses the data correction. Two or four
        flips give a detected error and three or five flip a good data bit.
@@ -85,13 +89,13 @@ First review
      - moderate
      - In each measured window every source sends one common length, aligned, and all sources move
        on the same cycle, at 1, 2 and 36 cells a packet. A separate run mixes lengths into one queue.
-     - ``workload``, and ``mixed_queue`` (planned).
+     - ``workload`` for the windows, and ``mixed_queue`` for mixed lengths into one queue.
    * - R9
      - Scan flops, the clock tree, repair and hold buffers take 52% at synthesis to about 62% at
        routing, so an outline sized at synthesis is too small.
      - moderate
      - The outline is sized for 52% at the routed slice, about 13,000 um2 by the first estimate.
-     - The floorplan check of utilization on the routed slice.
+     - The floorplan check of utilization on the routed slice (not yet run).
 
 The reviewers also noted, without a failing case, that the walk loop comes to about 1,185 ps in RVT
 and about 930 ps in SLVT cells and needs low-Vt cells, that hold delay for the read address must sit
@@ -117,19 +121,21 @@ A second reading of the plan found five more cases, again by reading alone.
        asking for 893 million packets/s against 850 million cells/s. A request arrives every cycle
        and its first cell goes ahead, so port 0 gets no slot and underruns.
      - serious
-     - First cells go ahead only for idle ports. When a continuing engine nears its bound, the slice
-       lowers ``sched_req_ready`` for one cycle and gives the freed slot to the port that has waited
-       longest. A port with a packet in progress sends a cell at least once in 8 cycles, and RTL
-       assertions check this bound and the first-cell latency.
-     - ``starvation`` (planned): ``max_continuing_wait_cycles`` with mixed lengths.
+     - A continuing engine at its bound goes ahead of first cells. The slice plans holes in the
+       request stream by lowering ``sched_req_ready`` for a cycle, so that the freed slot goes to
+       the engine that nears its bound. RTL assertions check the bound for packets in progress and
+       the first-cell latency.
+     - ``starvation``: ``max_continuing_wait_cycles`` with one-cell packets and then mixed
+       lengths beside the jumbo packet. The RTL assertions act in every run.
    * - S2
      - Each source has one lane and no queue per slice. Source 0 repeats records for slices A A B B
        and source 1 repeats A B B A, so each slice gets four cells in six cycles (0.67 per cycle)
        where eight 200G ports need 0.92.
      - serious
      - A queue for each source and slice pair ahead of the slice arbiters, its depth set by a cycle
-       model with random destinations, and its area in the top's estimate.
-     - ``random_dest`` (planned): ``random_enqueue_cells_per_cycle`` at least 0.92.
+       model with random destinations. Its area takes the top past its planned size, which the plan
+       records as an open miss.
+     - ``random_dest``: ``random_enqueue_cells_per_cycle``.
    * - S3
      - All eight ports share one request lane with one ready bit and an in-order skid. A request for
        busy port 0 waits at the head, and idle port 1 behind it waits up to 36 cycles (about 288
@@ -138,8 +144,9 @@ A second reading of the plan found five more cases, again by reading alone.
      - Each engine has its own request places, enough to cover the status lag, and a registered
        ready bit per port (``qstat_port_ready``) that the scheduler must obey. An RTL assertion
        checks that no engine's places overflow.
-     - ``directed`` (planned): a request for an idle port while other ports are busy, with the latency figure.
-       The bench scheduler keeps the rule in every run.
+     - ``directed``: one new port among seven streaming, with the latency figure. Every run fails
+       when the bench's scheduler sends a request for a port whose ``qstat_port_ready`` bit is low,
+       and the RTL assertion acts in every run.
    * - S4
      - The loops begin and end at macro pins. In capture the read data is unknown and the read
        address reaches a macro pin with no scan flop observing it, and BIST bypasses the lane select,
@@ -148,7 +155,7 @@ A second reading of the plan found five more cases, again by reading alone.
      - Test points are planned with the scan insertion and are not built yet: a scan-mode leg from a
        scanned register at each lane and half select, and scanned observation registers on the
        collar mux outputs, both timed in capture.
-     - Planned: the scan shift simulation and capture timing after scan insertion.
+     - The scan shift simulation and capture timing after scan insertion (not yet run).
    * - S5
      - The egress holds cells 5 to 7 when ``core_rst_n`` pulses. The slice restarts with all 1,024
        cells free, the egress then releases head 5 tail 7, and the cells are issued twice.
@@ -156,4 +163,6 @@ A second reading of the plan found five more cases, again by reading alone.
      - A core reset revokes every pointer issued on ``alloc_`` or ``deq_``. The buffer writer and the
        egress are reset with the block and discard their pointers before any ready rises. The
        integration notes state the rule.
-     - ``resets``: an assertion that no revoked pointer is enqueued or released after a core reset.
+     - ``resets``: core resets in mid-traffic and across register requests. After each, the
+       reference model expects cells 0 to 1,023 in order, and every run fails on a pointer issued
+       while it is held.

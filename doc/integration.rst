@@ -60,15 +60,18 @@ Scheduler
 
 Each slice takes at most one request per cycle on its ``sched_req_`` lane. The scheduler must send a
 request for port *p* of slice *s* only in a cycle in which ``qstat_port_ready``\ [8\ *s* + *p*] is
-high, and only while ``sched_req_ready`` of that slice is high. ``sched_req_ready`` can fall for
-single cycles, which gives a port with a packet in progress its share of the lane, so keep the
-request or choose another in the next cycle. Under this rule no request waits behind another port.
+high, and the request is taken when ``sched_req_ready`` of that slice is also high. While the bit
+stays high, the scheduler can send a request for that port in every cycle. ``sched_req_ready`` falls
+for a cycle at a time to give a port with a packet in progress its share of the lane, and for longer
+after ``deq_ready`` was low, so keep the request or choose another in the next cycle. Under this
+rule no request waits behind another port.
 
 ``qstat_nonempty`` and ``qstat_port_ready`` lag the requests that they reflect. A request that finds
 its queue empty is dropped and counted. The lag and the rule for a request that is sure to find a
 packet are given under Scheduler requests and queue status in the Ashland-QM interface. The
 scheduler's selection loop runs through ``sched_req_`` and ``qstat_``, and the block leaves it 65% of
-the period outside.
+the period outside. The latency bound for the first cell of an idle port holds only while the
+egress keeps ``deq_ready`` high, as Dequeue in the Ashland-QM interface states.
 
 
 Register ring

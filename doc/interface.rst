@@ -24,7 +24,7 @@ Name                  Value                   Meaning
 ``SLICES``            8                       slices ``u_slice0`` to ``u_slice7``
 ``PORTS_PER_SLICE``   8                       egress ports per slice
 ``SOURCES``           8                       ingress sources (pipelines of the buffer writer)
-``QUEUES_PER_SLICE``  32                      parameter of ``ashland_qm`` and ``qm_slice``, 24, 32 or 40
+``QUEUES_PER_SLICE``  32                      queues per slice, 24, 32 or 40, set in ``qm_pkg``
 ``CLASSES``           ``QUEUES_PER_SLICE``/8  classes per port (3, 4 or 5)
 ``CELLS``             1,024                   cells per slice, so a cell pointer has 10 bits
 cell size             256 bytes
@@ -38,12 +38,13 @@ must be below ``CLASSES``. A cell pointer is only meaningful together with its s
 The top's lane signals are flat packed vectors. Lane *i* of a field of width *W* occupies bits
 [*i*\ ·\ *W* +: *W*], and lane *i* is source *i* on ``enq_`` and slice *i* on the other lanes.
 
-The top has these parameters:
+``QUEUES_PER_SLICE`` is set once, as ``SLICE_QUEUES`` in the package ``qm_pkg``, and is the default
+of the slice's parameter ``QUEUES_PER_SLICE``. The top has no such parameter, because it instantiates
+the hardened slice without a parameter override. The top has these parameters:
 
 ====================  =================  ===========================================================
 Parameter             Default            Meaning
 ====================  =================  ===========================================================
-``QUEUES_PER_SLICE``  32                 passed to the slices
 ``NODE_ID``           0                  node number of the block on the register ring
 ``VOQ_DEPTH``         4                  entries of each queue between an ingress source and a slice
 ``IDCODE``            ``32'h0A51_D0C1``  value of the TAP's IDCODE register, bit 0 set
@@ -134,7 +135,7 @@ without a reset can be unknown in four-state simulation while the valid is low.
 ==============  ============================================================================================================================================================================================
 Lane            Path inside the top
 ==============  ============================================================================================================================================================================================
-``enq_``        ingress register at the west edge, a queue of ``VOQ_DEPTH`` records for each source and slice, one round-robin arbiter per slice, admission, pipeline registers along the spine to the slice
+``enq_``        ingress register at the west edge, a queue of ``VOQ_DEPTH`` records for each source and slice, one arbiter per slice, admission, pipeline registers along the spine to the slice
 ``alloc_``      two-entry FIFO at the west edge
 ``deq_``        wires from the slice's output registers to the east pins, ``deq_ready`` wired back
 ``rel_``        two-entry FIFO at the east edge
@@ -155,10 +156,18 @@ Each record carries one cell. The buffer writer must keep these rules:
 * ``enq_cell`` is a pointer that the slice of ``enq_port`` issued on ``alloc_`` after the last core
   reset, and each issued pointer is enqueued once.
 
+Records that break these rules are not checked. Two cases have a defined outcome. A packet whose
+class is ``CLASSES`` or more is never linked into a queue, so its cells stay out of the pool and its
+charge stays on the admission counters until the next core reset. A packet with ``enq_length`` 0 is
+walked as one cell, but admission charges it nothing, so its release takes one cell more off the
+counters than was charged.
+
 Records of one source for one slice reach that slice in the order sent. Each slice takes one record
-per cycle, chosen round robin among the sources that have one for it, and a record for a busy slice
-does not hold back the same source's records for other slices until its queue of ``VOQ_DEPTH``
-records is full. The ``enq_ready`` of a source can fall while that queue is full.
+per cycle from the sources that have one for it. Its arbiter serves full queues first, because a
+full queue stalls its source, and makes a plain round-robin choice in every eighth cycle, so that no
+source waits without bound. A record for a busy slice does not hold back the same source's records
+for other slices until its queue of ``VOQ_DEPTH`` records is full. The ``enq_ready`` of a source can
+fall while that queue is full.
 
 A packet is linked into its queue when its last cell reaches the slice. Packets of one source keep
 their order within a queue. Packets of different sources in one queue are ordered by the arrival of
@@ -171,15 +180,25 @@ Admission
 Admission decides on the whole packet at its first cell. For a packet of *n* cells it checks the
 counter of the packet's port, the counter of its slice and the block counter, and admits the packet
 when each counter plus *n* stays within its threshold (see `Top registers`_). An admitted packet adds
-*n* to all three counters at once, and its release subtracts ``rel_cells`` from them. A release
-lowers the counters a few cycles after the slice takes it from the top's FIFO, and admission uses the
-higher count until then. A testbench that predicts drops must therefore accept either decision for a
-packet that fits only when the most recent releases are counted.
+*n* to all three counters at once, and its release subtracts ``rel_cells`` from them.
 
 Each slice's admission handles the records for that slice one at a time in crossbar order, so the
-port and slice thresholds are never exceeded. The block check uses the block counter from one cycle
-earlier and does not see the packets that the other slices admit in the same cycle. The block
-counter can therefore exceed its threshold by at most eight packets of 64 cells (512 cells).
+port and slice thresholds are never exceeded. Every packet is added to the block counter one cycle
+before its decision, so the block check misses only the packets that other slices decide in the
+same cycle. The block counter can therefore exceed its threshold by at most eight packets of 64
+cells (512 cells).
+
+In three cases admission counts more cells than are held, and so drops more than the counters'
+final values would explain:
+
+* A release reaches the port and slice counters 3 cycles, and the block counter 4 cycles, after the
+  slice takes it from the top's FIFO.
+* A dropped packet stays on the block counter for a few cycles after its decision.
+* A packet whose decision waits behind a stalled slice counts its own cells twice in the block check
+  while it waits.
+
+A testbench that predicts drops must therefore accept either decision for a packet that fits only
+when these cells are left out.
 
 Every cell of a dropped packet still reaches its slice, marked as dropped. The slice returns it to
 its free pool at once, links nothing and counts it in ``DROPPED_CELLS``. The top counts the dropped
@@ -199,31 +218,40 @@ Scheduler requests and queue status
 -----------------------------------
 
 ``qstat_nonempty`` shows, for each queue, whether it holds a packet that no accepted request has
-claimed. The scheduler must keep this rule:
+claimed. ``qstat_port_ready``\ [8\ *s* + *p*] is high whenever the engine of port *p* in slice *s*
+can take another request. The scheduler must keep this rule:
 
 * A request for port *p* of slice *s* is sent only in a cycle in which ``qstat_port_ready``\ [8\ *s*
   + *p*] is high at the top pins.
 
-A request that breaks the rule can overflow the port's request places in the slice, and the result
-is not defined (an assertion in the RTL reports it). Under the rule, a request never waits behind a
-request for another port.
+The scheduler may send one request for port *p* in each cycle in which the bit is high, and one port
+can receive a request in every cycle while its packets are one cell long. Under the rule, a request
+never waits behind a request for another port. A request that breaks the rule waits in the slice
+until its port has room and holds up the requests behind it, so the bounds under `Dequeue`_ no
+longer hold.
 
 Each accepted request claims the head packet of the queue (``sched_req_port``, ``sched_req_class``).
 Requests for one port are served in the order accepted, and each packet is sent whole before the
 next packet of that port starts. A request that finds its queue empty is dropped and counted in
-``EMPTY_REQUESTS``, and nothing leaves on ``deq_`` for it. One queue can be requested in each cycle.
+``EMPTY_REQUESTS``, and nothing leaves on ``deq_`` for it. A request for a class of ``CLASSES`` or
+more counts as a request for an empty queue. One queue can be requested in each cycle.
 
-A request accepted in cycle *t* is reflected in ``qstat_nonempty`` and ``qstat_port_ready`` at the
-top pins from cycle *t*\ +5 on. When ``qstat_nonempty`` of a queue is high in cycle *t* and no other
-request for that queue was accepted in cycles *t*\ -4 to *t*\ -1, a request for it accepted in cycle
-*t* is sure to claim a packet. A newly linked packet shows in ``qstat_nonempty`` a few cycles after
-its last cell reaches the slice. Outside reset and BIST, ``qstat_port_ready`` of a port is high in
-cycle *t* when no request for that port was accepted in cycles *t*\ -8 to *t*\ -1 and the last cell of
-every packet claimed for it left on ``deq_`` before cycle *t*\ -4.
+The status bits lag the events that they reflect:
 
-``sched_req_ready`` is low in reset and in BIST. It can also fall for single cycles to leave a slot
-for a port that has a packet in progress (see `Dequeue`_). A request that is not taken can be kept
-or replaced in the next cycle.
+* A request accepted in cycle *t* claims its packet in cycle *t*\ +2, which shows in
+  ``qstat_nonempty`` at the top pins from cycle *t*\ +4 on.
+* A packet shows in ``qstat_nonempty`` at the top pins 4 cycles after the slice takes its last
+  cell. The delay from the ``enq_`` pins to the slice depends on the crossbar and is not fixed.
+* When ``qstat_nonempty`` of a queue is high at the top pins in cycle *t* and no other request for
+  that queue was accepted in cycles *t*\ -3 to *t*\ -1, a request for it accepted in cycle *t* is
+  sure to claim a packet.
+* Outside reset and BIST, ``qstat_port_ready`` of a port is high in cycle *t* when no request for
+  that port was accepted in cycles *t*\ -4 to *t*\ -1 and every packet claimed for it showed its
+  last cell on ``deq_`` before cycle *t*.
+
+``sched_req_ready`` is low in reset and in BIST. It also falls for a cycle at a time to leave a slot
+for a port that has a packet in progress, and it stays low while a first packet waits for the lane
+(see `Dequeue`_). A request that is not taken can be kept or replaced in the next cycle.
 
 Dequeue
 -------
@@ -233,15 +261,26 @@ order they were enqueued, with ``deq_start`` on the first and ``deq_end`` on the
 one-cell packet). Cells of different ports of a slice interleave, with two guarantees:
 
 * A request to an idle port, that is a port with no packet in progress or waiting, has the first
-  cell of its packet on ``deq_`` at most 6 cycles after the cycle in which the request is accepted,
-  provided that ``deq_ready`` of the lane stays high. The first cell counts when ``deq_valid``
-  shows it, whatever ``deq_ready`` does in that cycle.
+  cell of its packet on ``deq_`` at most 6 cycles after the cycle in which the request is accepted.
+  The bound holds when ``deq_ready`` of the lane has been high for the 12 cycles before that cycle
+  and stays high until the first cell shows, so a request accepted soon after ``deq_ready`` was
+  low can take longer. The first cell counts when ``deq_valid`` shows it, whatever ``deq_ready``
+  does in that cycle.
 * A port with a packet in progress, whose first cell has left and whose last has not, sends a cell
-  at least once in any 8 consecutive cycles in which ``deq_ready`` is high.
+  at least once in any 8 consecutive cycles while ``deq_ready`` stays high. Cycles in which the
+  lane cannot take a cell, because ``deq_ready`` was low and the slice's three-cell output queue has
+  not yet drained, are not counted.
 
-First cells of idle ports go ahead of continuing cells. When a continuing port nears its bound, the
-slice lowers ``sched_req_ready`` for one cycle, and the slot that this leaves goes to the port that
-has waited longest. While ``deq_ready`` is low the lane holds its cell and no cell is lost.
+In each cycle the slice gives its one walk slot to the first of these that has a cell:
+
+#. a continuing port that would otherwise exceed its bound,
+#. a first packet that waits because the lane could not take it when it was claimed,
+#. the first cell of a request for an idle port, claimed in that cycle,
+#. the continuing port that has waited longest.
+
+To keep a slot free for continuing ports, the slice lowers ``sched_req_ready`` for a cycle when a
+continuing port nears its bound. While ``deq_ready`` is low the lane holds its cells and no cell is
+lost.
 
 Release
 -------
@@ -250,9 +289,9 @@ The egress releases each packet whole on the lane of its slice, after the last c
 has been transferred on ``deq_``. ``rel_head`` and ``rel_tail`` are the first and last cells as they
 left, ``rel_port`` is the packet's local port and ``rel_cells`` the number of cells released.
 Releases can come in any order and after any delay. For a packet that ended with ``deq_error``, the
-tail is the cell that carried the error and ``rel_cells`` counts the cells received. ``rel_ready``
-falls when the slice cannot take another released chain. The released cells become free and can be
-issued again.
+tail is the cell that carried the error and ``rel_cells`` counts the cells received. The released
+cells become free and can be issued again. ``rel_ready`` falls only in reset, in BIST, or while the
+slice's ring of 16 free chains could overflow.
 
 
 Register ring
@@ -318,19 +357,20 @@ Address     Name                      Access   Content
 0x40 + *q*  ``QUEUE_PACKETS``\ [*q*]  RO       [10:0] packets in local queue *q*
 ==========  ========================  =======  =======================================================================================================
 
-``FREE_CELLS`` counts the cells that the slice can still issue. It drops by one for each pointer
-transferred on the slice's ``alloc_`` pins and rises by the cells of each release and each dropped
-record. Pointers waiting in the top's allocation FIFO count as issued. In service (``STATUS``\ [0])
-means that the core domain is out of reset and ``bist_mode`` is low. Both halves of ``LOST_CELLS``
-are cleared by a write.
+``FREE_CELLS`` counts the cells that the slice can still issue. It is 1,024 after reset, drops by
+one for each pointer transferred on the slice's ``alloc_`` pins, rises by ``rel_cells`` for each
+release that the slice takes and rises by one for each dropped record. Pointers waiting in the top's
+allocation FIFO count as issued. Cells abandoned after an uncorrectable allocation link stay in the
+count although the slice can no longer issue them. In service (``STATUS``\ [0]) means that the core
+domain is out of reset and that BIST has not been started since the last core reset. Both halves of
+``LOST_CELLS`` are cleared by a write.
 
 A write to ``ECC_INJECT_CELL`` or ``ECC_INJECT_PKT`` with a nonzero mask stores the mask and sets the
-armed bit. The next link write of that kind in the slice is made with its codeword XORed with the
-mask, in both copies for a cell link, and the armed bit then clears. A write with a zero mask disarms
-the register. Mask bit *i* flips codeword bit *i*, so bits [10:0] of the cell mask and [23:0] of the
-packet mask hit data bits and the rest hit check bits (see `Link memories`_). The next cell-link
-write is an enqueue write or, when releases outrun allocation, a chain join, so you should stop
-releases on that slice while you inject.
+armed bit. The next link write of that kind that the enqueue makes in the slice is made with its
+codeword XORed with the mask, in both copies for a cell link, and the armed bit then clears. Chain
+joins never take the mask. A write with a zero mask disarms the register. Mask bit *i* flips
+codeword bit *i*, so bits [10:0] of the cell mask and [23:0] of the packet mask hit data bits and
+the rest hit check bits (see `Link memories`_).
 
 Top registers
 -------------
@@ -486,17 +526,17 @@ a packet-link write at the tail while the head's link is read (head equal to tai
 link write and read of the same word or entry in one cycle                          the read returns the old entry and the logic that needs the new one bypasses it, so no link is lost
 a chain join and the allocation read of the same entry                              cannot happen, because a join never writes into the chain that allocation is reading
 a chain join and an enqueue write in one bank                                       the join waits
-two sources start packets for one port in one cycle                                 the slice's arbiter takes them round robin, admission checks them in that order, and either may be the one dropped when only one fits
-several slices admit packets in one cycle                                           each checks the block counter from one cycle earlier, with the overshoot bound given in `Admission`_
-a first cell and a continuing cell for the walk slot                                the first cell goes ahead, within the bound given in `Dequeue`_
+two sources start packets for one port in one cycle                                 the slice's arbiter takes them one at a time, admission checks them in that order, and either may be the one dropped when only one fits
+several slices admit packets in one cycle                                           each block check misses the packets that the other slices decide in the same cycle, within the overshoot bound given in `Admission`_
+a first cell and a continuing cell for the walk slot                                the first cell goes ahead unless the continuing port is at its bound, in the order given in `Dequeue`_
 requests for different ports                                                        served independently under the ``qstat_port_ready`` rule
 a request finds its queue empty                                                     dropped and counted in ``EMPTY_REQUESTS``
 uncorrectable cell link in a walk                                                   the cell goes out with ``deq_end`` and ``deq_error``, the rest of the packet is lost and counted in ``LOST_CELLS``\ [15:0], and the port goes on with its next packet
-uncorrectable packet link                                                           the head packet whose link failed stays in the queue as its only packet, the packets after it are lost and counted in ``LOST_CELLS``\ [31:16]
-uncorrectable cell link in allocation                                               the cell is issued and the rest of its free chain is abandoned
+uncorrectable packet link                                                           the head packet whose link failed stays in the queue as its only packet, and the packets after it, including one linked in the same cycle, are lost and counted in ``LOST_CELLS``\ [31:16]
+uncorrectable cell link in allocation                                               the cell is issued, and the rest of its free chain is abandoned until the next core reset and is not counted in ``LOST_CELLS``
 corrected link                                                                      the corrected value is used and the read is counted
 a counter clear and an increment in one cycle                                       the counter reads 1 afterwards
-BIST started while traffic runs                                                     all readies and valids towards the lanes fall at once, transfers in flight are lost, and the block stays out of service until the next core reset, which revokes every pointer
+BIST started while traffic runs                                                     all readies and valids towards the lanes fall within two cycles after the block enters BIST mode, transfers in flight are lost, and the block stays out of service until the next core reset, which revokes every pointer
 a BIST start while BIST runs                                                        the run starts again from the beginning
 a core reset while BIST runs                                                        the run stops, the results are cleared and the block returns to service
 ==================================================================================  ==============================================================================================================================================================================
@@ -538,6 +578,7 @@ Port                                                      Dir  Width            
 ``rel_valid``                                             in   1                     as at the top
 ``rel_ready``                                             out  1                     from a register
 ``rel_head``, ``rel_tail``                                in   10                    first and last cell of the released packet
+``rel_cells``                                             in   7                     cells released, 1 to 64, added to ``FREE_CELLS``
 ``sched_req_valid``                                       in   1                     request, taken whenever it is high
 ``sched_req_ready``                                       out  1                     from a register
 ``sched_req_port``, ``sched_req_class``                   in   3                     local port and class
@@ -547,7 +588,7 @@ Port                                                      Dir  Width            
 ``reg_write``                                             in   1                     write when high
 ``reg_addr``                                              in   8                     word address in the slice
 ``reg_wdata``                                             in   32                    write data
-``reg_ack``                                               out  1                     one-cycle pulse, at most 4 cycles after ``reg_valid``
+``reg_ack``                                               out  1                     one-cycle pulse, 2 cycles after ``reg_valid``
 ``reg_rdata``                                             out  32                    read data with ``reg_ack``, 0 for a write
 ``bist_mode``                                             in   1                     selects the BIST side of the collars and takes the slice out of service until core reset
 ``bist_start``                                            in   1                     one-cycle pulse that starts March C- on the eight macros
@@ -562,14 +603,15 @@ The slice differs from the top in these points:
 * A request on the slice's ``sched_req_`` pins is taken in each cycle in which
   ``sched_req_valid`` is high. The top raises it only for a request accepted at the top pins, that
   is while its register copy of the slice's ``sched_req_ready`` is high, so the slice must keep a
-  request that arrives one cycle after the slice ready fell. A two-entry skid does this.
+  request that arrives one cycle after the slice ready fell. A two-entry skid does this, followed
+  by a lookup register that takes one request per cycle.
 * The slice's ``qstat_nonempty``, ``qstat_port_ready`` and ``sched_req_ready`` lead the top's pins by
   one cycle.
 * ``enq_drop`` marks each record of a dropped packet. The slice returns the cell to its free pool as
   a one-cell chain and touches no link or queue. ``enq_source`` tells the open packets of the sources
   apart, one open packet per source.
-* ``enq_ready`` falls only in reset, in BIST, or while the free-cell manager cannot take another
-  dropped cell or released chain.
+* ``enq_ready`` falls only in reset, in BIST, or while the slice's ring of 16 free chains could
+  overflow, because each dropped record adds a chain to it.
 * ``sched_req_`` and ``deq_`` pass the top without registers, so the latency and starvation bounds
   hold at the slice pins as at the top.
 
@@ -581,16 +623,16 @@ Performance
 
 The testbench measures these figures, and the top's limits hold the goals.
 
-==================================  =======================================================================  ==================================
-Figure                              Run                                                                      Goal
-==================================  =======================================================================  ==================================
-``enqueue_cells_per_cycle``         workload                                                                 at least 1.0 per slice
-``dequeue_cells_per_cycle``         workload                                                                 at least 1.0 per slice
-``hot_port_cells_per_cycle``        hot_port, one port streaming 36-cell packets                             at least 1.0
-``random_enqueue_cells_per_cycle``  random_dest, each source offering a cell in each cycle to random slices  at least 0.92 per slice
-``idle_dequeue_latency_cycles``     all runs that measure it                                                 the latency bound in `Dequeue`_
-``max_continuing_wait_cycles``      starvation                                                               the starvation bound in `Dequeue`_
-==================================  =======================================================================  ==================================
+==================================  ===================================================================================  ==================================
+Figure                              Run                                                                                  Goal
+==================================  ===================================================================================  ==================================
+``enqueue_cells_per_cycle``         workload                                                                             at least 1.0 per slice
+``dequeue_cells_per_cycle``         workload                                                                             at least 1.0 per slice
+``hot_port_cells_per_cycle``        hot_port, one port streaming 36-cell packets                                         at least 1.0
+``random_enqueue_cells_per_cycle``  random_dest, each source offering a one-cell packet in each cycle to a random slice  at least 0.92 in every slice
+``idle_dequeue_latency_cycles``     all runs that measure it                                                             the latency bound in `Dequeue`_
+``max_continuing_wait_cycles``      starvation                                                                           the starvation bound in `Dequeue`_
+==================================  ===================================================================================  ==================================
 
 The workload measures windows of at least 2,000 cycles at 1, 2 and 36 cells a packet, in which all
 sources send packets of one common length, aligned, and all sources change their slice on the same

@@ -13,40 +13,59 @@ in the Ashland-QM interface.
 Levels
 ======
 
-=====  ==============  ============================  ================
-Level  Module          Instances                     Cells (estimate)
-=====  ==============  ============================  ================
-top    ``ashland_qm``  1                             14,000
-slice  ``qm_slice``    ``u_slice0`` to ``u_slice7``  24,000 each
-=====  ==============  ============================  ================
+=====  ==============  ============================  =============  ===============
+Level  Module          Instances                     Planned cells  First synthesis
+=====  ==============  ============================  =============  ===============
+top    ``ashland_qm``  1                             14,000         43,171
+slice  ``qm_slice``    ``u_slice0`` to ``u_slice7``  24,000 each    24,128 each
+=====  ==============  ============================  =============  ===============
 
 Slice *s* serves egress ports 8\ *s* to 8\ *s*\ +7. The slices are instantiated one per line rather
 than in a generate loop, so that names in the netlist and the parasitics stay plain. Each slice is
 placed and routed once and used eight times as an abstract.
 
 The slice is sized by the parameter ``QUEUES_PER_SLICE`` (24, 32 or 40, that is three to five
-classes for each of eight ports). 32 is planned. Queue state is held in flops and is the part of the
-slice that grows with this parameter, while throughput does not depend on it. The value is set after
-the first synthesis to the one that brings a slice nearest 24,000 cells.
+classes for each of eight ports), which the package ``qm_pkg`` sets for both levels. Queue state is
+held in flops and is the part of the slice that grows with this parameter, while throughput does not
+depend on it. The value is the one that brings a slice nearest 24,000 cells at the first synthesis,
+which used the ASAP7 slow corner with RVT and SLVT cells:
+
+====================  ================  ===========
+``QUEUES_PER_SLICE``  Classes per port  Slice cells
+====================  ================  ===========
+24                    3                 21,490
+32                    4                 24,128
+40                    5                 26,794
+====================  ================  ===========
+
+``QUEUES_PER_SLICE`` therefore stays at 32.
+
+The top misses its planned size. Its first synthesis, with ``VOQ_DEPTH`` 4, has 43,171 cells, three
+times the 14,000 planned and above the top's sign-off limit of 28,000 cells. The cause is the queues
+between each ingress source and each slice, which finding S2 of the Ashland-QM design review added
+after the estimate was made. They hold 8,192 of the top's 14,360 flops, and each entry of depth
+costs about 2,048 flops (64 queues of a 32-bit record). This is a miss of the planned size, and it
+is still to be resolved.
 
 
 Slice
 =====
 
-=================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================
+=================  ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Unit               Function
-=================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================
+=================  ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 enqueue unit       Takes one cell record per cycle from the top. Keeps one open packet for each of the eight ingress sources, links each cell to the previous cell of its packet, and links the packet into its queue when the last cell arrives. Returns each cell of a dropped packet to the free-cell manager at once, as a one-cell chain that needs no link write.
-free-cell manager  Issues one pointer per cycle on ``alloc_``, first from a counter after reset and then from a FIFO of released chains (first and last cell), walking each chain through the allocation copy of the cell links. Past half full, allocation parks the chain it is walking and takes the newest released chain, so that chains are used as they arrive. Two queued chains are joined by one link write only when releases outrun allocation.
+free-cell manager  Issues one pointer per cycle on ``alloc_`` through a two-entry output stage. After reset the pointers come from a counter (0 to 1,023), then from a ring of 16 released and dropped chains (first and last cell), newest first, each walked through the allocation copy of the cell links. When the ring holds 8 chains, allocation parks the chain it is walking and takes the newest, so that chains are used as they arrive. At 10 chains the two oldest are joined by one link write, which yields to an enqueue write in the same bank. ``enq_ready`` and ``rel_ready`` fall only when the ring could overflow.
 queue state        Flops for each queue: head packet (head cell and length), the next packet prefetched from the packet link, the tail packet and the packet count. Drives ``qstat_nonempty``.
-request skid       Holds up to two requests from the single ``sched_req_`` lane, covering the one-cycle lag of the top's copy of ``sched_req_ready``.
-dequeue engines    Eight, one per port, each with request places of its own. An engine walks the cells of its packets through the walk copy. Drives ``qstat_port_ready``.
-walk arbiter       Grants the walk read port and the ``deq_`` output register to one engine per cycle. First cells of idle ports go first, and a continuing engine near its wait bound gets a slot that the slice frees by lowering ``sched_req_ready`` for one cycle.
-SEC-DED            An encoder on each link write and a decoder on each link read. Counts corrected and uncorrectable errors, and injects an error mask into the next write for tests.
+request skid       Two entries and a lookup register on the single ``sched_req_`` lane. The entries keep the requests that arrive under the one-cycle-old copy of ``sched_req_ready`` in the top, and the lookup register looks up and pops one queue per cycle.
+dequeue engines    Eight, one per port. Each holds its current packet and four request places, and walks the cells of its packets through the walk copy.
+walk arbiter       Grants the walk read port to one engine per cycle (see `Requests and latency`_). Plans the cycles in which ``sched_req_ready`` is lowered to leave a slot for continuing engines, and drives ``qstat_port_ready``.
+output lane        A three-entry queue that drives ``deq_`` from registers and holds the cells in flight while ``deq_ready`` is low.
+SEC-DED            An encoder on each link write and a decoder on each link read. Counts corrected and uncorrectable errors, and injects an error mask into the next enqueue link write for tests.
 link memories      Eight macro wrappers, each with a BIST collar (input muxes, read comparator, fail flag, first failing address).
 BIST sequencer     March C- on the eight macros at once, started and read by the top.
 slice registers    Counters and controls on the core-clock register bus ``reg_``.
-=================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================
+=================  ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 
 Memories
@@ -119,7 +138,7 @@ Top
 Unit                 Function
 ===================  ============================================================================================================================================================================================
 ingress registers    Register ``enq_`` at the west edge, one record per source.
-enqueue crossbar     A queue of ``VOQ_DEPTH`` records for each source and slice, one round-robin arbiter per slice over the eight sources, and pipeline registers along the spine to the slices.
+enqueue crossbar     A queue of ``VOQ_DEPTH`` records for each source and slice, one arbiter per slice over the eight sources, and pipeline registers along the spine to the slices.
 admission            One per slice in the path to the slice. Charges a packet's cells at its first cell against the port, slice and block counters and their thresholds, and marks the cells of a dropped packet.
 return paths         ``alloc_`` through a two-entry FIFO at the west edge, ``rel_`` through a two-entry FIFO at the east edge, ``deq_`` as wires from the slices to the east pins.
 scheduler paths      ``sched_req_`` as buffered wires from the east pins to a register at each slice pin. ``qstat_`` and ``sched_req_ready`` from top registers beside the east pins, one cycle behind the slice.
@@ -129,10 +148,28 @@ BIST controller      On ``core_clk``. Starts the eight slice sequencers, gathers
 reset synchronizers  One for each clock domain in the top, and one in each slice for ``core_clk``.
 ===================  ============================================================================================================================================================================================
 
-``VOQ_DEPTH`` is sized by a cycle model of the crossbar with eight sources offering a record in each
-cycle to random slices, so that each slice takes at least 0.92 records per cycle. That figure is
-what eight 200G ports need at 1.74 Tb/s per slice (1.6/1.74). The default depth is 4, and the
-queues are part of the top's cell estimate.
+``VOQ_DEPTH`` is sized by a cycle model of the crossbar with eight sources offering a one-cell
+packet in each cycle to random slices, so that each slice takes at least 0.92 records per cycle.
+That figure is what eight 200G ports need at 1.74 Tb/s per slice (1.6/1.74). Each slice arbiter
+serves full queues first, because a full queue stalls its source, and makes a plain round-robin
+choice in every eighth cycle, so that no queue waits without bound. A record that its arbiter picks
+at once reaches the slice pins about 6 cycles after it enters at the ``enq_`` pins. The model gives
+these records per cycle:
+
+=================  =============  ================  ============
+Arbiter            ``VOQ_DEPTH``  Mean over slices  Lowest slice
+=================  =============  ================  ============
+plain round robin  4              0.923             0.917
+full queues first  3              0.926             0.920
+full queues first  4              0.946             0.940
+=================  =============  ================  ============
+
+Depth 3 meets the goal with no margin in the lowest slice, so the default depth is 4. The pattern of
+finding S2 of the design review, one source sending to slices A A B B and another A B B A, reaches
+one record per cycle. With random 36-cell packets a slice takes only about 0.55 records per cycle in
+the model, because a whole packet goes to one slice and no short queue absorbs it. The throughput
+workload avoids this by moving all sources on the same cycle. The model is not part of the
+repository, and the ``random_dest`` run of the testbench measures the RTL against the same goal.
 
 
 Floorplan
@@ -180,9 +217,10 @@ die, four slices and three channels wide, two rows and the spine high  about 530
 spine                                                                  about 30 um high
 =====================================================================  ===============================
 
-The spine then has room for the top's 14,000 cells (about 2,100 um2) and its buffers. The longest
-spine route, from the east edge to the pins of slice 0 or 4, is about 430 um. The first full pass
-replaces these figures.
+The spine was sized for the top's planned 14,000 cells (about 2,100 um2) and its buffers. At the
+first synthesis the top has three times as many cells (about 6,500 um2), which is part of the open
+size miss described under `Levels`_. The longest spine route, from the east edge to the pins of
+slice 0 or 4, is about 430 um. The first full pass replaces these figures.
 
 
 Clocks
@@ -260,31 +298,10 @@ eight slices, and the review of the plan showed that a slice register cannot rea
 that time (R4). So ``qstat_`` and ``sched_req_ready`` come from top registers beside the east pins, and
 ``sched_req_`` goes to a register at the slice pin.
 
-The slice budgets are derived from these. Each slice share includes the 30 ps setup uncertainty, and
-the slice is constrained with an external delay of the period less its share. Where the top has a
-register at one end of the crossing, the rest of the cycle belongs to the top.
-
-=================================================================  ==================  ==============  ==========================================================
-Slice ports                                                        Share in the slice  External delay  Left for the top
-=================================================================  ==================  ==============  ==========================================================
-``sched_req_valid``, ``_port``, ``_class`` in                      70 ps               1,106 ps        341 ps of the 411 ps for the spine
-``sched_req_ready``, ``qstat_nonempty``, ``qstat_port_ready`` out  300 ps              876 ps          876 ps to the register beside the east pins
-``deq_`` out, ``deq_ready`` in                                     250 ps              926 ps          456 ps of the 706 ps for the spine
-``rel_`` in, ``rel_ready`` out                                     300 ps              876 ps          876 ps to or from the FIFO at the east edge
-``alloc_`` out, ``alloc_ready`` in                                 300 ps              876 ps          876 ps to or from the FIFO at the west edge
-``enq_`` in                                                        600 ps              576 ps          576 ps from the last spine register, placed near the slice
-``enq_ready`` out                                                  300 ps              876 ps          876 ps to the crossbar
-``reg_`` in and out                                                300 ps              876 ps          876 ps to or from the register bus master
-``bist_mode``, ``bist_start``, ``bist_select`` in                  500 ps              676 ps          676 ps from the BIST controller at mid-width
-``bist_done``, ``bist_fail``, ``bist_fail_addr`` out               300 ps              876 ps          876 ps to the BIST controller
-``scan_in``, ``scan_out`` in ``shift``                             2 ns                8 ns            lockup latch at the crossing
-``scan_en`` in ``shift``                                           5 ns                5 ns            tree from the south pin
-=================================================================  ==================  ==============  ==========================================================
-
-``sched_req_`` is the tightest crossing. The 70 ps share leaves 40 ps for a flop at the pin and its
-setup, and the spine gets the rest. The other crossings have a register at each end and far more room.
-``core_rst_n`` goes only to the slice's synchronizer and is asynchronous, and ``scan_mode`` is static.
-These shares are a first split, and flat timing across the hierarchy checks them.
+The slice is constrained with an external delay at each port for the part of the path that lies in
+the top. Ashland-QM slice port budgets derives these delays from the budgets above and lists them.
+``sched_req_`` is the tightest crossing, because it has no register in the top. Flat timing across
+the hierarchy checks the split.
 
 
 Hold on macro inputs
@@ -299,16 +316,54 @@ never on the late path from the read data. The late path cannot fail hold, becau
 macro access time.
 
 
-Latency
-=======
+Requests and latency
+====================
 
-A request to an idle port has its first cell leave the block within six cycles. A first cell needs no
-walk read, because its pointer is in the queue state, so it leaves at a fixed depth from the pins: the
-east-pin wires and the register at the slice pin, the skid and the queue lookup, the engine and the
-grant, and the ``deq_`` output register. The design aims at 3 or 4 cycles. The walk arbiter keeps
-this depth when several idle ports start together, because the slice takes at most one request per
-cycle, and it keeps the starvation bound for continuing ports by lowering ``sched_req_ready`` for one
-cycle when a continuing engine nears its bound.
+The pointer of a first cell comes from the queue state and not from a walk read, so a first cell
+leaves at a fixed depth. With ``deq_ready`` high, a request accepted at the top pins in cycle *t* moves like this:
+
+=======  ========================================================================================================
+Cycle    Where the request is
+=======  ========================================================================================================
+*t*      accepted at the top pins and wired to the skid at the slice pin
+*t*\ +1  in the skid
+*t*\ +2  in the lookup register, where its queue is looked up and popped and an idle port's first cell is granted
+*t*\ +3  in the send register, while the walk copy reads the link of the cell
+*t*\ +4  at the head of the output queue, on ``deq_``
+=======  ========================================================================================================
+
+The latency to an idle port is therefore 4 cycles, inside the bound that the interface gives. When
+the slice takes the last cell of a packet in cycle *a*, it writes the cell link and links the packet
+into its queue at *a*\ +2, and ``qstat_nonempty`` rises in the slice at *a*\ +3. A pop in the lookup
+register clears the bit in the same way, and the top's copy follows one cycle later.
+
+The skid has two entries and is followed by the lookup register, which pops one request per cycle.
+The slice's ``sched_req_ready`` is high when the slice is in service, the cycle is not a hole (see
+below), and the skid has room for the requests that may still arrive under the two ready values
+already sent. The top's copy of it is one cycle later.
+
+Each engine holds its current packet and four request places. The slice registers
+``qstat_port_ready``\ [*p*] and the top copies it one cycle later, so a request can still arrive under
+each of the two copies already sent. The next value of the bit is high when the slice is in service
+and this holds::
+
+    held + waiting + slice bit + top bit + 1 <= 5 + finishing
+
+where held counts the current packet and the places in use, waiting counts the requests for port *p*
+in the skid and the lookup register, and finishing is 1 when the engine is granted its last cell in
+that cycle. A scheduler that sends a request for port *p* in every cycle in which the bit is high at
+the top pins therefore never overflows the places, and one queue can stream one single-cell packet per
+cycle. The lookup holds a request only when the places of its port may be full, which this rule never
+allows.
+
+The walk arbiter grants in the order that the interface gives under Dequeue. A packet in progress is
+kept within its bound by holes in the request stream. A hole decided in cycle *c* lowers
+``sched_req_ready`` in the slice at *c*\ +1 and at the top pins at *c*\ +2, so no request can claim
+the grant slot at *c*\ +4, which then goes to the continuing engine. The ready also stays low while a
+first packet is pending, that is while a packet claimed for an idle port waits because the lane
+could not take its first cell. Wait counts advance only in cycles in which the output lane can take a
+cell. After ``deq_ready`` has been low, the pending first packets go ahead of new ones, which is why
+the first-cell bound holds only once ``deq_ready`` has stayed high for a while.
 
 
 Power
