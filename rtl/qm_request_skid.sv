@@ -27,7 +27,7 @@ module qm_request_skid
   output logic [CLASS_W-1:0]          lookup_class,
   output logic [QUEUES_PER_SLICE-1:0] lookup_queue,
 
-  output logic [PORTS_PER_SLICE-1:0][1:0] waiting
+  output logic [PORTS_PER_SLICE-1:0][2:0] waiting
 );
 
   localparam int CLASSES = QUEUES_PER_SLICE / PORTS_PER_SLICE;
@@ -35,13 +35,16 @@ module qm_request_skid
   logic                  ready_q;
   logic                  ready_top_q;
   logic                  ready_d;
-  logic [1:0]            entry_valid_q;
-  logic [PORT_W-1:0]     entry_port_q [2];
-  logic [CLASS_W-1:0]    entry_class_q [2];
+  logic                  arrival_valid_q;
+  logic [PORT_W-1:0]     arrival_port_q;
+  logic [CLASS_W-1:0]    arrival_class_q;
+  logic [2:0]            entry_valid_q;
+  logic [PORT_W-1:0]     entry_port_q [3];
+  logic [CLASS_W-1:0]    entry_class_q [3];
   logic                  push;
   logic                  pop;
-  logic [1:0]            used_after_pop;
-  logic [1:0]            free_slot;
+  logic [2:0]            used_after_pop;
+  logic [2:0]            free_slot;
   logic [2:0]            occupancy;
   logic [2:0]            pops_counted;
   logic [3:0]            worst_case;
@@ -53,34 +56,45 @@ module qm_request_skid
   logic [QUEUE_W:0]      head_queue;
   logic                  head_queue_ok;
 
-  // Take a request only when the top's copy of ready (one cycle behind ours)
-  // was high, which is the value the scheduler saw.
-  assign push = sched_req_valid && ready_top_q && port_enable;
+  // The request crosses the spine unregistered, so it lands in a plain
+  // register at the pins. Take it only when the top's copy of ready (one
+  // cycle behind ours) was high, which is the value the scheduler saw.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_service)
+      arrival_valid_q <= 1'b0;
+    else
+      arrival_valid_q <= sched_req_valid && ready_top_q && port_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_port_q <= sched_req_port;
+    arrival_class_q <= sched_req_class;
+  end
+
+  assign push = arrival_valid_q;
   assign pop = entry_valid_q[0] && !stall_q;
   assign used_after_pop = pop ? (entry_valid_q >> 1) : entry_valid_q;
-  assign free_slot = ~used_after_pop & {used_after_pop[0], 1'b1};
+  assign free_slot = ~used_after_pop & {used_after_pop[1:0], 1'b1};
 
   // keep the skid entries
   always_ff @(posedge clk) begin
     if (!rst_n || !in_service)
       entry_valid_q <= '0;
     else if (push)
-      entry_valid_q <= {used_after_pop[0], 1'b1};
+      entry_valid_q <= {used_after_pop[1:0], 1'b1};
     else
       entry_valid_q <= used_after_pop;
   end
 
   always_ff @(posedge clk) begin
-    if (push && free_slot[0]) begin
-      entry_port_q[0] <= sched_req_port;
-      entry_class_q[0] <= sched_req_class;
-    end else if (pop) begin
-      entry_port_q[0] <= entry_port_q[1];
-      entry_class_q[0] <= entry_class_q[1];
-    end
-    if (push && free_slot[1]) begin
-      entry_port_q[1] <= sched_req_port;
-      entry_class_q[1] <= sched_req_class;
+    for (int i = 0; i < 3; i++) begin
+      if (push && free_slot[i]) begin
+        entry_port_q[i] <= arrival_port_q;
+        entry_class_q[i] <= arrival_class_q;
+      end else if (pop && (i < 2)) begin
+        entry_port_q[i] <= entry_port_q[(i + 1) % 3];
+        entry_class_q[i] <= entry_class_q[(i + 1) % 3];
+      end
     end
   end
 
@@ -122,18 +136,21 @@ module qm_request_skid
   // count requests held per port
   always_comb begin
     for (int p = 0; p < PORTS_PER_SLICE; p++) begin
-      waiting[p] = 2'(lookup_valid_q && (lookup_port_q == PORT_W'(p)))
-                 + 2'(entry_valid_q[0] && (entry_port_q[0] == PORT_W'(p)))
-                 + 2'(entry_valid_q[1] && (entry_port_q[1] == PORT_W'(p)));
+      waiting[p] = 3'(lookup_valid_q && (lookup_port_q == PORT_W'(p)))
+                 + 3'(entry_valid_q[0] && (entry_port_q[0] == PORT_W'(p)))
+                 + 3'(entry_valid_q[1] && (entry_port_q[1] == PORT_W'(p)))
+                 + 3'(entry_valid_q[2] && (entry_port_q[2] == PORT_W'(p)))
+                 + 3'(arrival_valid_q && (arrival_port_q == PORT_W'(p)));
     end
   end
 
-  // Size ready for requests that may still arrive under the two ready values
-  // already sent, with the lookup stalled from the cycle after next.
-  assign occupancy = 3'(entry_valid_q[0]) + 3'(entry_valid_q[1]);
+  // Size ready for the request at the pins and those that may still arrive
+  // under the two ready values already sent, with the lookup stalled from the
+  // cycle after next.
+  assign occupancy = 3'(entry_valid_q[0]) + 3'(entry_valid_q[1]) + 3'(entry_valid_q[2]);
   assign pops_counted = 3'(pop) + 3'(!stall_next);
-  assign worst_case = 4'(occupancy) + 4'(ready_top_q) + 4'(ready_q);
-  assign ready_d = in_service && !hole && (worst_case <= 4'(pops_counted) + 4'd1);
+  assign worst_case = 4'(occupancy) + 4'(arrival_valid_q) + 4'(ready_top_q) + 4'(ready_q);
+  assign ready_d = in_service && !hole && (worst_case <= 4'(pops_counted) + 4'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,7 +167,7 @@ module qm_request_skid
   // skid never overflows
   always_ff @(posedge clk) begin
     if (rst_n && in_service)
-      skid_overflow: assert (!(push && used_after_pop[1]));
+      skid_overflow: assert (!(push && used_after_pop[2]));
   end
 
 endmodule

@@ -119,7 +119,7 @@ module qm_slice
   logic                          lookup_nonempty;
   logic [CELL_W-1:0]             lookup_head;
   logic [CELLS_PER_PACKET_W-1:0] lookup_cells;
-  logic [PORTS_PER_SLICE-1:0][1:0]         waiting;
+  logic [PORTS_PER_SLICE-1:0][2:0]         waiting;
   logic                          packet_ren;
   logic [6:0]                    packet_raddr;
   logic [3:0][63:0]              packet_rdata;

@@ -28,7 +28,7 @@ module qm_walk_arbiter
   input  logic [CELLS_PER_PACKET_W-1:0]         lookup_cells,
   input  logic                                  next_valid,
   input  logic [PORT_W-1:0]                     next_port,
-  input  logic [PORTS_PER_SLICE-1:0][1:0]       waiting,
+  input  logic [PORTS_PER_SLICE-1:0][2:0]       waiting,
 
   output logic [PORTS_PER_SLICE-1:0]            grant,
   output logic                                  grant_valid,
@@ -42,7 +42,7 @@ module qm_walk_arbiter
   logic [PORTS_PER_SLICE-1:0] grant_q;
   logic             grant_valid_q;
   logic             grant_fresh_q;
-  logic [2:0]       hole_history_q;
+  logic [3:0]       hole_history_q;
   logic [PORTS_PER_SLICE-1:0] port_ready_q;
   logic [PORTS_PER_SLICE-1:0] port_ready_top_q;
   logic [PORTS_PER_SLICE-1:0] port_ready_d;
@@ -182,22 +182,23 @@ module qm_walk_arbiter
   assign grant_fresh = grant_fresh_q;
 
   // Plan holes in the request stream early enough for every packet in
-  // progress. A hole chosen now frees the grant four cycles later; one chosen
-  // in each of the three cycles before is still on its way. While no port can
-  // be idle four cycles from now, that slot is free anyway and ready stays up.
+  // progress. A hole chosen now frees the grant five cycles later, because a
+  // request lands in a register at the pins; one chosen in each of the four
+  // cycles before is still on its way. While no port can be idle five cycles
+  // from now, that slot is free anyway and ready stays up.
   always_comb begin
     logic [3:0] holes_on_way;
-    logic [3:0] due [5];
-    holes_on_way = 4'(hole_history_q[0]) + 4'(hole_history_q[1]) + 4'(hole_history_q[2]);
-    for (int j = 0; j < 5; j++)
+    logic [3:0] due [4];
+    holes_on_way = 4'(hole_history_q[0]) + 4'(hole_history_q[1]) + 4'(hole_history_q[2]) + 4'(hole_history_q[3]);
+    for (int j = 0; j < 4; j++)
       due[j] = '0;
     for (int p = 0; p < PORTS_PER_SLICE; p++) begin
-      for (int j = 0; j < 4; j++)
-        due[j] += 4'(in_progress[p] && !served[p] && (wait_cycles[p] >= 3'(3 - j)));
-      due[4] += 4'(in_progress[p] || fresh_now[p]);
+      for (int j = 0; j < 3; j++)
+        due[j] += 4'(in_progress[p] && !served[p] && (wait_cycles[p] >= 3'(2 - j)));
+      due[3] += 4'(in_progress[p] || fresh_now[p]);
     end
     hole_needed = 1'b0;
-    for (int j = 0; j < 5; j++)
+    for (int j = 0; j < 4; j++)
       if (due[j] > holes_on_way + 4'(j))
         hole_needed = 1'b1;
   end
@@ -211,7 +212,7 @@ module qm_walk_arbiter
     if (!rst_n || !in_service)
       hole_history_q <= '0;
     else
-      hole_history_q <= {hole_history_q[1:0], hole_needed || !fresh_possible};
+      hole_history_q <= {hole_history_q[2:0], hole_needed || !fresh_possible};
   end
 
   // A port is ready while its engine can hold every request that may still

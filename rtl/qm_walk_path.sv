@@ -72,11 +72,11 @@ module qm_walk_path
   logic                   send;
   logic                   has_cell;
 
-  logic [2:0]             out_valid_q;
-  logic [OUT_W-1:0]       out_entry_q [3];
+  logic [3:0]             out_valid_q;
+  logic [OUT_W-1:0]       out_entry_q [4];
   logic                   out_take;
-  logic [2:0]             out_after_take;
-  logic [2:0]             out_free_slot;
+  logic [3:0]             out_after_take;
+  logic [3:0]             out_free_slot;
   logic [OUT_W-1:0]       out_push;
   logic [2:0]             out_count_next;
   logic                   lane_open_q;
@@ -153,34 +153,36 @@ module qm_walk_path
   assign out_push = {sent_port_q, sent_class_q, sent_cell_q, sent_start_q,
                      sent_last_q || link_bad, link_bad};
 
-  // hold cells for the lane in a three-entry queue
+  // hold cells for the lane in a four-entry queue
   assign out_take = deq_valid && deq_ready;
   assign out_after_take = out_take ? (out_valid_q >> 1) : out_valid_q;
-  assign out_free_slot = ~out_after_take & {out_after_take[1:0], 1'b1};
+  assign out_free_slot = ~out_after_take & {out_after_take[2:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n || !in_service)
       out_valid_q <= '0;
     else if (sent_valid_q)
-      out_valid_q <= {out_after_take[1:0], 1'b1};
+      out_valid_q <= {out_after_take[2:0], 1'b1};
     else
       out_valid_q <= out_after_take;
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       if (sent_valid_q && out_free_slot[i])
         out_entry_q[i] <= out_push;
-      else if (out_take && (i < 2))
-        out_entry_q[i] <= out_entry_q[(i + 1) % 3];
+      else if (out_take && (i < 3))
+        out_entry_q[i] <= out_entry_q[(i + 1) % 4];
     end
   end
 
-  // The lane can take a grant while at most one cell waits after this cycle,
-  // since the cell in the send stage and the granted one may both still land.
-  assign out_count_next = 3'(out_after_take[0]) + 3'(out_after_take[1]) + 3'(out_after_take[2])
+  // The lane can take a grant while at most two cells wait, counted without
+  // this cycle's take, since the cell in the send stage and the granted one
+  // may both still land. Leaving deq_ready out keeps the input pin off the
+  // arbiter's path, at the cost of a fourth entry.
+  assign out_count_next = 3'(out_valid_q[0]) + 3'(out_valid_q[1]) + 3'(out_valid_q[2]) + 3'(out_valid_q[3])
                         + 3'(sent_valid_q);
-  assign lane_open_next = (out_count_next <= 3'd1);
+  assign lane_open_next = (out_count_next <= 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -197,7 +199,7 @@ module qm_walk_path
   // the lane never overflows
   always_ff @(posedge clk) begin
     if (rst_n && in_service)
-      lane_overflow: assert (!(sent_valid_q && out_after_take[2]));
+      lane_overflow: assert (!(sent_valid_q && out_after_take[3]));
   end
 
 endmodule
