@@ -1,0 +1,1080 @@
+// Bench tests
+
+  // Snapshot of the per-slice cell counts
+  longint enqueued_mark[SLICES];
+  longint dequeued_mark[SLICES];
+
+  task automatic mark_counts();
+    foreach (enqueued_mark[s]) begin
+      enqueued_mark[s] = board.enqueued_cells[s];
+      dequeued_mark[s] = board.dequeued_cells[s];
+    end
+  endtask
+
+  // Sustained workload at one common, aligned packet length per window
+  task automatic test_workload();
+    int lengths[3] = '{1, 2, 36};
+    real enqueue_low;
+    real dequeue_low;
+    enqueue_low = 1.0e9;
+    dequeue_low = 1.0e9;
+    core_cycles(64);
+    foreach (lengths[w]) begin
+      int cells;
+      int packets;
+      cells = lengths[w];
+      packets = (2800 + cells - 1) / cells;
+
+      // Rotate every source over the slices and every slice over its ports
+      u_ingress.aligned = 1;
+      for (int i = 0; i < SOURCES; i++)
+        for (int k = 0; k < packets; k++) begin
+          int slice;
+          int port;
+          slice = (i + k) % SLICES;
+          port = (k / SLICES + i) % PORTS_PER_SLICE;
+          void'(plan_packet(i, slice * PORTS_PER_SLICE + port, (k / (SLICES * PORTS_PER_SLICE)) % CLASSES,
+                            cells * CELL_BYTES));
+        end
+      $display("[%0d] workload: window at %0d cells a packet", board.cycle, cells);
+
+      // Build a backlog, then let the scheduler in
+      u_ingress.running = 1;
+      core_cycles(300);
+      scheduler_all(1);
+      core_cycles(300);
+
+      // Measure a steady window
+      mark_counts();
+      core_cycles(2000);
+      for (int s = 0; s < SLICES; s++) begin
+        real enqueue_rate;
+        real dequeue_rate;
+        enqueue_rate = real'(board.enqueued_cells[s] - enqueued_mark[s]) / 2000.0;
+        dequeue_rate = real'(board.dequeued_cells[s] - dequeued_mark[s]) / 2000.0;
+        if (enqueue_rate < enqueue_low)
+          enqueue_low = enqueue_rate;
+        if (dequeue_rate < dequeue_low)
+          dequeue_low = dequeue_rate;
+        $display("[%0d] workload: %0d cells, slice %0d enqueue %.4f dequeue %.4f cells per cycle", board.cycle, cells,
+                 s, enqueue_rate, dequeue_rate);
+      end
+      drain($sformatf("workload at %0d cells", cells));
+      u_ingress.aligned = 0;
+      u_ingress.clear_plans();
+    end
+    $display("FIGURE enqueue_cells_per_cycle %.4f", enqueue_low);
+    $display("FIGURE dequeue_cells_per_cycle %.4f", dequeue_low);
+    if (enqueue_low < 1.0 || dequeue_low < 1.0)
+      board.fail($sformatf("workload rate below one cell per cycle (enqueue %.4f, dequeue %.4f)", enqueue_low, dequeue_low));
+    check_free_cells("workload");
+  endtask
+
+  // One port streaming jumbo packets
+  task automatic test_hot_port();
+    real hot_rate;
+    core_cycles(64);
+
+    // Prefill the port, then stream it
+    $display("[%0d] hot port: slice 2 port 5, 36-cell packets", board.cycle);
+    for (int k = 0; k < 40; k++)
+      void'(plan_packet(3, 2 * PORTS_PER_SLICE + 5, k % CLASSES, 36 * CELL_BYTES));
+    u_ingress.running = 1;
+    core_cycles(300);
+    u_scheduler.port_mask[2] = 8'h20;
+    u_scheduler.enabled = 8'h04;
+    core_cycles(150);
+    mark_counts();
+    core_cycles(720);
+    hot_rate = real'(board.dequeued_cells[2] - dequeued_mark[2]) / 720.0;
+    $display("FIGURE hot_port_cells_per_cycle %.4f", hot_rate);
+    if (hot_rate < 1.0)
+      board.fail($sformatf("hot port streams %.4f cells per cycle", hot_rate));
+    drain("hot port");
+    check_free_cells("hot port");
+  endtask
+
+  // Port 0 inside a jumbo packet while ports 1 to 3 take one-cell packets
+  task automatic test_starvation();
+    int wait_max;
+    core_cycles(64);
+    $display("[%0d] starvation: slice 0 port 0 against ports 1 to 3", board.cycle);
+    for (int k = 0; k < 3; k++)
+      void'(plan_packet(0, 0, k, 36 * CELL_BYTES - 100));
+    for (int i = 1; i < SOURCES; i++)
+      for (int k = 0; k < 40; k++)
+        void'(plan_packet(i, 1 + (i + k) % 3, (k / 3) % CLASSES, 64));
+    u_ingress.running = 1;
+    core_cycles(400);
+    board.max_wait = 0;
+    u_scheduler.port_mask[0] = 8'h0F;
+    u_scheduler.enabled = 8'h01;
+    core_cycles(300);
+
+    // Mixed lengths on ports 4 to 7 beside the same contest
+    for (int i = 1; i < SOURCES; i++)
+      for (int k = 0; k < 6; k++)
+        void'(plan_packet(i, 4 + (i + k) % 4, k % CLASSES, random_length(1, 12)));
+    void'(plan_packet(0, 0, 3, 36 * CELL_BYTES));
+    drain("starvation");
+    wait_max = board.max_wait;
+    $display("FIGURE max_continuing_wait_cycles %0d", wait_max);
+    check_free_cells("starvation");
+  endtask
+
+  // Directed cases: first cells of idle ports, neighbouring link entries, empty requests
+  task automatic test_directed();
+    logic [31:0] value;
+    core_cycles(64);
+
+    // Request all eight idle ports back to back
+    $display("[%0d] directed: eight idle ports of slice 3 back to back", board.cycle);
+    for (int p = 0; p < PORTS_PER_SLICE; p++)
+      void'(plan_packet(p, 3 * PORTS_PER_SLICE + p, p % CLASSES, 3 * CELL_BYTES));
+    u_ingress.running = 1;
+    core_cycles(120);
+    begin
+      longint accepted_before;
+      longint start;
+      accepted_before = u_scheduler.accepted[3];
+      start = board.cycle;
+      u_scheduler.enabled = 8'h08;
+      while (u_scheduler.accepted[3] - accepted_before < PORTS_PER_SLICE && board.cycle - start < 60)
+        core_cycles(1);
+      $display("[%0d] directed: eight requests accepted within %0d cycles", board.cycle, board.cycle - start);
+    end
+    core_cycles(40);
+    $display("[%0d] directed: eight idle ports, worst first cell after %0d cycles", board.cycle, board.max_latency);
+    drain("eight idle ports");
+
+    // Start one port among seven streaming
+    $display("[%0d] directed: one new port of slice 4 among seven streaming", board.cycle);
+    scheduler_all(0);
+    for (int p = 0; p < 7; p++)
+      for (int k = 0; k < 2; k++)
+        void'(plan_packet(p, 4 * PORTS_PER_SLICE + p, k, 36 * CELL_BYTES));
+    void'(plan_packet(7, 4 * PORTS_PER_SLICE + 7, 2, 2 * CELL_BYTES));
+    core_cycles(600);
+    u_scheduler.port_mask[4] = 8'h7F;
+    u_scheduler.enabled = 8'h10;
+    core_cycles(60);
+    u_scheduler.port_mask[4] = 8'hFF;
+    core_cycles(60);
+    $display("[%0d] directed: new port among seven, worst first cell so far %0d cycles", board.cycle, board.max_latency);
+    drain("one new port");
+
+    // Link a packet into a queue while its only packet is claimed, at several offsets
+    $display("[%0d] directed: enqueue and claim of one queue together", board.cycle);
+    for (int offset = 0; offset < 12; offset++) begin
+      scheduler_all(0);
+      void'(plan_packet(0, 2 * PORTS_PER_SLICE, 0, CELL_BYTES));
+      core_cycles(40);
+      void'(plan_packet(1, 2 * PORTS_PER_SLICE, 0, 2 * CELL_BYTES));
+      core_cycles(offset);
+      u_scheduler.port_mask[2] = 8'h01;
+      u_scheduler.enabled = 8'h04;
+      drain($sformatf("claim and link at offset %0d", offset));
+    end
+
+    // Send requests that find their queue empty
+    $display("[%0d] directed: requests to empty queues of slice 7", board.cycle);
+    scheduler_all(0);
+    reg_write(7, EMPTY_REQUESTS, 0);
+    for (int k = 0; k < 5; k++) begin
+      qm_scheduler_request request;
+      request.port = k;
+      request.traffic_class = k % CLASSES;
+      u_scheduler.directed[7].push_back(request);
+    end
+    u_scheduler.enabled = 8'h80;
+    core_cycles(80);
+    if (u_scheduler.directed[7].size() != 0)
+      board.fail("directed: empty-queue requests were not all accepted");
+    expect_reg(7, EMPTY_REQUESTS, 32'hFFFF, 5, "directed: requests that found an empty queue");
+    scheduler_all(0);
+
+    // Unmapped words read 0, and read-only registers ignore writes
+    expect_reg(3, 8'h20, 32'hFFFF_FFFF, 0, "directed: unmapped slice word");
+    expect_reg(TOP_TARGET, 8'h30, 32'hFFFF_FFFF, 0, "directed: unmapped top word");
+    reg_write(3, SLICE_INFO, 32'h0);
+    expect_reg(3, SLICE_INFO, 32'hFFFF, {8'(CLASSES), 8'(QUEUES_PER_SLICE)}, "directed: SLICE_INFO after a write");
+
+    test_neighbour_entries();
+    check_free_cells("directed");
+  endtask
+
+  // Packets of mixed lengths from every source into one queue
+  task automatic test_mixed_queue();
+    logic [31:0] value;
+    core_cycles(64);
+
+    // Fill the queue and read its packet count
+    $display("[%0d] order: twenty packets into slice 1 queue 9", board.cycle);
+    for (int k = 0; k < 20; k++)
+      void'(plan_packet(k % SOURCES, 1 * PORTS_PER_SLICE + 2, 1, random_length(1, 8)));
+    u_ingress.running = 1;
+    core_cycles(300);
+    expect_reg(1, QUEUE_PACKETS + 8'(2 * CLASSES + 1), 32'h7FF, 20, "order: packets in queue 9");
+    if (!qstat_nonempty[1 * QUEUES_PER_SLICE + 2 * CLASSES + 1])
+      board.fail("order: queue 9 of slice 1 not shown as holding a packet");
+    drain("order prefill");
+
+    // Send mixed lengths from all sources at once. The thresholds are raised so that the backlog of one port is never dropped.
+    $display("[%0d] order: mixed lengths from eight sources", board.cycle);
+    write_threshold(PORT_THRESHOLD + 8'd10, 1023);
+    write_threshold(SLICE_THRESHOLD + 8'd1, 1023);
+    u_ingress.gap_percent = 10;
+    for (int i = 0; i < SOURCES; i++)
+      for (int k = 0; k < 8; k++)
+        void'(plan_packet(i, 1 * PORTS_PER_SLICE + 2, 1, random_length(1, 64)));
+    drain("order mixed");
+    u_ingress.gap_percent = 0;
+    write_threshold(PORT_THRESHOLD + 8'd10, PORT_THRESHOLD_RESET);
+    write_threshold(SLICE_THRESHOLD + 8'd1, SLICE_THRESHOLD_RESET);
+    check_free_cells("order");
+  endtask
+
+  // Neighbouring entries of one word written and read in the same cycle
+  task automatic test_neighbour_entries();
+    int words[int][$];
+    int lower[$];
+    int upper[$];
+    u_ingress.hold_limit = 160;
+    core_cycles(200);
+
+    // Split the held pointers of slice 6 by word, low lanes to one packet, high lanes to the other
+    for (int k = 0; k < u_ingress.held[6].size(); k++)
+      words[u_ingress.held[6][k] >> 2].push_back(u_ingress.held[6][k]);
+    foreach (words[w])
+      if (words[w].size() >= 2 && lower.size() < 24)
+        for (int k = 0; k < words[w].size(); k++)
+          if (k < words[w].size() / 2)
+            lower.push_back(words[w][k]);
+          else
+            upper.push_back(words[w][k]);
+    $display("[%0d] neighbours: %0d and %0d cells sharing words", board.cycle, lower.size(), upper.size());
+
+    // Walk one packet while the other is written, at several offsets
+    for (int offset = 0; offset < 12 && lower.size() >= 4 && upper.size() >= 4; offset++) begin
+      qm_plan first;
+      qm_plan second;
+      int size;
+      size = lower.size() < upper.size() ? lower.size() : upper.size();
+      size = size > 8 ? 8 : size;
+      scheduler_all(0);
+      first = plan_packet(0, 6 * PORTS_PER_SLICE + 1, 0, size * CELL_BYTES);
+      for (int k = 0; k < size; k++)
+        first.cells.push_back(lower[k]);
+      core_cycles(40);
+      u_scheduler.enabled = 8'h40;
+      second = plan_packet(1, 6 * PORTS_PER_SLICE + 2, 0, size * CELL_BYTES, 0);
+      for (int k = 0; k < size; k++)
+        second.cells.push_back(upper[k]);
+      u_ingress.pause[1] = offset;
+      drain($sformatf("neighbours at offset %0d", offset));
+
+      // Take the same cells again once they come back
+      lower.delete();
+      upper.delete();
+      words.delete();
+      core_cycles(100);
+      for (int k = 0; k < u_ingress.held[6].size(); k++)
+        words[u_ingress.held[6][k] >> 2].push_back(u_ingress.held[6][k]);
+      foreach (words[w])
+        if (words[w].size() >= 2 && lower.size() < 24)
+          for (int k = 0; k < words[w].size(); k++)
+            if (k < words[w].size() / 2)
+              lower.push_back(words[w][k]);
+            else
+              upper.push_back(words[w][k]);
+    end
+    u_ingress.hold_limit = 40;
+  endtask
+
+  // Random destinations at full offered load
+  task automatic test_random_dest();
+    longint total;
+    real rate;
+    board.drops_allowed = 1;
+    core_cycles(64);
+    for (int i = 0; i < SOURCES; i++)
+      for (int k = 0; k < 2600; k++)
+        void'(plan_packet(i, $urandom_range(PORTS - 1), $urandom_range(CLASSES - 1), random_length(1, 1)));
+    $display("[%0d] random: every source offers a cell every cycle to a random slice", board.cycle);
+    scheduler_all(1);
+    u_ingress.running = 1;
+    core_cycles(400);
+    mark_counts();
+    core_cycles(2000);
+    total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      total += board.enqueued_cells[s] - enqueued_mark[s];
+      $display("[%0d] random: slice %0d accepted %.4f cells per cycle", board.cycle, s,
+               real'(board.enqueued_cells[s] - enqueued_mark[s]) / 2000.0);
+    end
+    rate = real'(total) / (2000.0 * SLICES);
+    $display("FIGURE random_enqueue_cells_per_cycle %.4f", rate);
+    if (rate < 0.92)
+      board.fail($sformatf("random destinations accepted %.4f cells per cycle per slice", rate));
+    u_ingress.clear_plans();
+    drain("random");
+    check_free_cells("random");
+  endtask
+
+  // Run register traffic on the ring beside the data traffic. A ring reset may abandon an access.
+  task automatic ring_traffic(int accesses);
+    for (int k = 0; k < accesses; k++) begin
+      logic [31:0] value;
+      bit error;
+      bit lost;
+      int s;
+      s = $urandom_range(SLICES - 1);
+      u_ring.send_passing({1'b0, 1'b0, 1'b0, 6'(1 + $urandom_range(62)), 12'($urandom), 11'd0, 32'($urandom)});
+      u_ring.access(0, {4'(s), SLICE_INFO}, 0, value, error, lost);
+      if (!lost && (error || value[7:0] != 8'(QUEUES_PER_SLICE) || value[15:8] != 8'(CLASSES)))
+        board.fail($sformatf("slice %0d SLICE_INFO reads %08h error %0d", s, value, error));
+      u_ring.send_passing({1'b1, 1'b1, 1'b0, 6'(1 + $urandom_range(62)), 12'($urandom), 11'd0, 32'($urandom)});
+      u_ring.access(0, {4'(s), QUEUE_PACKETS + 8'($urandom_range(QUEUES_PER_SLICE - 1))}, 0, value, error, lost);
+      if (!lost && (error || value[31:11] != 0))
+        board.fail($sformatf("slice %0d QUEUE_PACKETS reads %08h error %0d", s, value, error));
+    end
+  endtask
+
+  // Backpressure on every valid/ready lane
+  task automatic test_backpressure();
+    core_cycles(64);
+    u_egress.ready_percent = 60;
+    u_egress.release_gap_percent = 30;
+    u_ingress.alloc_ready_percent = 70;
+    u_ingress.gap_percent = 20;
+    u_scheduler.request_percent = 70;
+    u_ring.out_ready_percent = 50;
+    u_ring.gap_percent = 30;
+    for (int i = 0; i < SOURCES; i++)
+      for (int k = 0; k < 30; k++)
+        void'(plan_packet(i, $urandom_range(PORTS - 1), $urandom_range(CLASSES - 1), random_length(1, 20)));
+    $display("[%0d] backpressure: random stalls on every lane", board.cycle);
+    scheduler_all(1);
+    u_ingress.running = 1;
+    ring_traffic(12);
+    drain("backpressure");
+    u_egress.ready_percent = 100;
+    u_egress.release_gap_percent = 0;
+    u_ingress.alloc_ready_percent = 100;
+    u_ingress.gap_percent = 0;
+    u_scheduler.request_percent = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(s, EMPTY_REQUESTS, 32'hFFFF, 0, "backpressure: requests that found an empty queue");
+      expect_reg(s, DROPPED_CELLS, 32'hFFFF, 0, "backpressure: dropped cells");
+    end
+    check_free_cells("backpressure");
+    u_ring.out_ready_percent = 100;
+    u_ring.gap_percent = 0;
+    test_chains();
+  endtask
+
+  // Allocation walks long chains while one-cell packets are released
+  task automatic test_chains();
+    real dequeue_rate;
+    real stall_share;
+    longint offers;
+    longint stalls;
+    longint finished;
+    longint released;
+    core_cycles(64);
+
+    // Park one-cell packets on ports 1 to 7 of slice 5
+    $display("[%0d] chains: 300 one-cell packets parked on slice 5", board.cycle);
+    scheduler_all(0);
+    for (int k = 0; k < 300; k++)
+      void'(plan_packet(k % SOURCES, 5 * PORTS_PER_SLICE + 1 + k % 7, (k / 7) % CLASSES, 100));
+    u_ingress.running = 1;
+    core_cycles(500);
+
+    // Cycle 64-cell packets through port 0 so that the free list holds long chains
+    $display("[%0d] chains: 64-cell packets through port 0", board.cycle);
+    for (int k = 0; k < 6; k++)
+      void'(plan_packet(0, 5 * PORTS_PER_SLICE, k % CLASSES, full_length(64)));
+    u_scheduler.port_mask[5] = 8'h01;
+    u_scheduler.enabled = 8'h20;
+    core_cycles(700);
+
+    // Release one-cell packets at full rate while 64-cell packets keep arriving
+    $display("[%0d] chains: one-cell releases beside 64-cell enqueues", board.cycle);
+    for (int k = 0; k < 8; k++)
+      void'(plan_packet(0, 5 * PORTS_PER_SLICE, k % CLASSES, full_length(64)));
+    u_egress.release_delay_min = 1;
+    u_egress.release_delay_max = 3;
+    u_scheduler.port_mask[5] = 8'hFF;
+    core_cycles(50);
+    offers = u_egress.release_offers[5];
+    stalls = u_egress.release_stalls[5];
+    finished = u_egress.finished_packets[5];
+    released = u_egress.released_packets[5];
+    mark_counts();
+    core_cycles(400);
+    dequeue_rate = real'(board.dequeued_cells[5] - dequeued_mark[5]) / 400.0;
+    stall_share = real'(u_egress.release_stalls[5] - stalls) / real'(u_egress.release_offers[5] - offers + 1);
+    finished = u_egress.finished_packets[5] - finished;
+    released = u_egress.released_packets[5] - released;
+    $display("FIGURE chain_dequeue_cells_per_cycle %.4f", dequeue_rate);
+    $display("[%0d] chains: %0d packets ended and %0d released, release lane stalled in %.1f%% of its offers", board.cycle,
+             finished, released, 100.0 * stall_share);
+    if (dequeue_rate < 0.9)
+      board.fail($sformatf("chains: slice 5 dequeued %.4f cells per cycle", dequeue_rate));
+    if (released + 16 < finished)
+      board.fail($sformatf("chains: releases fell behind (%0d of %0d packets)", released, finished));
+    u_egress.release_delay_min = 4;
+    u_egress.release_delay_max = 16;
+    drain("chains");
+    check_free_cells("chains");
+  endtask
+
+  // One SEC-DED injection on a cell link
+  task automatic inject_cell_link(logic [15:0] mask, string what);
+    logic [31:0] value;
+    secded_result_t outcome;
+    bit double_error;
+    int s;
+    s = 6;
+
+    // Ask the model what the mask does to a link
+    outcome = cell_link_decode(cell_link_encode(1'b0, 10'h2A5) ^ mask);
+    double_error = outcome.uncorrectable;
+    if (!double_error && outcome.data[10:0] != {1'b0, 10'h2A5})
+      board.fail($sformatf("ecc: model miscorrects mask %04h", mask));
+    clear_slice_counters(s);
+    scheduler_all(0);
+    $display("[%0d] ecc: %s", board.cycle, what);
+
+    // Stop releases so that no chain join takes the mask
+    u_egress.hold_releases = 1;
+    reg_write(s, ECC_INJECT_CELL, 32'(mask));
+    reg_read(s, ECC_INJECT_CELL, value);
+    if (!value[31] || value[15:0] != mask)
+      board.fail($sformatf("ecc: %s injection reads %08h", what, value));
+
+    // Send a packet whose first link write takes the mask
+    board.errors_expected = double_error;
+    void'(plan_packet(1, s * PORTS_PER_SLICE + 1, 0, 4 * CELL_BYTES));
+    core_cycles(60);
+    reg_read(s, ECC_INJECT_CELL, value);
+    if (value[31])
+      board.fail($sformatf("ecc: %s injection still armed after the write", what));
+    drain(what);
+    board.errors_expected = 0;
+
+    // Check the counters. A corrected link is counted by the walk and again when allocation reuses its chain.
+    reg_read(s, ECC_CELL_CORR, value);
+    if (double_error ? value[15:0] != 0 : value[15:0] < 1 || value[15:0] > 2)
+      board.fail($sformatf("ecc: %s counted %0d corrected cell links", what, value[15:0]));
+    reg_read(s, ECC_CELL_UNCORR, value);
+    if (double_error ? value[15:0] < 1 || value[15:0] > 2 : value[15:0] != 0)
+      board.fail($sformatf("ecc: %s counted %0d uncorrectable cell links", what, value[15:0]));
+    if (double_error) begin
+      expect_reg(s, LOST_CELLS, 32'hFFFF_FFFF, 3, {"ecc: lost cells after ", what});
+      expect_reg(s, STATUS, 32'h8, 32'h8, {"ecc: uncorrectable flag after ", what});
+    end else
+      expect_reg(s, LOST_CELLS, 32'hFFFF_FFFF, 0, {"ecc: lost cells after ", what});
+  endtask
+
+  // One SEC-DED injection on a packet link, read when the middle of three packets becomes head
+  task automatic inject_packet_link(logic [29:0] mask, string what);
+    logic [31:0] value;
+    qm_plan last;
+    secded_result_t outcome;
+    bit double_error;
+    int s;
+    s = 6;
+
+    // Ask the model what the mask does to a link
+    outcome = packet_link_decode(packet_link_encode(14'd1100, 10'h15A) ^ mask);
+    double_error = outcome.uncorrectable;
+    if (!double_error && outcome.data[23:0] != {14'd1100, 10'h15A})
+      board.fail($sformatf("ecc: model miscorrects mask %08h", mask));
+    clear_slice_counters(s);
+    scheduler_all(0);
+    $display("[%0d] ecc: %s", board.cycle, what);
+
+    // Park two packets, arm, and link a third behind them
+    void'(plan_packet(2, s * PORTS_PER_SLICE + 3, 1, CELL_BYTES));
+    void'(plan_packet(2, s * PORTS_PER_SLICE + 3, 1, CELL_BYTES));
+    core_cycles(60);
+    u_egress.hold_releases = 1;
+    reg_write(s, ECC_INJECT_PKT, 32'(mask));
+    reg_read(s, ECC_INJECT_PKT, value);
+    if (!value[31] || value[29:0] != mask)
+      board.fail($sformatf("ecc: %s injection reads %08h", what, value));
+    last = plan_packet(2, s * PORTS_PER_SLICE + 3, 1, 4 * CELL_BYTES);
+    core_cycles(60);
+    reg_read(s, ECC_INJECT_PKT, value);
+    if (value[31])
+      board.fail($sformatf("ecc: %s injection still armed after the write", what));
+
+    // Expect the packet behind the failed link to be lost
+    if (double_error) begin
+      qm_packet lost;
+      lost = null;
+      for (int i = 0; i < board.slices[s].queues[3 * CLASSES + 1].waiting[2].size(); i++)
+        lost = board.slices[s].queues[3 * CLASSES + 1].waiting[2][i];
+      if (lost != null)
+        board.mark_lost(lost);
+    end
+    drain(what);
+
+    reg_read(s, ECC_PKT_CORR, value);
+    if (double_error ? value[15:0] != 0 : value[15:0] == 0)
+      board.fail($sformatf("ecc: %s counted %0d corrected packet links", what, value[15:0]));
+    reg_read(s, ECC_PKT_UNCORR, value);
+    if (double_error ? value[15:0] == 0 : value[15:0] != 0)
+      board.fail($sformatf("ecc: %s counted %0d uncorrectable packet links", what, value[15:0]));
+    expect_reg(s, LOST_CELLS, 32'hFFFF_FFFF, double_error ? 32'h0001_0000 : 0, {"ecc: lost packets after ", what});
+  endtask
+
+  // Hold the model's codes to the properties that the injections rely on
+  task automatic check_secded_model();
+    int faults;
+    faults = 0;
+    for (int data = 0; data < 2048; data++) begin
+      logic [15:0] code;
+      secded_result_t outcome;
+      code = cell_link_encode(data[10], data[9:0]);
+      outcome = cell_link_decode(code);
+      if (outcome.corrected || outcome.uncorrectable || outcome.data[10:0] != data[10:0])
+        faults++;
+      for (int i = 0; i < 16; i++) begin
+        outcome = cell_link_decode(code ^ (16'd1 << i));
+        if (!outcome.corrected || outcome.data[10:0] != data[10:0])
+          faults++;
+        outcome = cell_link_decode(code ^ (16'd1 << i) ^ (16'd1 << ((i + 1 + data % 15) % 16)));
+        if (!outcome.uncorrectable)
+          faults++;
+      end
+    end
+    for (int k = 0; k < 256; k++) begin
+      logic [29:0] code;
+      logic [23:0] data;
+      secded_result_t outcome;
+      data = 24'($urandom);
+      code = packet_link_encode(data[23:10], data[9:0]);
+      for (int i = 0; i < 30; i++) begin
+        outcome = packet_link_decode(code ^ (30'd1 << i));
+        if (!outcome.corrected || outcome.data[23:0] != data)
+          faults++;
+        outcome = packet_link_decode(code ^ (30'd1 << i) ^ (30'd1 << ((i + 1 + k % 29) % 30)));
+        if (!outcome.uncorrectable)
+          faults++;
+      end
+    end
+    if (!cell_link_decode('0).uncorrectable || !cell_link_decode('1).uncorrectable
+        || !packet_link_decode('0).uncorrectable || !packet_link_decode('1).uncorrectable)
+      faults++;
+    if (faults != 0)
+      board.fail($sformatf("ecc: the model's codes fail %0d checks", faults));
+    $display("[%0d] ecc: model codes checked", board.cycle);
+  endtask
+
+  // SEC-DED injection through the ring
+  task automatic test_ecc();
+    logic [31:0] value;
+    core_cycles(64);
+    u_ingress.running = 1;
+
+    // Disarm with a zero mask
+    reg_write(6, ECC_INJECT_CELL, 32'h0000_0040);
+    reg_write(6, ECC_INJECT_CELL, 32'h0);
+    reg_read(6, ECC_INJECT_CELL, value);
+    if (value[31])
+      board.fail($sformatf("ecc: a zero mask left the injection armed (%08h)", value));
+
+    check_secded_model();
+    inject_cell_link(16'h0004, "cell link, one data bit");
+    inject_cell_link(16'h0400, "cell link, end flag");
+    inject_cell_link(16'h2000, "cell link, one check bit");
+    inject_cell_link(16'h0410, "cell link, two data bits");
+    inject_cell_link(16'h8001, "cell link, a data and a check bit");
+    inject_packet_link(30'h0000_0200, "packet link, one data bit");
+    inject_packet_link(30'h0800_0000, "packet link, one check bit");
+    inject_packet_link(30'h0001_0001, "packet link, two data bits");
+    expect_reg(6, STATUS, 32'hF, 32'h9, "ecc: slice status");
+    check_occupancy("ecc: charge of lost cells", 6 * PORTS_PER_SLICE + 1);
+    check_occupancy("ecc: charge of lost packets", 6 * PORTS_PER_SLICE + 3);
+    check_free_cells("ecc");
+  endtask
+
+  // Read a TAP data register
+  task automatic tap_read(logic [3:0] code, int length, output logic [127:0] data);
+    logic [3:0] captured;
+    u_tap.scan_ir(code, captured);
+    if (captured != 4'b0101)
+      board.fail($sformatf("TAP captured %04b in Capture-IR", captured));
+    u_tap.scan_dr('0, length, data);
+  endtask
+
+  task automatic tap_write(logic [3:0] code, int length, logic [127:0] data);
+    logic [127:0] ignored;
+    tap_exchange(code, length, data, ignored);
+  endtask
+
+  // Load a data register and return what it captured
+  task automatic tap_exchange(logic [3:0] code, int length, logic [127:0] data_in, output logic [127:0] data_out);
+    logic [3:0] captured;
+    u_tap.scan_ir(code, captured);
+    if (captured != 4'b0101)
+      board.fail($sformatf("TAP captured %04b in Capture-IR", captured));
+    u_tap.scan_dr(data_in, length, data_out);
+  endtask
+
+  // Read IDCODE, which a TAP reset selects
+  task automatic check_idcode_after_reset(string what);
+    logic [127:0] data;
+    u_tap.scan_dr('0, 32, data);
+    if (data[31:0] != 32'h0A51_D0C1)
+      board.fail($sformatf("%s: IDCODE reads %08h", what, data[31:0]));
+  endtask
+
+  // IDCODE and BYPASS
+  task automatic check_tap_identity();
+    logic [127:0] data;
+    logic [3:0] captured;
+
+    // Read IDCODE as selected by reset, then by instruction
+    u_tap.scan_dr('0, 32, data);
+    if (data[31:0] != 32'h0A51_D0C1)
+      board.fail($sformatf("TAP IDCODE after reset reads %08h", data[31:0]));
+    tap_read(IR_IDCODE, 32, data);
+    if (data[31:0] != 32'h0A51_D0C1)
+      board.fail($sformatf("TAP IDCODE reads %08h", data[31:0]));
+
+    // Shift a pattern through the one-bit bypass register
+    u_tap.scan_ir(IR_BYPASS, captured);
+    u_tap.scan_dr(128'hB5, 9, data);
+    if (data[8:1] != 8'hB5 || data[0] != 0)
+      board.fail($sformatf("TAP BYPASS shifted %03h", data[8:0]));
+
+    // Treat an unlisted instruction as BYPASS
+    u_tap.scan_ir(4'h9, captured);
+    u_tap.scan_dr(128'h5A, 9, data);
+    if (data[8:1] != 8'h5A || data[0] != 0)
+      board.fail($sformatf("TAP instruction 9 shifted %03h", data[8:0]));
+    $display("[%0d] tap: IDCODE and BYPASS checked", board.cycle);
+  endtask
+
+  // Poll BIST_STATUS until done
+  task automatic wait_bist_done(output logic [127:0] data);
+    int polls;
+    polls = 0;
+    do begin
+      tap_read(IR_BIST_STATUS, 66, data);
+      polls++;
+    end while (!data[0] && polls < 20);
+    if (!data[0])
+      board.fail("bist: not done after 20 polls");
+  endtask
+
+  int bist_macros[4] = '{0, 13, 46, 63};
+
+  // BIST through the TAP
+  task automatic test_bist();
+    logic [127:0] data;
+    qm_march_model march;
+    core_cycles(64);
+    check_tap_identity();
+
+    // Pass some traffic so that the links hold data, and leave some in flight
+    background_traffic(4);
+    u_ingress.running = 1;
+    scheduler_all(1);
+    core_cycles(150);
+
+    // Start BIST in mid-traffic
+    march = new();
+    march.run();
+    $display("[%0d] bist: start through the TAP in mid-traffic", board.cycle);
+    u_ingress.check_hold = 0;
+    u_egress.check_hold = 0;
+    tap_write(IR_BIST_START, 1, 128'h1);
+    core_cycles(40);
+    if (enq_ready != 0 || rel_ready != 0 || sched_req_ready != 0 || alloc_valid != 0 || deq_valid != 0
+        || qstat_port_ready != 0)
+      board.fail("bist: a lane is in service during BIST");
+    u_ingress.running = 0;
+    u_ingress.clear_plans();
+    scheduler_all(0);
+
+    // Read the results
+    wait_bist_done(data);
+    if (data[1] != march.failed || data[65:2] != {64{march.failed}})
+      board.fail($sformatf("bist: fail bits %016h, any %0d, on good memories", data[65:2], data[1]));
+    $display("[%0d] bist: done, any fail %0d", board.cycle, data[1]);
+    foreach (bist_macros[k]) begin
+      tap_write(IR_BIST_SELECT, 6, 128'(bist_macros[k]));
+      tap_exchange(IR_BIST_SELECT, 6, 128'(bist_macros[k]), data);
+      if (data[5:0] != 6'(bist_macros[k]))
+        board.fail($sformatf("bist: selection reads %0d, expected %0d", data[5:0], bist_macros[k]));
+      tap_read(IR_BIST_ADDR, 8, data);
+      if (data[7] != march.failed || data[6:0] != 7'(march.first_fail))
+        board.fail($sformatf("bist: macro %0d reads %02h for its first failing address", bist_macros[k], data[7:0]));
+    end
+    tap_exchange(IR_BIST_START, 1, 128'h1, data);
+    if (data[0] != 1)
+      board.fail("bist: start level reads 0 after the start");
+
+    // Every lane stays out of service
+    if (enq_ready != 0 || rel_ready != 0 || sched_req_ready != 0 || alloc_valid != 0 || deq_valid != 0
+        || qstat_port_ready != 0)
+      board.fail("bist: a lane is in service after BIST");
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(s, STATUS, 32'h7, 32'h6, "bist: slice status after BIST");
+    expect_reg(TOP_TARGET, TOP_STATUS, 32'h7, 32'h6, "bist: top status after BIST");
+
+    // Reset the core with the start level still high, which must not start BIST again
+    $display("[%0d] bist: core reset with the start level high", board.cycle);
+    pulse_core_reset(16);
+    u_ingress.check_hold = 1;
+    u_egress.check_hold = 1;
+    core_cycles(64);
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(s, STATUS, 32'h7, 32'h1, "bist: slice status after core reset");
+    tap_read(IR_BIST_STATUS, 66, data);
+    if (data[0])
+      board.fail("bist: done still set after core reset");
+    background_traffic(6);
+    drain("traffic after BIST");
+    check_free_cells("bist");
+
+    // A TAP reset clears the start level but not a run
+    $display("[%0d] bist: TAP reset during a second run", board.cycle);
+    tap_write(IR_BIST_START, 1, 128'h0);
+    u_ingress.check_hold = 0;
+    u_egress.check_hold = 0;
+    tap_write(IR_BIST_START, 1, 128'h1);
+    pulse_tap_reset(4);
+    u_tap.reset_by_tms();
+    tap_exchange(IR_BIST_START, 1, 128'h0, data);
+    if (data[0] != 0)
+      board.fail("bist: start level survives a TAP reset");
+    wait_bist_done(data);
+    if (data[1] != 0)
+      board.fail("bist: second run failed");
+    pulse_core_reset(16);
+    u_ingress.check_hold = 1;
+    u_egress.check_hold = 1;
+    core_cycles(64);
+    background_traffic(3);
+    drain("traffic after the second BIST");
+  endtask
+
+  // Plan a little random traffic on every source
+  task automatic background_traffic(int packets);
+    for (int i = 0; i < SOURCES; i++)
+      for (int k = 0; k < packets; k++)
+        void'(plan_packet(i, $urandom_range(PORTS - 1), $urandom_range(CLASSES - 1), random_length(1, 12)));
+  endtask
+
+  // Check that every lane is back in service after a core reset
+  task automatic check_back_in_service(string what);
+    repeat (16)
+      @(posedge core_clk);
+    if (enq_ready != '1 || rel_ready != '1 || sched_req_ready != '1 || qstat_port_ready != '1)
+      board.fail($sformatf("%s: lanes not ready 16 cycles after core reset (enq %02h rel %02h sched %02h)", what,
+                           enq_ready, rel_ready, sched_req_ready));
+  endtask
+
+  // Resets alone, together, at their minimum lengths and across transfers between clocks
+  task automatic test_resets();
+    logic [31:0] value;
+    bit error;
+    bit lost;
+    int after_reset;
+    int flagged;
+    core_cycles(64);
+    u_ingress.running = 1;
+    scheduler_all(1);
+
+    // Core reset alone in mid-traffic
+    $display("[%0d] resets: core reset in mid-traffic", board.cycle);
+    background_traffic(10);
+    core_cycles(250);
+    pulse_core_reset(16);
+    u_ingress.clear_plans();
+    scheduler_all(0);
+
+    // Send a request in the first cycle that the scheduler lane is ready again
+    begin
+      qm_scheduler_request request;
+      request.port = 2;
+      request.traffic_class = 1;
+      u_scheduler.directed[7].push_back(request);
+      u_scheduler.enabled = 8'h80;
+    end
+    check_back_in_service("core reset");
+    expect_reg(7, EMPTY_REQUESTS, 32'hFFFF, 1, "resets: request in the first cycle after core reset");
+    scheduler_all(1);
+    background_traffic(4);
+    drain("after core reset");
+    check_free_cells("after core reset");
+
+    // Ring reset alone in mid-traffic, then a register access at once
+    $display("[%0d] resets: ring reset in mid-traffic", board.cycle);
+    background_traffic(8);
+    core_cycles(150);
+    fork
+      ring_traffic(2);
+      begin
+        core_cycles(60);
+        pulse_ring_reset(4);
+      end
+    join
+    reg_read(3, SLICE_INFO, value);
+    if (value[7:0] != 8'(QUEUES_PER_SLICE))
+      board.fail($sformatf("resets: SLICE_INFO after ring reset reads %08h", value));
+    drain("after ring reset");
+
+    // TAP reset alone in mid-scan
+    $display("[%0d] resets: TAP reset in mid-scan", board.cycle);
+    background_traffic(4);
+    fork
+      begin
+        logic [127:0] data;
+        u_tap.scan_dr(128'h1234, 66, data);
+      end
+      begin
+        repeat (20)
+          @(posedge tck);
+        pulse_tap_reset(4);
+      end
+    join
+    u_tap.reset_by_tms();
+    check_idcode_after_reset("resets: TAP reset");
+    drain("after TAP reset");
+
+    // Every reset at once
+    $display("[%0d] resets: all together", board.cycle);
+    background_traffic(8);
+    core_cycles(200);
+    fork
+      pulse_core_reset(16);
+      pulse_ring_reset(4);
+      pulse_tap_reset(4);
+    join
+    u_ingress.clear_plans();
+    reg_read(0, FREE_CELLS, value);
+    u_tap.reset_by_tms();
+    check_idcode_after_reset("resets: all together");
+    background_traffic(3);
+    drain("after all resets");
+    check_free_cells("after all resets");
+
+    // Core reset at each core cycle of a ring write
+    $display("[%0d] resets: core reset across a ring write", board.cycle);
+    for (int offset = 0; offset < 40; offset++) begin
+      logic [31:0] written;
+      written = 32'(100 + offset);
+      fork
+        reg_access(1, TOP_TARGET, PORT_THRESHOLD + 8'(offset), written, value, error);
+        begin
+          wait (ring_in_valid && ring_in_ready);
+          core_cycles(offset);
+          pulse_core_reset(16);
+        end
+      join
+      reg_read(TOP_TARGET, PORT_THRESHOLD + 8'(offset), value);
+      if (value[10:0] != written[10:0] && value[10:0] != 11'd512)
+        board.fail($sformatf("resets: threshold written across core reset at offset %0d reads %0d", offset, value[10:0]));
+    end
+
+    // Core reset at each core cycle of a ring read
+    $display("[%0d] resets: core reset across a ring read", board.cycle);
+    after_reset = 0;
+    flagged = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      reg_write(TOP_TARGET, BLOCK_THRESHOLD, 32'd5000);
+      fork
+        reg_access(0, TOP_TARGET, BLOCK_THRESHOLD, 0, value, error);
+        begin
+          wait (ring_in_valid && ring_in_ready);
+          core_cycles(offset);
+          pulse_core_reset(16);
+        end
+      join
+      if (value[13:0] != 14'd5000 && value[13:0] != 14'd7168)
+        board.fail($sformatf("resets: read across core reset at offset %0d gave %0d", offset, value[13:0]));
+      if (value[13:0] == 14'd7168)
+        after_reset++;
+      if (error)
+        flagged++;
+    end
+    $display("[%0d] resets: %0d of 40 reads returned the value after reset, %0d had error set", board.cycle, after_reset,
+             flagged);
+
+    // A request that arrives while the core is in reset is answered after it, without error
+    reg_write(TOP_TARGET, BLOCK_THRESHOLD, 32'd5000);
+    fork
+      begin
+        core_cycles(4);
+        reg_access(0, TOP_TARGET, BLOCK_THRESHOLD, 0, value, error);
+      end
+      pulse_core_reset(120);
+    join
+    if (value[13:0] != 14'd7168 || error)
+      board.fail($sformatf("resets: read during core reset gave %0d with error %0d", value[13:0], error));
+    core_cycles(8);
+    check_free_cells("core reset across ring requests");
+
+    // Ring reset at each ring cycle of a request, then an access in the first cycle after it
+    $display("[%0d] resets: ring reset across a ring request", board.cycle);
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        u_ring.access(0, {4'd2, SLICE_INFO}, 0, value, error, lost);
+        begin
+          wait (ring_in_valid && ring_in_ready);
+          repeat (offset)
+            @(posedge ring_clk);
+          pulse_ring_reset(4);
+        end
+      join
+      reg_read(2, SLICE_INFO, value);
+      if (value[7:0] != 8'(QUEUES_PER_SLICE))
+        board.fail($sformatf("resets: read after ring reset at offset %0d gave %08h", offset, value));
+    end
+
+    // Targets without registers answer with error
+    reg_access(0, 12, 8'h00, 0, value, error);
+    if (!error || value != 0)
+      board.fail($sformatf("resets: target 12 answered %08h error %0d", value, error));
+    background_traffic(3);
+    drain("resets");
+  endtask
+
+  // Send one packet, predicting admission from the model, and wait until it has reached its slice
+  task automatic send_settled(int source, int global_port, int cells);
+    qm_plan plan;
+    plan = plan_packet(source, global_port, 0, cells * CELL_BYTES - 7);
+    plan.expect_drop = !board.admission.admit(global_port, cells);
+    $display("[%0d] admission: %0d cells for port %0d, %s", board.cycle, cells, global_port,
+             plan.expect_drop ? "expected dropped" : "expected admitted");
+    while (u_ingress.plans[source].size() > 0 || u_ingress.current[source] != null)
+      core_cycles(1);
+    core_cycles(20);
+  endtask
+
+  // Write a threshold in the block and in the model
+  task automatic write_threshold(logic [7:0] address, int value);
+    reg_write(TOP_TARGET, address, value);
+    if (address == BLOCK_THRESHOLD)
+      board.admission.block_threshold = value;
+    else if (address >= PORT_THRESHOLD)
+      board.admission.port_threshold[address - PORT_THRESHOLD] = value;
+    else
+      board.admission.slice_threshold[address - SLICE_THRESHOLD] = value;
+  endtask
+
+  // Compare the block's counters with the model
+  task automatic check_occupancy(string what, int global_port);
+    int slice;
+    slice = global_port / PORTS_PER_SLICE;
+    expect_reg(TOP_TARGET, PORT_OCCUPANCY + 8'(global_port), 32'h7FF, board.admission.port_count[global_port],
+               {what, ": port counter"});
+    expect_reg(TOP_TARGET, SLICE_OCCUPANCY + 8'(slice), 32'h7FF, board.admission.slice_count[slice], {what, ": slice counter"});
+    expect_reg(TOP_TARGET, BLOCK_OCCUPANCY, 32'h3FFF, board.admission.block_count, {what, ": block counter"});
+    expect_reg(TOP_TARGET, DROPPED_PACKETS + 8'(slice), 32'hFFFF, board.slice_dropped_packets[slice],
+               {what, ": dropped packets"});
+    expect_reg(slice, DROPPED_CELLS, 32'hFFFF, board.slice_dropped_cells[slice], {what, ": dropped cells"});
+  endtask
+
+  // Admission thresholds through the ring
+  task automatic test_admission();
+    logic [31:0] value;
+    core_cycles(64);
+    u_ingress.running = 1;
+    scheduler_all(0);
+
+    // Reset values
+    $display("[%0d] admission: reset values", board.cycle);
+    expect_reg(TOP_TARGET, TOP_STATUS, 32'h7, 32'h1, "admission: top status");
+    expect_reg(TOP_TARGET, BLOCK_THRESHOLD, 32'h3FFF, BLOCK_THRESHOLD_RESET, "admission: block threshold");
+    expect_reg(TOP_TARGET, SLICE_THRESHOLD + 8'd3, 32'h7FF, SLICE_THRESHOLD_RESET, "admission: slice threshold");
+    expect_reg(TOP_TARGET, PORT_THRESHOLD + 8'd63, 32'h7FF, PORT_THRESHOLD_RESET, "admission: port threshold");
+    expect_reg(TOP_TARGET, BLOCK_OCCUPANCY, 32'h3FFF, 0, "admission: block counter");
+
+    // Admit up to the port threshold exactly
+    $display("[%0d] admission: port threshold", board.cycle);
+    write_threshold(PORT_THRESHOLD + 8'd12, 100);
+    send_settled(0, 12, 36);
+    send_settled(1, 12, 36);
+    send_settled(2, 12, 36);
+    send_settled(3, 12, 28);
+    send_settled(4, 12, 1);
+    check_occupancy("admission: port threshold", 12);
+
+    // Lower the threshold below the counter, then drain
+    write_threshold(PORT_THRESHOLD + 8'd12, 50);
+    send_settled(5, 12, 1);
+    drain("port threshold");
+    check_occupancy("admission: port threshold after drain", 12);
+    scheduler_all(0);
+    send_settled(5, 12, 50);
+    send_settled(5, 12, 1);
+    check_occupancy("admission: port threshold lowered", 12);
+    drain("port threshold lowered");
+    write_threshold(PORT_THRESHOLD + 8'd12, PORT_THRESHOLD_RESET);
+
+    // Slice threshold
+    $display("[%0d] admission: slice threshold", board.cycle);
+    scheduler_all(0);
+    write_threshold(SLICE_THRESHOLD + 8'd2, 80);
+    send_settled(0, 16, 40);
+    send_settled(1, 17, 40);
+    send_settled(2, 18, 1);
+    check_occupancy("admission: slice threshold", 18);
+    drain("slice threshold");
+    write_threshold(SLICE_THRESHOLD + 8'd2, SLICE_THRESHOLD_RESET);
+
+    // Block threshold
+    $display("[%0d] admission: block threshold", board.cycle);
+    scheduler_all(0);
+    write_threshold(BLOCK_THRESHOLD, 50);
+    send_settled(0, 24, 30);
+    send_settled(1, 32, 20);
+    send_settled(2, 40, 1);
+    check_occupancy("admission: block threshold", 40);
+    drain("block threshold");
+    write_threshold(BLOCK_THRESHOLD, BLOCK_THRESHOLD_RESET);
+    check_occupancy("admission: after the thresholds", 40);
+
+    // Incast of jumbo packets onto slice 0 while the other slices keep moving
+    $display("[%0d] admission: incast onto slice 0", board.cycle);
+    scheduler_all(1);
+    u_scheduler.enabled[0] = 0;
+    for (int i = 0; i < SOURCES; i++)
+      for (int k = 0; k < 12; k++) begin
+        if (i < 4) begin
+          board.drops_allowed = 1;
+          void'(plan_packet(i, $urandom_range(PORTS_PER_SLICE - 1), $urandom_range(CLASSES - 1), 36 * CELL_BYTES));
+          board.drops_allowed = 0;
+        end
+        void'(plan_packet(i, PORTS_PER_SLICE + $urandom_range(PORTS - PORTS_PER_SLICE - 1), $urandom_range(CLASSES - 1),
+                          random_length(1, 8)));
+      end
+    mark_counts();
+    core_cycles(1500);
+    $display("[%0d] admission: slice 0 took %0d cells during the incast", board.cycle,
+             board.enqueued_cells[0] - enqueued_mark[0]);
+    begin
+      longint moved;
+      moved = 0;
+      for (int s = 1; s < SLICES; s++)
+        moved += board.dequeued_cells[s] - dequeued_mark[s];
+      $display("[%0d] admission: other slices moved %0d cells during the incast", board.cycle, moved);
+      if (moved < 200)
+        board.fail($sformatf("admission: other slices moved only %0d cells during the incast", moved));
+    end
+    reg_read(TOP_TARGET, DROPPED_PACKETS + 8'd0, value);
+    $display("[%0d] admission: slice 0 dropped %0d packets", board.cycle, value[15:0]);
+    if (value[15:0] == 0)
+      board.fail("admission: the incast dropped nothing");
+    drain("incast");
+    check_occupancy("admission: after the incast", 0);
+    check_free_cells("incast");
+  endtask

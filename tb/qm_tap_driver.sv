@@ -1,0 +1,65 @@
+// TAP driver
+module qm_tap_driver (
+  input  logic tck,
+  output logic tap_tms,
+  output logic tap_tdi,
+  input  logic tap_tdo
+);
+
+  initial begin
+    tap_tms = 1;
+    tap_tdi = 0;
+  end
+
+  // Drive one TCK cycle and sample TDO at its rising edge
+  task automatic step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  // Reset with five TMS-high cycles and go to Run-Test/Idle
+  task automatic reset_by_tms();
+    logic tdo;
+    repeat (5)
+      step(1, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
+  // Shift a register from Run-Test/Idle and return to it
+  task automatic shift(input bit instruction, input logic [127:0] data_in, input int length,
+                       output logic [127:0] data_out);
+    logic tdo;
+    data_out = '0;
+
+    // Walk to Shift-DR or Shift-IR
+    step(1, 0, tdo);
+    if (instruction)
+      step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+
+    // Shift, leaving on the last bit
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+
+    // Update and idle
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
+  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [127:0] data_out;
+    shift(1, 128'(code), 4, data_out);
+    captured = data_out[3:0];
+  endtask
+
+  task automatic scan_dr(input logic [127:0] data_in, input int length, output logic [127:0] data_out);
+    shift(0, data_in, length, data_out);
+  endtask
+
+endmodule
