@@ -228,7 +228,8 @@ The scheduler may send one request for port *p* in each cycle in which the bit i
 can receive a request in every cycle while its packets are one cell long. Under the rule, a request
 never waits behind a request for another port. A request that breaks the rule waits in the slice
 until its port has room and holds up the requests behind it, so the bounds under `Dequeue`_ no
-longer hold.
+longer hold. ``sched_req_ready`` then falls while the slice cannot take more, no request is lost,
+and the requests of each port are still served in the order accepted.
 
 Each accepted request claims the head packet of the queue (``sched_req_port``, ``sched_req_class``).
 Requests for one port are served in the order accepted, and each packet is sent whole before the
