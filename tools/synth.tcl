@@ -1,0 +1,36 @@
+# Synthesis of one level
+
+# Read the kit
+set_thread_count $env(THREADS)
+read_liberty {*}$env(CELL_LIBS)
+read_liberty {*}$env(MACRO_LIBS)
+if {$env(BLOCK_LIBS) ne ""} {
+  read_liberty {*}$env(BLOCK_LIBS)
+}
+read_lef -tech $env(TECH_LEF)
+read_lef -library {*}$env(CELL_LEFS) {*}$env(MACRO_LEFS) {*}$env(BLOCK_LEFS)
+set_dont_use $env(DONT_USE)
+set_tie_cells -high $env(TIEHI) -low $env(TIELO)
+
+# Keep every register of the source
+# Registers that are constant or equal from reset on would otherwise go,
+# which the sign-off comparison with the RTL cannot follow.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read the design
+foreach module $env(BLACKBOXES) {
+  read_rtl -blackbox $module
+}
+read_rtl -top $env(TOP) {*}$env(RTL_FILES)
+link_design
+read_sdc -read_dir $env(SDC_DIR) $env(SDC)
+
+# Build and report
+synthesize -stages $env(OUT_DIR)/stages
+report_results > $env(OUT_DIR)/results.rpt
+report_cell_usage -flat > $env(OUT_DIR)/cells.rpt
+report_design_area > $env(OUT_DIR)/area.rpt
+report_checks -path_count 20 > $env(OUT_DIR)/timing.rpt
+write_netlist $env(OUT_DIR)/$env(TOP).v
