@@ -1,0 +1,155 @@
+# Ashland-QM build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/config.mk
+include tools/tools.mk
+
+# The slice is built first, because the top reads its abstract.
+LEVELS = qm_slice ashland_qm
+STAGES = synth floorplan pdn scan place
+export FLOW_DIR = $(CURDIR)/flow
+
+.PHONY: all ci ci-flow early check-floorplan clean-flow FORCE $(STAGES)
+all: $(addsuffix -place,$(LEVELS))
+
+# Rewrite a stamp only when the content of its files or words changes, so
+# that a fresh checkout with new file dates reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Report a stage
+define banner
+	@echo "== $(1) $(2) $$(date +%T)"
+endef
+
+# Constraint files, which source each other
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# Synthesis settings that a netlist depends on
+SYNTH_WORDS = $(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE) $(TIEHI) $(TIELO) $(THREADS)
+
+# Stages of one level
+define level_rules
+$(1)_NETLIST = build/$(1)/synth/$(1).v
+$(1)_VIEWS = $$(foreach box,$$($(1)_BLACKBOXES),build/$$(box)/abstract/$$(box).lef build/$$(box)/abstract/$$(box)_slow.lib)
+$(1)_ENV = LEVEL=$(1) KIND=$$($(1)_KIND) SDC=$$(abspath $$($(1)_SDC)) \
+  BLOCK_LEFS="$$(abspath $$(filter %.lef,$$($(1)_VIEWS)))" BLOCK_LIBS="$$(abspath $$(filter %.lib,$$($(1)_VIEWS)))" \
+  ROUTING_LAYERS=$$($(1)_ROUTING_LAYERS) PLACE_DENSITY=$$($(1)_PLACE_DENSITY) SCAN_CHAINS=$$(SCAN_CHAINS_$(1)) SCAN_EXCLUDE="$$(SCAN_EXCLUDE_$(1))"
+
+.PHONY: $(addprefix $(1)-,$(STAGES))
+$(1)-synth: $$($(1)_NETLIST)
+$(1)-floorplan: build/$(1)/floorplan/$(1).odb
+$(1)-pdn: build/$(1)/pdn/$(1).odb
+$(1)-scan: build/$(1)/scan/$(1).odb
+$(1)-place: build/$(1)/place/$(1).odb
+
+# synthesis
+build/$(1)/synth/inputs.sha: $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$(RTL_FILES) $$($(1)_SDC) $$(CONSTRAINTS) $$($(1)_VIEWS) tools/synth.tcl,$$(SYNTH_WORDS) $$($(1)_BLACKBOXES))
+$$($(1)_NETLIST): build/$(1)/synth/inputs.sha
+	$$(call banner,$(1),synthesis)
+	@rm -rf $$(@D)/stages
+	@$$(call synthesize,$(1),$$($(1)_ENV) OUT_DIR=$$(abspath $$(@D)) TOP=$(1) RTL_FILES="$$(abspath $$(RTL_FILES))" BLACKBOXES="$$($(1)_BLACKBOXES)",$$(@D)/synth.log)
+
+# floorplan
+build/$(1)/floorplan/inputs.sha: $$($(1)_NETLIST) FORCE
+	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) $$($(1)_VIEWS) flow/floorplan_$$($(1)_KIND).tcl flow/read_kit.tcl flow/config.mk)
+build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/inputs.sha
+	$$(call banner,$(1),floorplan)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=floorplan OUT_DIR=$$(abspath $$(@D)) NETLIST=$$(abspath $$($(1)_NETLIST)),flow/floorplan_$$($(1)_KIND).tcl,$$(@D)/floorplan.log)
+
+# power grid
+build/$(1)/pdn/inputs.sha: build/$(1)/floorplan/$(1).odb FORCE
+	$$(call stamp,$$< flow/pdn_$$($(1)_KIND).tcl flow/read_kit.tcl flow/config.mk)
+build/$(1)/pdn/$(1).odb: build/$(1)/pdn/inputs.sha
+	$$(call banner,$(1),power grid)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=pdn OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/floorplan/$(1).odb),flow/pdn_$$($(1)_KIND).tcl,$$(@D)/pdn.log)
+
+# scan flop swap
+build/$(1)/scan/inputs.sha: build/$(1)/pdn/$(1).odb FORCE
+	$$(call stamp,$$< flow/scan.tcl flow/read_kit.tcl flow/config.mk)
+build/$(1)/scan/$(1).odb: build/$(1)/scan/inputs.sha
+	$$(call banner,$(1),scan swap)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=scan OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/pdn/$(1).odb),flow/scan.tcl,$$(@D)/scan.log)
+
+# placement
+build/$(1)/place/inputs.sha: build/$(1)/scan/$(1).odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/place.tcl flow/stitch_$$($(1)_KIND).tcl flow/read_kit.tcl flow/config.mk)
+build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha
+	$$(call banner,$(1),placement)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=place OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/scan/$(1).odb),flow/place.tcl,$$(@D)/place.log)
+build/$(1)/place/$(1).def build/$(1)/place/$(1).v build/$(1)/place/$(1).chains: build/$(1)/place/$(1).odb
+
+# constraints and taps before routing
+.PHONY: $(1)-early
+$(1)-early: $$(EARLY_INPUT_$(1))
+	$$(call banner,$(1),early sign-off)
+	signoff run signoff/$(1).toml --early $$< -j $$(THREADS) --out build/ci/$(1).early
+
+# floorplan and scan check
+.PHONY: $(1)-check
+$(1)-check: build/$(1)/place/$(1).def
+	$$(call banner,$(1),floorplan check)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=check DEF=$$(abspath $$(or $$(CHECK_DEF),$$<)) CHAINS=$$(abspath build/$(1)/place/$(1).chains) BLOCK_CHAINS="$$(foreach box,$$($(1)_BLACKBOXES),$$(abspath build/$$(box)/place/$$(box).chains))",scripts/check_floorplan.tcl,build/$(1)/check.log)
+endef
+
+# Early sign-off input
+# The top is not placed in CI, so its synthesized netlist stands in.
+EARLY_INPUT_qm_slice = build/qm_slice/place/qm_slice.def
+EARLY_INPUT_ashland_qm = build/ashland_qm/synth/ashland_qm.v
+
+qm_slice_KIND = slice
+ashland_qm_KIND = top
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# stages of both levels
+$(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
+
+# Slice abstract for the top
+# The views come from the placed slice until it is routed. Each corner's
+# timing view is written in a session of its own, because with several
+# corners loaded every view would take the slow clock-to-output.
+SLICE_VIEWS = build/qm_slice/abstract/qm_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),build/qm_slice/abstract/qm_slice_$(corner).lib)
+build/qm_slice/abstract/inputs.sha: build/qm_slice/place/qm_slice.odb FORCE
+	$(call stamp,$< $(qm_slice_SDC) $(CONSTRAINTS) flow/abstract.tcl flow/read_kit.tcl flow/config.mk)
+$(SLICE_VIEWS) &: build/qm_slice/abstract/inputs.sha
+	$(call banner,qm_slice,abstract)
+	@$(foreach corner,$(ABSTRACT_CORNERS),$(call layout,qm_slice,$(qm_slice_ENV) STAGE=abstract CORNER=$(corner) \
+	  CELL_LIBS="$(CELL_LIBS_$(corner))" OUT_DIR=$(abspath $(@D)) IN_DB=$(abspath build/qm_slice/place/qm_slice.odb),flow/abstract.tcl,$(@D)/abstract_$(corner).log);)
+
+# Clock tree, routing, GDS, hand-off views and sign-off follow placement as
+# further stages of the same form.
+
+# Flow in CI: the slice through placement, each stage checking its own result
+ci-flow: qm_slice-place
+
+# Constraints and taps before routing
+early: $(addsuffix -early,$(LEVELS))
+
+check-floorplan: qm_slice-check
+
+# Checks of every landing
+# Every check runs, and the target fails at the end if any of them failed.
+CI_CHECKS = lock,design,bench,mutants
+CI_TARGETS = ci-flow equivalence early check-floorplan
+ci:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "== $$level sign-off $(CI_CHECKS) $$(date +%T)"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) --out build/ci/$$level || failed="$$failed $$level-sign-off"; \
+	done; \
+	for target in $(CI_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== ci failed:$$failed $$(date +%T)"; exit 1; fi; \
+	echo "== ci passed $$(date +%T)"
+
+clean-flow:
+	rm -rf $(addprefix build/,$(LEVELS))

@@ -1,0 +1,14 @@
+# Slice abstract
+
+source $::env(FLOW_DIR)/read_kit.tcl
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the views for the top
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$::env(LEVEL).lef
+}
+write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) -cell_name $::env(LEVEL) \
+  $::env(OUT_DIR)/$::env(LEVEL)_$::env(CORNER).lib

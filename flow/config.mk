@@ -1,0 +1,107 @@
+# Flow settings
+
+# kit
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TIEHI = TIEHIx1_ASAP7_75t_R H
+export TIELO = TIELOx1_ASAP7_75t_R L
+
+# Flops and clock cells come from RVT, the first threshold named, because
+# only its sequential library is read.
+RVT_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+SLVT_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+export CELL_LIBS = $(RVT_LIBS) $(SLVT_LIBS)
+
+# Each corner's timing view of a block is written with that corner alone.
+CELL_LIBS_slow = $(CELL_LIBS)
+CELL_LIBS_typical = $(subst _SS_,_TT_,$(CELL_LIBS))
+CELL_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS))
+ABSTRACT_CORNERS = slow typical fast
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The fractional drives are the
+# kit's own bar against pin crowding.
+export DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# runs
+export THREADS = 4
+
+# synthesis
+RTL_FILES ?= rtl/qm_pkg.sv $(sort $(filter-out rtl/qm_pkg.sv,$(wildcard rtl/*.sv)))
+qm_slice_SDC ?= constraints/qm_slice.flow.sdc
+ashland_qm_SDC ?= constraints/ashland_qm.flow.sdc
+qm_slice_BLACKBOXES =
+ashland_qm_BLACKBOXES = qm_slice
+export SDC_DIR = /opt/signoff
+
+# floorplan, both levels
+export CORE_MARGIN = 1.08
+export TAP_DISTANCE = 25
+export ROW_MIN_WIDTH = 14
+export MACRO_HALO = 1.08
+
+# floorplan, slice
+export SLICE_UTILIZATION = 0.52
+export SLICE_ROUTED_GROWTH = 1.15
+export MACRO_CHANNEL = 8.0
+export MACRO_MIN_GAP = 2.0
+export SLICE_PIN_LAYER = M5
+
+# floorplan, top
+export TOP_ASPECT = 2.0
+export TOP_CHANNEL = 10.0
+export TOP_SPINE = 30.0
+export TOP_SPINE_MIN = 20.0
+export TOP_MARGIN = 10.0
+export TOP_PIN_LAYER_H = M4
+export TOP_PIN_LAYER_V = M5
+export TOP_SLICE_HALO = 1.08
+
+# power grid
+# Rails follow the cells. M5 straps come every 90 tracks over the rows and
+# every 45 over the macros, which draw most of the slice current through
+# their M4 bars. M6 runs every 20 rows and forms the slice's supply pins.
+# At the top, M7 crosses the slices' M6, and the M8 and M9 mesh follows the
+# 50 um bump grid.
+export RAIL_WIDTH = 0.018
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.096
+export M5_STRAP_PITCH = 4.32
+export MACRO_M5_STRAP_PITCH = 2.16
+export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH = 5.4
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAP_PITCH = 10.8
+export M6_M7_CUT_PITCH = 0.078
+export MESH_STRAP_WIDTH = 1.6
+export M8_M9_CUT_PITCH = 0.114
+export BUMP_PITCH = 50.0
+export BUMP_OFFSET = 25.0
+
+# scan
+export SCAN_CHAINS_qm_slice = 8
+export SCAN_CHAINS_ashland_qm = 64
+export SCAN_EXCLUDE_qm_slice =
+export SCAN_EXCLUDE_ashland_qm = u_tap.state_q* u_tap.instruction_q*
+export SCAN_MAX_HOP = 40.0
+export LOCKUP_CELL = DLLx1_ASAP7_75t_R
+
+# placement
+qm_slice_PLACE_DENSITY = 0.60
+ashland_qm_PLACE_DENSITY = 0.80
+export qm_slice_ROUTING_LAYERS = M2-M6
+export ashland_qm_ROUTING_LAYERS = M2-M7

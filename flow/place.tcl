@@ -1,0 +1,111 @@
+# Placement
+
+source $::env(FLOW_DIR)/read_kit.tcl
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+set level $::env(LEVEL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Refuse gaps in the constraints
+if {![check_setup -unconstrained_endpoints -no_clock]} {
+  check_setup -verbose -unconstrained_endpoints -no_clock
+  error "unconstrained endpoints or unclocked registers"
+}
+
+# Spread and legalize the cells
+# Chains are stitched on legal places, because legalizing a crowded spine
+# moves some flops far from where global placement left them.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+detailed_placement
+improve_placement
+
+# Stitch the chains by location
+set left_nets {}
+source $::env(FLOW_DIR)/stitch_$::env(KIND).tcl
+
+# Drop dead scan output drivers
+# The scan outputs were tied low, or buffered from a slice at the top, and
+# whatever drove them alone goes.
+while {[llength $left_nets]} {
+  set net [$block findNet [lindex $left_nets 0]]
+  set left_nets [lrange $left_nets 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set source [lindex [$net getITerms] 0]
+  set driver [$source getInst]
+  if {![$source isOutputSignal] || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend left_nets [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+global_connect
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+
+# Check the supplies
+# The top is fed by bumps and has no supply pins of its own.
+foreach net {VDD VSS} {
+  if {[llength [[$block findNet $net] getBTerms]]} {
+    check_power_grid -net $net
+  } else {
+    check_power_grid -net $net -dont_require_terminals
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+# Check the macros
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] lies outside the die"
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        error "macro [$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+}
+
+# Report
+estimate_parasitics -placement
+report_design_area
+puts [format "%s: utilization %.1f%%, worst slack %.0f ps, total negative slack %.0f ps" $level \
+  [expr {100 * [rsz::utilization]}] [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 5 > $::env(OUT_DIR)/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT_DIR)/electrical.rpt
+
+# Save the placement
+write_db $::env(OUT_DIR)/$level.odb
+write_def $::env(OUT_DIR)/$level.def
+write_verilog -remove_cells $::env(TAP_CELL) $::env(OUT_DIR)/$level.v
