@@ -42,6 +42,10 @@ if {$timing_mode eq "shift"} {
 # core reset
 # The reset pins are asynchronous. Bound each to one period of its clock.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# The slice's timing view holds a setup check on its reset pin, which the
+# timer counts as constrained only from a clocked input, so the core reset
+# also gets a core input delay of zero.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
 # Release is timed by the reset synchronizers, so the pins have no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 
