@@ -153,3 +153,15 @@ ci:
 
 clean-flow:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# Layout picture for the README
+# The picture is committed. It is drawn by the open layout viewer, because
+# the layout tool draws none.
+PICTURE_LEVEL = ashland_qm
+picture: build/$(PICTURE_LEVEL)/place/$(PICTURE_LEVEL).def
+	$(call banner,$(PICTURE_LEVEL),picture)
+	@QT_QPA_PLATFORM=offscreen IN_DEF=$(abspath $<) OUT_PNG=$(abspath build/$(PICTURE_LEVEL)/layout.png) RESOLUTION=0.6 \
+	  BLOCK_LEFS="$(abspath build/qm_slice/abstract/qm_slice.lef)" \
+	  openroad -no_splash -exit flow/picture.tcl > build/$(PICTURE_LEVEL)/picture.log 2>&1
+	@cp build/$(PICTURE_LEVEL)/layout.png doc/layout.png
+	@ls -l doc/layout.png
