@@ -34,9 +34,12 @@ if {$timing_mode eq "shift"} {
   port_budget $tap 8000 tap_*
 
   # scan
-  # The scan pins carry data only in shift. At speed they keep the 40% of
-  # the cycle outside that they have in shift, only so that they stay timed.
-  port_budget $core 470 scan_*
+  # The scan pins carry data only in shift, and the tester samples scan_out
+  # only there. At speed they keep a nominal 100 ps outside the block, only
+  # so that they stay timed. A larger share would put the falling-edge
+  # lockup latch behind each slice segment over budget in capture although
+  # nothing samples its output at speed.
+  port_budget $core 100 scan_*
 }
 
 # core reset

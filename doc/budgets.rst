@@ -71,7 +71,7 @@ Other ports and modes
 Ports                                   Mode                                   Constraint
 ======================================  =====================================  ==================================================================
 every port                              ``shift``                              4,000 ps outside, as at the scan pins of the top
-``scan_in``, ``scan_out``, ``scan_en``  at speed                               470 ps outside, the share of the cycle that they have in shift
+``scan_in``, ``scan_out``, ``scan_en``  at speed                               470 ps outside the slice, 100 ps outside the top (nothing samples them)
 ``scan_en``                             ``func``, ``capture``, ``bist``        held low by case analysis, and free in the flow's constraints
 ``scan_mode``                           every mode                             held by case analysis, low in ``func`` and ``bist``, high otherwise
 ``bist_mode``                           ``func``, ``bist``                     held by case analysis, low and high

@@ -95,29 +95,73 @@ tapcell -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
 place_pin -pin_name core_clk -layer $::env(TOP_PIN_LAYER_V) -location [list [expr {$die_width / 2}] 0] \
   -force_to_die_boundary
 
-# Place the ports by edge
-set spine_middle [expr {$lower_y + $slice_height + $spine / 2}]
-set groups [list \
-  left   {enq_* alloc_*} \
-  right  {deq_* rel_* sched_req_* qstat_*} \
-  bottom {ring_* tap_* tck trst_n scan_* core_rst_n ring_clk ring_rst_n}]
-set pitch [expr {4 * 0.048}]
-foreach {edge patterns} $groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Find the slice lane of each port
+# Every lane bus holds its slices' fields in order, so a bit's lane is its
+# index over the bus width per slice. Slices 0 to 3 form the upper row.
+proc lane_of {name} {
+  if {![regexp {^(.*)\[(\d+)\]$} $name -> bus index]} {
+    return 0
   }
-  if {$edge eq "bottom"} {
-    set region bottom:*
-  } else {
-    set span [expr {max($spine, [llength $names] * $pitch)}]
-    set region $edge:[format %.3f [expr {$spine_middle - $span / 2}]]-[format %.3f [expr {$spine_middle + $span / 2}]]
-  }
-  set_io_pin_constraint -pin_names $names -region $region
-  puts [format "%s: %-6s pins %4d in %s" $level $edge [llength $names] $region]
+  set width [llength [get_ports "$bus\[*\]"]]
+  return [expr {$index / max(1, $width / 8)}]
 }
+
+# Order the east ports from the spine outward
+# The scheduler requests are unregistered in the top and the dequeue lanes
+# come straight from slice registers, so they take the band at spine height.
+# Release and status ports end at top registers and stand above and below
+# it, each beside its own slice row.
+set band {}
+set upper {}
+set lower {}
+foreach port [get_ports {sched_req_valid* sched_req_port* sched_req_class* deq_*}] {
+  lappend band [get_full_name $port]
+}
+foreach port [get_ports {rel_* qstat_* sched_req_ready*}] {
+  set name [get_full_name $port]
+  if {[lane_of $name] < 4} {
+    lappend upper $name
+  } else {
+    lappend lower $name
+  }
+}
+
+# Place the ports by edge
+# Edge pins sit two M4 tracks apart, the least spacing of the pin placer.
+set spine_middle [expr {$lower_y + $slice_height + $spine / 2}]
+set pitch [expr {2 * 0.048}]
+proc pin_region {edge names middle pitch side} {
+  set span [expr {[llength $names] * $pitch}]
+  switch $side {
+    centre { set low [expr {$middle - $span / 2}] }
+    above  { set low $middle }
+    below  { set low [expr {$middle - $span}] }
+  }
+  set region $edge:[format %.3f $low]-[format %.3f [expr {$low + $span}]]
+  set_io_pin_constraint -pin_names $names -region $region
+  puts [format "%s: %-6s pins %4d in %s" $::env(LEVEL) $edge [llength $names] $region]
+}
+
+# west edge
+set names {}
+foreach port [get_ports {enq_* alloc_*}] {
+  lappend names [get_full_name $port]
+}
+pin_region left $names $spine_middle $pitch centre
+
+# east edge
+set band_span [expr {[llength $band] * $pitch}]
+pin_region right $band $spine_middle $pitch centre
+pin_region right $upper [expr {$spine_middle + $band_span / 2}] $pitch above
+pin_region right $lower [expr {$spine_middle - $band_span / 2}] $pitch below
+
+# south edge
+set names {}
+foreach port [get_ports {ring_* tap_* tck trst_n scan_* core_rst_n ring_clk ring_rst_n}] {
+  lappend names [get_full_name $port]
+}
+set_io_pin_constraint -pin_names $names -region bottom:*
+puts [format "%s: %-6s pins %4d in bottom:*" $level bottom [llength $names]]
 place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V) -corner_avoidance $margin
 
 # Save the floorplan

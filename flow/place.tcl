@@ -28,28 +28,33 @@ set left_nets {}
 source $::env(FLOW_DIR)/stitch_$::env(KIND).tcl
 
 # Drop dead scan output drivers
-# The scan outputs were tied low, or buffered from a slice at the top, and
-# whatever drove them alone goes.
-while {[llength $left_nets]} {
-  set net [$block findNet [lindex $left_nets 0]]
-  set left_nets [lrange $left_nets 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set source [lindex [$net getITerms] 0]
-  set driver [$source getInst]
-  if {![$source isOutputSignal] || [[$driver getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend left_nets [[$iterm getNet] getName]
-      $iterm disconnect
+# A scan output was tied low in the netlist, and a scan link that setup
+# repair moved leaves its inverters behind. Whatever drove such a net alone
+# goes.
+proc drop_dead_drivers {names} {
+  set block [ord::get_db_block]
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+      continue
     }
+    set source [lindex [$net getITerms] 0]
+    set driver [$source getInst]
+    if {![$source isOutputSignal] || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
 }
+drop_dead_drivers $left_nets
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
@@ -58,6 +63,81 @@ repair_design
 global_connect
 
 # Legalize the repairs
+detailed_placement
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup
+
+# Restore the scan links
+# Setup repair treats a scan input or output as any other load and can leave
+# it behind an inverter pair or rebuilt logic. Each such link goes back onto
+# the net of the chain element ahead of it, as the chain file lists it.
+proc link_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [list pin [$inst getName] [[$driver getMTerm] getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+set restored 0
+set left_nets {}
+set previous {}
+set channel [open $::env(OUT_DIR)/$level.chains]
+while {[gets $channel line] >= 0} {
+  lassign $line chain name input output
+  if {[dict exists $previous $chain]} {
+    lassign [dict get $previous $chain] ahead ahead_output
+    set source [[[$block findInst $ahead] findITerm $ahead_output] getNet]
+    set want [list pin $ahead $ahead_output]
+  } else {
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set want [list port "scan_in\[$chain\]"]
+  }
+  set iterm [[$block findInst $name] findITerm $input]
+  if {[link_source [$iterm getNet]] ne $want} {
+    lappend left_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $source
+    incr restored
+  }
+  dict set previous $chain [list $name $output]
+}
+close $channel
+dict for {chain last} $previous {
+  lassign $last name output
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[link_source [$port getNet]] ne [list pin $name $output]} {
+    lappend left_nets [[$port getNet] getName]
+    $port disconnect
+    $port connect [[[$block findInst $name] findITerm $output] getNet]
+    incr restored
+  }
+}
+drop_dead_drivers $left_nets
+puts "$level: $restored scan links restored after setup repair"
+
+# Resize after the restore
+# Only sizes change here, so the restored links stay as listed.
+estimate_parasitics -placement
+repair_timing -setup -sequence {size vt_swap}
 detailed_placement
 check_placement -verbose
 

@@ -36,8 +36,8 @@ sdc = ["constraints/ashland_qm.bist.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "bist"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "*"
