@@ -33,8 +33,10 @@ CELL_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS))
 ABSTRACT_CORNERS = slow typical fast
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The fractional drives are the
-# kit's own bar against pin crowding.
-export DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+# kit's own bar against pin crowding. The full adder cell made ripple
+# chains of the top's occupancy counters, 123 ps over the period at
+# placement; without it the adders are built from faster gates.
+export DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* FAx1_*
 
 # runs
 export THREADS = 4
