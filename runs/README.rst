@@ -16,4 +16,9 @@ top-place-1            fd44888   ashland_qm  placement      -242      n/a       
 top-place-2            a6b2ab9   ashland_qm  scan swap      n/a       n/a        n/a   n/a       n/a  stopped before placement        `Top placement <top_placement.rst>`_
 top-place-3            48fc6c3   ashland_qm  placement      -233      -22,181    n/a   n/a       n/a  82.3% of the spine              `Top placement <top_placement.rst>`_
 mutants-1              a6b2ab9   both        sign-off       n/a       n/a        n/a   n/a       n/a  n/a                             `Mutants <mutants.rst>`_
+slice-place-3          99ece22   qm_slice    placement      \+11      0          n/a   n/a       n/a  48.3%                           `Slice placement <slice_placement.rst>`_
+top-place-4            99ece22   ashland_qm  placement      -123      -2,173     n/a   n/a       n/a  82.3% of the spine              `Top placement <top_placement.rst>`_
+top-groute-trial       99ece22   ashland_qm  global route   -365      -136,248   n/a   13%       n/a  spine 29.8 um                   `Top placement <top_placement.rst>`_
+slice-place-4          9b39210   qm_slice    placement      \+8       0          n/a   n/a       n/a  48.2%, 25,013 cells             `Slice placement <slice_placement.rst>`_
+top-place-5            9b39210   ashland_qm  placement      -51       -182       n/a   n/a       n/a  82.5%, 60,331 cells             `Top placement <top_placement.rst>`_
 =====================  ========  ==========  =============  ========  =========  ====  ========  ===  ==============================  =================================

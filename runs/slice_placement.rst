@@ -27,4 +27,8 @@ slice-place-2  -21       -30       48.2%        15.2
 =============  ========  ========  ===========  ======================
 
 In slice-place-2 the eight chains hold 675 or 676 flops (5,401 in all). The stitched placed netlist was
-proved equal to the RTL. Routing, the clock tree and hold were not run.
+proved equal to the RTL.
+
+Commit 99ece22 added setup repair to placement (slice-place-3, +11 ps), and commit 9b39210 took the kit's
+full adder cell out of synthesis for the top's sake (slice-place-4, +8 ps, 25,013 cells, longest hop
+20.1 um). Routing, the clock tree and hold were not run.

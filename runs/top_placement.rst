@@ -22,5 +22,30 @@ latches and no chain hop over 19.4 um. Its worst slack is -233 ps and its total 
 
 The request path spends 520 ps on weak repeaters over about 450 um of spine, against about 250 ps that
 the plan expects for repeated upper metal. The admission and reset paths are chains of small buffers on
-high-fanout nets in a crowded spine. None of these was fixed in this session, and the top's placed timing
-stands in the pending list.
+high-fanout nets in a crowded spine. Placement repaired only slew and capacitance, and the east pins
+were spread over 155 um of the edge while the spine is 30 um tall, so the request lanes entered off the
+spine.
+
+Commit 99ece22 repairs setup at placement, restores the scan links that the repair moves, and puts the
+unregistered east lanes (requests and dequeue) in a band at spine height, with release and status pins
+beside their own slice row. It also gives the top's scan pins a nominal 100 ps outside the block at speed,
+because the falling-edge lockup latch behind each slice segment opens at 588 ps and nothing samples
+``scan_out`` at speed. In top-place-4 the request path came to -51 ps, and the worst path became the
+admission counter loop (-123 ps), a ripple chain of full adder cells. Commit 9b39210 builds adders
+without that cell:
+
+===========  ========  =========  =========================================  =======
+Run          WNS (ps)  TNS (ps)   Worst path                                 Cells
+===========  ========  =========  =========================================  =======
+top-place-3  -233      -22,181    ``sched_req_port`` into ``u_slice0``       58,896
+top-place-4  -123      -2,173     admission counter loop                     58,896
+top-place-5  -51       -182       core reset through a slice to deq_valid    60,331
+===========  ========  =========  =========================================  =======
+
+The top is now within 5% of the period at placement. Two figures show what is still ahead. A global
+route of the same placement, run as a trial outside the committed flow, overflowed on 13% of the die
+(peak 394%) and read -365 ps on the global routes: at the spine centre at least 1,725 nets cross, against
+1,851 horizontal tracks on M2, M4 and M6, and nothing runs over the slices. The same trial with a 45 um
+spine and a placement density of 0.60 had no overflow and read -103 ps on global routes and -72 ps at
+placement. With the kit's extraction rules in place of the placement wire model, the placement estimate
+reads about 50 ps worse. The spine width and the extraction rules are for the first full pass.

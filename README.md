@@ -10,35 +10,36 @@ scan and at-speed March C- BIST.
 
 ![Placed top level: eight slices in two rows, the top logic in the spine](doc/layout.png)
 
-The picture is the placed top of commit 48fc6c3 (`make picture`).
+The picture is the placed top of commit 9b39210 (`make picture`).
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints by mode and the flow through placement
 exist at both levels. The clock tree, routing, GDS, hand-off views and the whole sign-off run have not
 been run yet, and every check that needs them stands in `signoff/pending`. The figures below come from
-commit 48fc6c3 unless a row says otherwise, and each names its run in `runs/`.
+commit 9b39210 unless a row says otherwise, and each names its run in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup uncertainty | slice placed: worst slack -21 ps; top placed: -233 ps (estimates before the clock tree) | slice-place-2, top-place-3 |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup uncertainty | placed, before the clock tree: slice +8 ps worst slack; top -51 ps, TNS -182 ps (within 5% of the period) | slice-place-4, top-place-5 |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
 | Port with a packet in progress | a cell at least once in 8 cycles | longest wait 8 cycles | bench starvation |
 | Random destinations, per slice | at least 0.92 cells per cycle | 0.938 | bench random_dest |
-| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 899 to 901 flops (225 or 224 top, 675 or 676 slice) | top-place-3, slice-place-2 |
-| Scan hop outside crossings | at most 40 um | 19.4 um top, 15.2 um slice | top-place-3, slice-place-2 |
-| Outline | 2:1, two rows of four slices, channels at most 12 um | die 543.56 x 271.78 um, channels 10.04 um, spine 29.8 um | top-place-3 |
-| Slice utilization | 52% routed | 48.2% placed, outline sized for 51.9% routed | slice-place-2 |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check; not routed yet | slice-place-2 |
+| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 899 to 901 flops (224 or 225 top, 675 or 676 slice) | top-place-5, slice-place-4 |
+| Scan hop outside crossings | at most 40 um | 20.7 um top, 20.1 um slice | top-place-5, slice-place-4 |
+| Outline | 2:1, two rows of four slices, channels at most 12 um | die 543.56 x 271.78 um, channels 10.04 um, spine 29.6 um | top-place-5 |
+| Slice utilization | 52% routed | 48.2% placed, outline sized for 51.9% routed | slice-place-4 |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check; not routed yet | slice-place-4, top-place-5 |
 | Static IR drop | 0.6% slice, 1.8% top | not run | none |
-| SLVT share | at most 32% | 7% of the slice's synthesized cells | slice synthesis |
-| Cells | slice 48,000 and top 28,000 planned (1.5 times allowed) | slice 24,370; top 58,896, a miss | first synthesis |
+| SLVT share | at most 32% | 5.6% of the slice's and 4.3% of the top's synthesized cells, before timing repair | synthesis of commit 9b39210 |
+| Cells | slice 48,000 and top 28,000 planned (1.5 times allowed) | slice 25,013; top 60,331, a miss | synthesis of commit 9b39210 |
 
 The top's size is over its bound because of the per-source, per-slice enqueue queues that the second
-review of the plan called for, and the top's placed timing is not yet within 5% of the period. Both are in
-`signoff/pending` with their figures.
+review of the plan called for, and it stands in `signoff/pending` with its figure. Global routing of the
+top at this 29.6 um spine was tried outside the committed flow and overflowed on 13% of the die, and a
+45 um spine removed the overflow, so the spine will widen in the first full pass (see `runs/`).
 
 ## Build and test
 
