@@ -10,7 +10,7 @@ include tools/tools.mk
 
 # The slice is built first, because the top reads its abstract.
 LEVELS = qm_slice ashland_qm
-STAGES = synth floorplan pdn scan place
+STAGES = synth floorplan pdn scan place cts route
 export FLOW_DIR = $(CURDIR)/flow
 
 .PHONY: all ci ci-flow early check-floorplan clean-flow FORCE $(STAGES)
@@ -49,6 +49,8 @@ $(1)-floorplan: build/$(1)/floorplan/$(1).odb
 $(1)-pdn: build/$(1)/pdn/$(1).odb
 $(1)-scan: build/$(1)/scan/$(1).odb
 $(1)-place: build/$(1)/place/$(1).odb
+$(1)-cts: build/$(1)/cts/$(1).odb
+$(1)-route: build/$(1)/final/$(1).odb
 
 # synthesis
 build/$(1)/synth/inputs.sha: $$($(1)_VIEWS) FORCE
@@ -87,6 +89,27 @@ build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha
 	@$$(call layout,$(1),$$($(1)_ENV) STAGE=place OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/scan/$(1).odb),flow/place.tcl,$$(@D)/place.log)
 build/$(1)/place/$(1).def build/$(1)/place/$(1).v build/$(1)/place/$(1).chains: build/$(1)/place/$(1).odb
 
+# clock tree
+build/$(1)/cts/inputs.sha: build/$(1)/place/$(1).odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/cts.tcl flow/read_kit.tcl flow/config.mk)
+build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.sha
+	$$(call banner,$(1),clock tree)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=cts OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/place/$(1).odb),flow/cts.tcl,$$(@D)/cts.log)
+
+# routing
+build/$(1)/final/inputs.sha: build/$(1)/cts/$(1).odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/route.tcl flow/read_kit.tcl flow/config.mk)
+build/$(1)/final/$(1).odb: build/$(1)/final/inputs.sha
+	$$(call banner,$(1),routing)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=route OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/cts/$(1).odb),flow/route.tcl,$$(@D)/route.log)
+build/$(1)/final/$(1).def build/$(1)/final/$(1).v: build/$(1)/final/$(1).odb
+
+# hold at the fast corner, in a session of its own
+.PHONY: $(1)-fast-hold
+$(1)-fast-hold: build/$(1)/final/$(1).odb
+	$$(call banner,$(1),fast corner hold)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=fast_hold CELL_LIBS="$$(CELL_LIBS_fast)" OUT_DIR=$$(abspath $$(<D)) IN_DB=$$(abspath $$<),flow/fast_hold.tcl,$$(<D)/fast_hold.log)
+
 # constraints and taps before routing
 .PHONY: $(1)-early
 $(1)-early: $$(EARLY_INPUT_$(1))
@@ -124,8 +147,8 @@ $(SLICE_VIEWS) &: build/qm_slice/abstract/inputs.sha
 	@$(foreach corner,$(ABSTRACT_CORNERS),$(call layout,qm_slice,$(qm_slice_ENV) STAGE=abstract CORNER=$(corner) \
 	  CELL_LIBS="$(CELL_LIBS_$(corner))" OUT_DIR=$(abspath $(@D)) IN_DB=$(abspath build/qm_slice/place/qm_slice.odb),flow/abstract.tcl,$(@D)/abstract_$(corner).log);)
 
-# Clock tree, routing, GDS, hand-off views and sign-off follow placement as
-# further stages of the same form.
+# GDS, hand-off views and sign-off follow routing as further stages of the
+# same form.
 
 # Flow in CI: the slice through placement, each stage checking its own result
 ci-flow: qm_slice-place

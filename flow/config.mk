@@ -107,3 +107,29 @@ qm_slice_PLACE_DENSITY = 0.60
 ashland_qm_PLACE_DENSITY = 0.80
 export qm_slice_ROUTING_LAYERS = M2-M6
 export ashland_qm_ROUTING_LAYERS = M2-M7
+
+# clock tree
+# Leaf clusters of about 30 flops keep a BUFx12 leaf inside the clock slew
+# limit. The tree is built of SLVT buffers to keep its insertion delay
+# short, because the 5% derate on that delay comes out of the 80 ps that
+# the request lane has in the slice, for setup and hold alike.
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 25
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export WRITE_CLOCK_INVERTER = CKINVDCx8_ASAP7_75t_SL
+
+# timing repair
+# Hold keeps 10 ps in hand, because flat timing reads hold inside a block
+# 4 to 6 ps worse than the block alone.
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 10
+
+# routing
+# Detailed routing starts only from a global route without overflow whose
+# worst slack is no lower than the floor.
+export ROUTE_SLACK_FLOOR = -30
+export ROUTE_ITERATIONS = 40
+# A gap beside SLVT cells takes an SLVT filler, so both kinds are given.
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
