@@ -21,4 +21,5 @@ top-place-4            99ece22   ashland_qm  placement      -123      -2,173    
 top-groute-trial       99ece22   ashland_qm  global route   -365      -136,248   n/a   13%       n/a  spine 29.8 um                   `Top placement <top_placement.rst>`_
 slice-place-4          9b39210   qm_slice    placement      \+8       0          n/a   n/a       n/a  48.2%, 25,013 cells             `Slice placement <slice_placement.rst>`_
 top-place-5            9b39210   ashland_qm  placement      -51       -182       n/a   n/a       n/a  82.5%, 60,331 cells             `Top placement <top_placement.rst>`_
+slice-route-1          ac49b2f   qm_slice    detailed route -24       -134       0     0         0    48.5%                           `Slice routing <slice_routing.rst>`_
 =====================  ========  ==========  =============  ========  =========  ====  ========  ===  ==============================  =================================
