@@ -15,13 +15,14 @@ The picture is the placed top of commit 9b39210 (`make picture`).
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints by mode and the flow through placement
-exist at both levels. The clock tree, routing, GDS, hand-off views and the whole sign-off run have not
-been run yet, and every check that needs them stands in `signoff/pending`. The figures below come from
+exist at both levels, and the slice also has its clock tree and routing stages (`make qm_slice-route`).
+The top's clock tree and routing, the GDS, the hand-off views and the whole sign-off run have not been
+run yet, and every check that needs them stands in `signoff/pending`. The figures below come from
 commit 9b39210 unless a row says otherwise, and each names its run in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup uncertainty | placed, before the clock tree: slice +8 ps worst slack; top -51 ps, TNS -182 ps (within 5% of the period) | slice-place-4, top-place-5 |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup uncertainty | placed, before the clock tree: slice +8 ps worst slack; top -51 ps, TNS -182 ps (within 5% of the period). Slice routed: -24 ps, only on the scheduler request registers | slice-place-4, top-place-5, slice-route-1 |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
@@ -31,7 +32,7 @@ commit 9b39210 unless a row says otherwise, and each names its run in `runs/`.
 | Scan hop outside crossings | at most 40 um | 20.7 um top, 20.1 um slice | top-place-5, slice-place-4 |
 | Outline | 2:1, two rows of four slices, channels at most 12 um | die 543.56 x 271.78 um, channels 10.04 um, spine 29.6 um | top-place-5 |
 | Slice utilization | 52% routed | 48.2% placed, outline sized for 51.9% routed | slice-place-4 |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check; not routed yet | slice-place-4, top-place-5 |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check; the slice routes on M2-M6 with no overflow or router violation; the top is not routed | slice-route-1, top-place-5 |
 | Static IR drop | 0.6% slice, 1.8% top | not run | none |
 | SLVT share | at most 32% | 5.6% of the slice's and 4.3% of the top's synthesized cells, before timing repair | synthesis of commit 9b39210 |
 | Cells | slice 48,000 and top 28,000 planned (1.5 times allowed) | slice 25,013; top 60,331, a miss | synthesis of commit 9b39210 |
