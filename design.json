@@ -34,6 +34,7 @@
     "rtl/qm_top_regs.sv",
     "rtl/qm_walk_arbiter.sv",
     "rtl/qm_walk_path.sv",
+    "sim/qm_memory_defects_pkg.sv",
     "sim/fakeregfile_128x64.sv"
   ],
   "inc": [],

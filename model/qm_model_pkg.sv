@@ -350,14 +350,33 @@ package qm_model_pkg;
     endfunction
   endclass
 
-  // March C- on a good 128x64 macro
+  // March C- on a 128x64 macro, good or with stuck-at bits
   class qm_march_model;
     logic [63:0] memory[MACRO_WORDS];
     bit failed;
     int first_fail;
+    int stuck_words[$];
+    int stuck_bits[$];
+    logic stuck_values[$];
+
+    function void plant_stuck_bit(int word, int bit_index, logic value);
+      stuck_words.push_back(word);
+      stuck_bits.push_back(bit_index);
+      stuck_values.push_back(value);
+    endfunction
+
+    // Read a word as the macro shows it
+    local function logic [63:0] read_word(int address);
+      logic [63:0] word;
+      word = memory[address];
+      foreach (stuck_words[i])
+        if (address == stuck_words[i])
+          word[stuck_bits[i]] = stuck_values[i];
+      return word;
+    endfunction
 
     local function void check(int address, logic expect_bit);
-      if (memory[address] !== {64{expect_bit}} && !failed) begin
+      if (read_word(address) !== {64{expect_bit}} && !failed) begin
         failed = 1;
         first_fail = address;
       end

@@ -9,10 +9,11 @@ package qm_bench_pkg;
   localparam int SLICE_THRESHOLD_RESET = 896;
   localparam int BLOCK_THRESHOLD_RESET = 7168;
 
-  // A request the scheduler sends whatever the queue status
+  // A request the scheduler sends whatever the queue status, and with ignore_port_ready whatever the port status
   typedef struct {
     int port;
     int traffic_class;
+    bit ignore_port_ready;
   } qm_scheduler_request;
 
   // One packet for a source to send
@@ -48,6 +49,10 @@ package qm_bench_pkg;
     // run settings
     bit drops_allowed;
     bit errors_expected;
+    bit log_starts;
+
+    // queue of each packet started on a lane, while log_starts is set
+    int started_queues[SLICES][$];
 
     // figures
     longint enqueued_cells[SLICES];
@@ -77,6 +82,7 @@ package qm_bench_pkg;
       first_error = "";
       drops_allowed = 0;
       errors_expected = 0;
+      log_starts = 0;
       max_latency = 0;
       latency_samples = 0;
       max_wait = 0;
@@ -310,6 +316,8 @@ package qm_bench_pkg;
           fail($sformatf("%s left before its last cell arrived", packet.describe()));
         packet.state = PACKET_LEAVING;
         state.current = packet;
+        if (log_starts)
+          started_queues[slice].push_back(packet.queue_index());
         state.next_index = 0;
         if (state.outstanding > 0)
           state.outstanding--;

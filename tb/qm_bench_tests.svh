@@ -193,6 +193,24 @@
     expect_reg(7, EMPTY_REQUESTS, 32'hFFFF, 5, "directed: requests that found an empty queue");
     scheduler_all(0);
 
+    // Count one more in every slice, and clear each counter by its own address alone
+    $display("[%0d] directed: an empty request in every slice, and the counter clear", board.cycle);
+    for (int k = 0; k < SLICES; k++) begin
+      push_request(k, k, 2, 0);
+      u_scheduler.port_mask[k] = 8'h00;
+    end
+    u_scheduler.enabled = 8'hFF;
+    for (int k = 0; k < SLICES; k++)
+      wait_directed(k, "empty request in every slice");
+    core_cycles(20);
+    scheduler_all(0);
+    for (int k = 0; k < SLICES; k++) begin
+      reg_write(k, SLICE_INFO, 0);
+      expect_reg(k, EMPTY_REQUESTS, 32'hFFFF, k == 7 ? 6 : 1, "directed: empty requests after a write to SLICE_INFO");
+      reg_write(k, EMPTY_REQUESTS, 0);
+      expect_reg(k, EMPTY_REQUESTS, 32'hFFFF, 0, "directed: empty requests after their clear");
+    end
+
     // Unmapped words read 0, and read-only registers ignore writes
     expect_reg(3, 8'h20, 32'hFFFF_FFFF, 0, "directed: unmapped slice word");
     expect_reg(TOP_TARGET, 8'h30, 32'hFFFF_FFFF, 0, "directed: unmapped top word");
@@ -200,7 +218,173 @@
     expect_reg(3, SLICE_INFO, 32'hFFFF, {8'(CLASSES), 8'(QUEUES_PER_SLICE)}, "directed: SLICE_INFO after a write");
 
     test_neighbour_entries();
+    test_back_to_back_claims();
+    test_requests_past_port_ready();
+    test_first_packet_behind_full_lane();
     check_free_cells("directed");
+  endtask
+
+  // Wait until the directed requests of a slice are all accepted
+  task automatic wait_directed(int s, string what, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (u_scheduler.directed[s].size() > 0 && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (u_scheduler.directed[s].size() > 0)
+      board.fail($sformatf("%s: %0d directed requests not accepted in %0d cycles", what, u_scheduler.directed[s].size(), limit));
+  endtask
+
+  // Wait until every planned packet has entered the block
+  task automatic wait_ingress_idle();
+    while (!u_ingress.idle())
+      core_cycles(1);
+    core_cycles(20);
+  endtask
+
+  // Queue one directed request
+  task automatic push_request(int s, int port, int traffic_class, bit ignore_port_ready);
+    qm_scheduler_request request;
+    request.port = port;
+    request.traffic_class = traffic_class;
+    request.ignore_port_ready = ignore_port_ready;
+    u_scheduler.directed[s].push_back(request);
+  endtask
+
+  // Claim every queue four times in a row, with packets of different lengths
+  task automatic test_back_to_back_claims();
+    int lengths[4] = '{1, 3, 2, 4};
+    $display("[%0d] directed: every queue claimed four times back to back", board.cycle);
+    scheduler_all(0);
+
+    // Fill each queue from one source, so that its order is known
+    for (int k = 0; k < SLICES; k++)
+      for (int q = 0; q < QUEUES_PER_SLICE; q++)
+        for (int i = 0; i < 4; i++)
+          void'(plan_packet((q + k) % SOURCES, k * PORTS_PER_SLICE + q / CLASSES, q % CLASSES,
+                            lengths[(i + q) % 4] * CELL_BYTES - 5));
+    wait_ingress_idle();
+
+    // Request each queue four times in a row, the ports taking turns
+    for (int k = 0; k < SLICES; k++) begin
+      for (int c = 0; c < CLASSES; c++)
+        for (int p = 0; p < PORTS_PER_SLICE; p++)
+          repeat (4)
+            push_request(k, p, c, 0);
+      u_scheduler.port_mask[k] = 8'h00;
+    end
+    u_scheduler.enabled = 8'hFF;
+    for (int k = 0; k < SLICES; k++)
+      wait_directed(k, "back-to-back claims");
+    core_cycles(100);
+    for (int k = 0; k < SLICES; k++) begin
+      if (board.slices[k].queued_packets() != 0)
+        board.fail($sformatf("back-to-back claims: %0d packets of slice %0d left unclaimed", board.slices[k].queued_packets(), k));
+      expect_reg(k, EMPTY_REQUESTS, 32'hFFFF, 0, "back-to-back claims: requests that found an empty queue");
+    end
+    drain("back-to-back claims");
+  endtask
+
+  // Send requests for one busy port of each slice whatever its status bit. They wait in the slice and are served in order.
+  task automatic test_requests_past_port_ready();
+    int classes[12] = '{3, 3, 3, 3, 3, 3, 0, 1, 2, 3, 0, 1};
+    int expected[$];
+    longint accepted_before[SLICES];
+    $display("[%0d] directed: requests for a busy port of each slice against its status bit", board.cycle);
+    scheduler_all(0);
+    for (int k = 0; k < SLICES; k++) begin
+      int port;
+      port = (k + 7) % PORTS_PER_SLICE;
+      for (int i = 0; i < 8; i++)
+        void'(plan_packet(k, k * PORTS_PER_SLICE + port, 3, 3 * CELL_BYTES));
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < 2; i++)
+          void'(plan_packet((k + 1 + c) % SOURCES, k * PORTS_PER_SLICE + port, c, 2 * CELL_BYTES));
+    end
+    wait_ingress_idle();
+
+    // Hold the lanes so that no port can finish a packet while the requests pile up
+    u_egress.ready_hold = 8'hFF;
+    foreach (classes[i])
+      expected.push_back(classes[i]);
+    for (int k = 0; k < SLICES; k++) begin
+      board.started_queues[k].delete();
+      foreach (classes[i])
+        push_request(k, (k + 7) % PORTS_PER_SLICE, classes[i], 1);
+      u_scheduler.port_mask[k] = 8'h00;
+      accepted_before[k] = u_scheduler.accepted[k];
+    end
+    board.log_starts = 1;
+    u_scheduler.enabled = 8'hFF;
+    core_cycles(80);
+    for (int k = 0; k < SLICES; k++)
+      $display("[%0d] directed: slice %0d took %0d of %0d requests while its lane was held, sched_req_ready %0d", board.cycle, k,
+               u_scheduler.accepted[k] - accepted_before[k], $size(classes), sched_req_ready[k]);
+
+    // Release the lanes and compare the packets started with the requests
+    u_egress.ready_hold = 8'h00;
+    for (int k = 0; k < SLICES; k++)
+      wait_directed(k, "requests past port ready");
+    core_cycles(120);
+    board.log_starts = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (board.started_queues[k].size() != expected.size())
+        board.fail($sformatf("requests past port ready: slice %0d started %0d packets for %0d requests", k,
+                             board.started_queues[k].size(), expected.size()));
+      foreach (expected[i])
+        if (i < board.started_queues[k].size()
+            && board.started_queues[k][i] != (k + 7) % PORTS_PER_SLICE * CLASSES + expected[i])
+          board.fail($sformatf("requests past port ready: slice %0d served queue %0d for request %0d of class %0d", k,
+                               board.started_queues[k][i], i, expected[i]));
+      expect_reg(k, EMPTY_REQUESTS, 32'hFFFF, 0, "requests past port ready: requests that found an empty queue");
+    end
+    drain("requests past port ready");
+  endtask
+
+  // Claim a packet for an idle port while the lane is full. sched_req_ready stays low until its first cell can go.
+  task automatic test_first_packet_behind_full_lane();
+    $display("[%0d] directed: first packets behind a full lane", board.cycle);
+    for (int round = 0; round < PORTS_PER_SLICE; round++) begin
+      int high[SLICES];
+      scheduler_all(0);
+      for (int k = 0; k < SLICES; k++) begin
+        void'(plan_packet(k, k * PORTS_PER_SLICE + (round + k + 4) % PORTS_PER_SLICE, 0, 12 * CELL_BYTES));
+        void'(plan_packet((k + 4) % SOURCES, k * PORTS_PER_SLICE + (round + k) % PORTS_PER_SLICE, 1, 2 * CELL_BYTES));
+      end
+      wait_ingress_idle();
+
+      // Start a long packet on one port of each slice and let the lanes fill
+      u_egress.ready_hold = 8'hFF;
+      for (int k = 0; k < SLICES; k++) begin
+        push_request(k, (round + k + 4) % PORTS_PER_SLICE, 0, 0);
+        u_scheduler.port_mask[k] = 8'h00;
+      end
+      u_scheduler.enabled = 8'hFF;
+      for (int k = 0; k < SLICES; k++)
+        wait_directed(k, "first packet behind a full lane");
+      core_cycles(20);
+
+      // Claim the packet of another port, then watch the scheduler lanes
+      for (int k = 0; k < SLICES; k++)
+        push_request(k, (round + k) % PORTS_PER_SLICE, 1, 0);
+      for (int k = 0; k < SLICES; k++)
+        wait_directed(k, "first packet behind a full lane");
+      core_cycles(7);
+      high = '{default: 0};
+      repeat (20) begin
+        @(posedge core_clk);
+        for (int k = 0; k < SLICES; k++)
+          if (sched_req_ready[k])
+            high[k]++;
+      end
+      for (int k = 0; k < SLICES; k++)
+        if (high[k] != 0)
+          board.fail($sformatf("first packet behind a full lane: sched_req_ready of slice %0d high in %0d of 20 cycles while port %0d waited",
+                               k, high[k], (round + k) % PORTS_PER_SLICE));
+      u_egress.ready_hold = 8'h00;
+      drain($sformatf("first packets behind a full lane, round %0d", round));
+    end
   endtask
 
   // Packets of mixed lengths from every source into one queue
@@ -430,8 +614,8 @@
     check_free_cells("chains");
   endtask
 
-  // One SEC-DED injection on a cell link
-  task automatic inject_cell_link(logic [15:0] mask, string what);
+  // One SEC-DED injection on a cell link of one port, followed by a clean packet on that port
+  task automatic inject_cell_link(logic [15:0] mask, int port, string what);
     logic [31:0] value;
     secded_result_t outcome;
     bit double_error;
@@ -456,11 +640,12 @@
 
     // Send a packet whose first link write takes the mask
     board.errors_expected = double_error;
-    void'(plan_packet(1, s * PORTS_PER_SLICE + 1, 0, 4 * CELL_BYTES));
+    void'(plan_packet(1, s * PORTS_PER_SLICE + port, 0, 4 * CELL_BYTES));
     core_cycles(60);
     reg_read(s, ECC_INJECT_CELL, value);
     if (value[31])
       board.fail($sformatf("ecc: %s injection still armed after the write", what));
+    void'(plan_packet(1, s * PORTS_PER_SLICE + port, 0, 2 * CELL_BYTES));
     drain(what);
     board.errors_expected = 0;
 
@@ -531,6 +716,75 @@
     expect_reg(s, LOST_CELLS, 32'hFFFF_FFFF, double_error ? 32'h0001_0000 : 0, {"ecc: lost packets after ", what});
   endtask
 
+  // Move the fourth packet later until it is kept three times, so that one offset links it in the cycle of the failure
+  task automatic sweep_link_under_claims();
+    int kept;
+    int lost_both;
+    int lost;
+    kept = 0;
+    lost_both = 0;
+    for (int offset = -10; offset <= 8 && kept < 3; offset++) begin
+      fail_link_under_claims(offset, lost);
+      if (lost == 1)
+        kept++;
+      else
+        lost_both++;
+    end
+    if (lost_both == 0)
+      $display("[%0d] ecc: note: the fourth packet was kept at every offset, so no offset linked it before the failure", board.cycle);
+  endtask
+
+  // Fail the packet link that a second claim in a row reads, while another packet is linked around that cycle
+  task automatic fail_link_under_claims(int offset, output int lost);
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    int s;
+    qm_queue_model target_queue;
+    s = 6;
+    target_queue = board.slices[s].queues[3 * CLASSES + 1];
+    scheduler_all(0);
+    u_scheduler.port_mask[s] = 8'h00;
+    reg_read(s, LOST_CELLS, lost_before);
+
+    // Park two packets and link a third behind them with a double error in its link
+    void'(plan_packet(2, s * PORTS_PER_SLICE + 3, 1, CELL_BYTES));
+    void'(plan_packet(2, s * PORTS_PER_SLICE + 3, 1, CELL_BYTES));
+    core_cycles(40);
+    reg_write(s, ECC_INJECT_PKT, 32'h0001_0001);
+    void'(plan_packet(2, s * PORTS_PER_SLICE + 3, 1, 2 * CELL_BYTES - 100));
+    core_cycles(40);
+
+    // Claim the first two back to back, and send a fourth packet at the offset
+    fork
+      begin
+        core_cycles(offset + 12);
+        void'(plan_packet(3, s * PORTS_PER_SLICE + 3, 1, 3 * CELL_BYTES - 9));
+      end
+      begin
+        core_cycles(12);
+        push_request(s, 3, 1, 0);
+        push_request(s, 3, 1, 0);
+        u_scheduler.enabled[s] = 1'b1;
+      end
+    join
+    wait_directed(s, "failed link under claims");
+    core_cycles(60);
+
+    // The third packet is lost, and the fourth either with it or kept as the new head
+    reg_read(s, LOST_CELLS, lost_after);
+    lost = int'(lost_after[31:16]) - int'(lost_before[31:16]);
+    $display("[%0d] ecc: fourth packet sent %0d cycles from the claims, %0d packets lost", board.cycle, offset, lost);
+    if (lost < 1 || lost > 2)
+      board.fail($sformatf("ecc: %0d packets lost behind a failed link at offset %0d", lost, offset));
+    if (target_queue.waiting[2].size() == 1)
+      board.mark_lost(target_queue.waiting[2][0]);
+    else
+      board.fail($sformatf("ecc: %0d packets of source 2 left in the queue at offset %0d", target_queue.waiting[2].size(), offset));
+    if (lost == 2 && target_queue.waiting[3].size() == 1)
+      board.mark_lost(target_queue.waiting[3][0]);
+    drain($sformatf("failed link under claims at offset %0d", offset));
+  endtask
+
   // Hold the model's codes to the properties that the injections rely on
   task automatic check_secded_model();
     int faults;
@@ -588,16 +842,28 @@
       board.fail($sformatf("ecc: a zero mask left the injection armed (%08h)", value));
 
     check_secded_model();
-    inject_cell_link(16'h0004, "cell link, one data bit");
-    inject_cell_link(16'h0400, "cell link, end flag");
-    inject_cell_link(16'h2000, "cell link, one check bit");
-    inject_cell_link(16'h0410, "cell link, two data bits");
-    inject_cell_link(16'h8001, "cell link, a data and a check bit");
+    inject_cell_link(16'h0004, 1, "cell link, one data bit");
+    inject_cell_link(16'h0400, 4, "cell link, end flag");
+    inject_cell_link(16'h2000, 5, "cell link, one check bit");
+    inject_cell_link(16'h0410, 2, "cell link, two data bits");
+    inject_cell_link(16'h8001, 6, "cell link, a data and a check bit");
     inject_packet_link(30'h0000_0200, "packet link, one data bit");
     inject_packet_link(30'h0800_0000, "packet link, one check bit");
     inject_packet_link(30'h0001_0001, "packet link, two data bits");
+    sweep_link_under_claims();
     expect_reg(6, STATUS, 32'hF, 32'h9, "ecc: slice status");
-    check_occupancy("ecc: charge of lost cells", 6 * PORTS_PER_SLICE + 1);
+
+    // Write other registers, which leave LOST_CELLS alone, then clear it
+    reg_read(6, LOST_CELLS, value);
+    if (value[31:16] == 0)
+      board.fail("ecc: no lost packets counted before the writes to other registers");
+    reg_write(6, ECC_PKT_UNCORR, 0);
+    reg_write(6, ECC_INJECT_PKT, 0);
+    expect_reg(6, LOST_CELLS, 32'hFFFF_FFFF, value, "ecc: lost packets after writes to other registers");
+    reg_write(6, LOST_CELLS, 0);
+    expect_reg(6, LOST_CELLS, 32'hFFFF_FFFF, 0, "ecc: lost cells after their clear");
+    check_occupancy("ecc: charge of lost cells", 6 * PORTS_PER_SLICE + 2);
+    check_occupancy("ecc: charge of lost cells", 6 * PORTS_PER_SLICE + 6);
     check_occupancy("ecc: charge of lost packets", 6 * PORTS_PER_SLICE + 3);
     check_free_cells("ecc");
   endtask
@@ -657,6 +923,17 @@
     u_tap.scan_dr(128'h5A, 9, data);
     if (data[8:1] != 8'h5A || data[0] != 0)
       board.fail($sformatf("TAP instruction 9 shifted %03h", data[8:0]));
+
+    // Read IDCODE and load a selection with a rest in Pause-DR
+    u_tap.scan_ir(IR_IDCODE, captured);
+    u_tap.scan_dr_paused('0, 32, 13, data);
+    if (data[31:0] != 32'h0A51_D0C1)
+      board.fail($sformatf("TAP IDCODE read through Pause-DR reads %08h", data[31:0]));
+    u_tap.scan_ir(IR_BIST_SELECT, captured);
+    u_tap.scan_dr_paused(128'h2D, 6, 2, data);
+    tap_read(IR_BIST_SELECT, 6, data);
+    if (data[5:0] != 6'h2D)
+      board.fail($sformatf("TAP selection loaded through Pause-DR reads %02h", data[5:0]));
     $display("[%0d] tap: IDCODE and BYPASS checked", board.cycle);
   endtask
 
@@ -757,12 +1034,49 @@
     wait_bist_done(data);
     if (data[1] != 0)
       board.fail("bist: second run failed");
+    check_bist_stuck_bits();
     pulse_core_reset(16);
     u_ingress.check_hold = 1;
     u_egress.check_hold = 1;
     core_cycles(64);
     background_traffic(3);
     drain("traffic after the second BIST");
+  endtask
+
+  // One macro of each slice, each macro index once
+  int stuck_macros[8] = '{0, 9, 18, 27, 36, 45, 54, 63};
+
+  // Plant two stuck-at bits in every macro, find them through the TAP, and take them out again
+  task automatic check_bist_stuck_bits();
+    logic [127:0] data;
+    qm_march_model march;
+    march = new();
+    march.plant_stuck_bit(43, 37, 1'b1);
+    march.plant_stuck_bit(100, 2, 1'b0);
+    march.run();
+    qm_memory_defects_pkg::stuck_word[0] = 7'd43;
+    qm_memory_defects_pkg::stuck_bit[0] = 6'd37;
+    qm_memory_defects_pkg::stuck_value[0] = 1'b1;
+    qm_memory_defects_pkg::stuck_word[1] = 7'd100;
+    qm_memory_defects_pkg::stuck_bit[1] = 6'd2;
+    qm_memory_defects_pkg::stuck_value[1] = 1'b0;
+    qm_memory_defects_pkg::stuck_planted = '{1'b1, 1'b1};
+    $display("[%0d] bist: third run with word 43 bit 37 stuck at 1 and word 100 bit 2 stuck at 0 in every macro", board.cycle);
+    tap_write(IR_BIST_START, 1, 128'h1);
+    wait_bist_done(data);
+    if (data[1] != march.failed || data[65:2] != {64{march.failed}})
+      board.fail($sformatf("bist: fail bits %016h, any %0d, with stuck-at bits in every macro", data[65:2], data[1]));
+
+    // Read the first failing address of one macro in each slice
+    foreach (stuck_macros[k]) begin
+      tap_write(IR_BIST_SELECT, 6, 128'(stuck_macros[k]));
+      tap_read(IR_BIST_ADDR, 8, data);
+      if (data[7] != march.failed || data[6:0] != 7'(march.first_fail))
+        board.fail($sformatf("bist: macro %0d reads %02h for its first failing address, expected %02h", stuck_macros[k], data[7:0],
+                             {march.failed, 7'(march.first_fail)}));
+    end
+    $display("[%0d] bist: stuck-at bits found, first at word %0d", board.cycle, march.first_fail);
+    qm_memory_defects_pkg::stuck_planted = '{1'b0, 1'b0};
   endtask
 
   // Plan a little random traffic on every source

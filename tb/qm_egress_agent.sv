@@ -24,6 +24,7 @@ module qm_egress_agent (
 
   // settings
   int ready_percent = 100;
+  bit [7:0] ready_hold = '0;
   bit hold_releases = 0;
   int release_delay_min = 4;
   int release_delay_max = 16;
@@ -153,7 +154,7 @@ module qm_egress_agent (
           rel_valid[s] <= offer;
         end
 
-        deq_ready[s] <= $urandom_range(99) < ready_percent;
+        deq_ready[s] <= !ready_hold[s] && $urandom_range(99) < ready_percent;
       end
     end
   end

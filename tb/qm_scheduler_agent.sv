@@ -30,6 +30,7 @@ module qm_scheduler_agent #(
   int next_port[SLICES];
   qm_scheduler_request directed[SLICES][$];
   bit directed_now[SLICES];
+  bit breaking_now[SLICES];
   longint accepted[SLICES];
   longint port_rule_breaks;
 
@@ -43,6 +44,7 @@ module qm_scheduler_agent #(
       next_port[s] = 0;
       port_mask[s] = '1;
       directed_now[s] = 0;
+      breaking_now[s] = 0;
       accepted[s] = 0;
       for (int q = 0; q < QUEUES_PER_SLICE; q++)
         last_request[s][q] = -1000;
@@ -83,13 +85,15 @@ module qm_scheduler_agent #(
       bit found;
       found = 0;
       directed_now[s] = 0;
+      breaking_now[s] = 0;
       if (core_rst_n && enabled[s] && $urandom_range(99) < request_percent) begin
 
         // Send a directed request first
         if (directed[s].size() > 0) begin
-          if (qstat_port_ready[s*8 + directed[s][0].port]) begin
+          if (directed[s][0].ignore_port_ready || qstat_port_ready[s*8 + directed[s][0].port]) begin
             found = 1;
             directed_now[s] = 1;
+            breaking_now[s] = directed[s][0].ignore_port_ready;
             sched_req_port[s*3 +: 3] <= 3'(directed[s][0].port);
             sched_req_class[s*3 +: 3] <= 3'(directed[s][0].traffic_class);
           end
@@ -117,10 +121,10 @@ module qm_scheduler_agent #(
     end
   end
 
-  // Hold the rule that a request goes only to a ready port
+  // Hold the rule that a request goes only to a ready port, except where a directed case breaks it on purpose
   always @(posedge core_clk)
     for (int s = 0; s < SLICES; s++)
-      if (sched_req_valid[s] && !qstat_port_ready[s*8 + int'(sched_req_port[s*3 +: 3])])
+      if (sched_req_valid[s] && !breaking_now[s] && !qstat_port_ready[s*8 + int'(sched_req_port[s*3 +: 3])])
         port_rule_breaks++;
 
 endmodule

@@ -52,6 +52,36 @@ module qm_tap_driver (
     step(0, 0, tdo);
   endtask
 
+  // Shift a data register in two parts, resting in Pause-DR between them
+  task automatic scan_dr_paused(input logic [127:0] data_in, input int length, input int split,
+                                output logic [127:0] data_out);
+    logic tdo;
+    data_out = '0;
+
+    // Walk to Shift-DR
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+
+    // Shift the first part, rest in Pause-DR and come back through Exit2-DR
+    for (int i = 0; i < split; i++) begin
+      step(i == split - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+
+    // Shift the rest, update and idle
+    for (int i = split; i < length; i++) begin
+      step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
   task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [127:0] data_out;
     shift(1, 128'(code), 4, data_out);
