@@ -55,7 +55,12 @@ lib = { slow = "build/qm_slice/abstract/qm_slice_slow.lib", typical = "build/qm_
 # link macro
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["sim/qm_memory_defects_pkg.sv", "sim/fakeregfile_128x64.sv"]
+
+# The link macro's model stands for the kit's macro and is not the design's RTL.
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "simulation model of the kit's link macro, which the design instantiates and does not implement"
 
 # scan
 [[inserted]]

@@ -28,7 +28,12 @@ sdc = ["constraints/qm_slice.bist.sdc"]
 # link macro
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["sim/qm_memory_defects_pkg.sv", "sim/fakeregfile_128x64.sv"]
+
+# The link macro's model stands for the kit's macro and is not the design's RTL.
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "simulation model of the kit's link macro, which the design instantiates and does not implement"
 
 # port budgets, as derived in the Ashland-QM slice port budgets
 [[timing.port]]
