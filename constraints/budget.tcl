@@ -4,7 +4,8 @@
 source /opt/signoff/sdc.tcl
 
 # Put the delay outside the block on every input and output of an interface
-proc port_budget {reference outside patterns} {
+# The least delay outside is 0 unless the level outside guarantees more.
+proc port_budget {reference outside patterns {least 0}} {
   set inputs {}
   set outputs {}
   foreach port [get_ports $patterns] {
@@ -16,7 +17,7 @@ proc port_budget {reference outside patterns} {
   }
   if {[llength $inputs]} {
     set_input_delay {*}$reference -max $outside $inputs
-    set_input_delay {*}$reference -min 0 $inputs
+    set_input_delay {*}$reference -min $least $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$reference -max $outside $outputs

@@ -13,8 +13,11 @@ if {$timing_mode eq "shift"} {
 
   # scheduler request
   # The top spends this lane on the spine, which leaves the slice just
-  # enough for a register at its pin.
-  port_budget $core 1066 {sched_req_valid sched_req_port* sched_req_class*}
+  # enough for a register at its pin. That register takes the request 80 ps
+  # before the edge and cannot also hold it for the 35 ps after the edge
+  # that clock derates and hold uncertainty ask, so the top delivers the
+  # lane no sooner than 50 ps after the edge at any corner.
+  port_budget $core 1066 {sched_req_valid sched_req_port* sched_req_class*} 50
 
   # dequeue lane
   # Wired straight between the slice and the east pins, with no register

@@ -55,7 +55,13 @@ The needs are these:
 
 - ``sched_req_`` is unregistered in the top. The top needs a port buffer and the spine, and the
   slice a port buffer and the setup of the register that must stand right at its pin. Only 31 ps
-  are left over, which makes this the tightest crossing of the block.
+  are left over, which makes this the tightest crossing of the block. The registers at the slice
+  pins take the request with no gate ahead of them, and the request's qualifier is registered
+  beside them. Because the 5% derate on about 140 ps of clock insertion counts at both the launch
+  reference and the capture register, the same registers cannot also hold the request for the
+  hold uncertainty after the edge when it may change right at the edge. The top must therefore
+  deliver these inputs no sooner than 50 ps after the edge at every corner, and the slice takes
+  that as the least delay outside. The top's hold checks at the slice pins cover it.
 - ``deq_`` goes straight from slice registers to the east pins, and ``deq_ready`` straight back. The
   top needs the spine and the output buffer at the block pin, and the slice a clock to output, the
   gate with the synchronized reset and its port buffer. ``deq_ready`` has the same figure, which

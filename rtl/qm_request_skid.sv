@@ -35,7 +35,9 @@ module qm_request_skid
   logic                  ready_q;
   logic                  ready_top_q;
   logic                  ready_d;
-  logic                  arrival_valid_q;
+  logic                  pin_valid_q;
+  logic                  accept_q;
+  logic                  arrival_valid;
   logic [PORT_W-1:0]     arrival_port_q;
   logic [CLASS_W-1:0]    arrival_class_q;
   logic [2:0]            entry_valid_q;
@@ -56,22 +58,27 @@ module qm_request_skid
   logic [QUEUE_W:0]      head_queue;
   logic                  head_queue_ok;
 
-  // The request crosses the spine unregistered, so it lands in a plain
-  // register at the pins. Take it only when the top's copy of ready (one
-  // cycle behind ours) was high, which is the value the scheduler saw.
+  // The request crosses the spine unregistered, so it lands in plain
+  // registers at the pins, with no gate ahead of them. Take it only when the
+  // top's copy of ready (one cycle behind ours) was high, which is the value
+  // the scheduler saw. That qualifier is registered beside the request and
+  // applied after both registers.
   always_ff @(posedge clk) begin
-    if (!rst_n || !in_service)
-      arrival_valid_q <= 1'b0;
-    else
-      arrival_valid_q <= sched_req_valid && ready_top_q && port_enable;
-  end
-
-  always_ff @(posedge clk) begin
+    pin_valid_q <= sched_req_valid;
     arrival_port_q <= sched_req_port;
     arrival_class_q <= sched_req_class;
   end
 
-  assign push = arrival_valid_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_service)
+      accept_q <= 1'b0;
+    else
+      accept_q <= ready_top_q && port_enable;
+  end
+
+  assign arrival_valid = pin_valid_q && accept_q;
+
+  assign push = arrival_valid;
   assign pop = entry_valid_q[0] && !stall_q;
   assign used_after_pop = pop ? (entry_valid_q >> 1) : entry_valid_q;
   assign free_slot = ~used_after_pop & {used_after_pop[1:0], 1'b1};
@@ -140,7 +147,7 @@ module qm_request_skid
                  + 3'(entry_valid_q[0] && (entry_port_q[0] == PORT_W'(p)))
                  + 3'(entry_valid_q[1] && (entry_port_q[1] == PORT_W'(p)))
                  + 3'(entry_valid_q[2] && (entry_port_q[2] == PORT_W'(p)))
-                 + 3'(arrival_valid_q && (arrival_port_q == PORT_W'(p)));
+                 + 3'(arrival_valid && (arrival_port_q == PORT_W'(p)));
     end
   end
 
@@ -149,7 +156,7 @@ module qm_request_skid
   // cycle after next.
   assign occupancy = 3'(entry_valid_q[0]) + 3'(entry_valid_q[1]) + 3'(entry_valid_q[2]);
   assign pops_counted = 3'(pop) + 3'(!stall_next);
-  assign worst_case = 4'(occupancy) + 4'(arrival_valid_q) + 4'(ready_top_q) + 4'(ready_q);
+  assign worst_case = 4'(occupancy) + 4'(arrival_valid) + 4'(ready_top_q) + 4'(ready_q);
   assign ready_d = in_service && !hole && (worst_case <= 4'(pops_counted) + 4'd2);
 
   always_ff @(posedge clk) begin

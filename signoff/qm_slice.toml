@@ -39,7 +39,7 @@ reason = "simulation model of the kit's link macro, which the design instantiate
 [[timing.port]]
 name = ["sched_req_valid", "sched_req_port*", "sched_req_class*"]
 modes = ["func", "capture", "bist"]
-input_ns = [0.0, 1.066]
+input_ns = [0.050, 1.066]
 
 [[timing.port]]
 name = "deq_*"
