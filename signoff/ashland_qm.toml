@@ -69,10 +69,11 @@ ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after placement"
 
-# The lockup latches (DLLx1) that stitching adds at every change of clock
-# domain and at every crossing between a slice and the top need an [[allow]]
-# entry of what "latch", naming them once the stitching script has fixed
-# their instance names.
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the chain stitching puts a lockup latch at every change of clock domain and at every crossing between a slice and the top"
 
 # resets
 [[crossing]]
