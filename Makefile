@@ -10,7 +10,7 @@ include tools/tools.mk
 
 # The slice is built first, because the top reads its abstract.
 LEVELS = qm_slice ashland_qm
-STAGES = synth floorplan pdn scan place cts route
+STAGES = synth floorplan pdn scan place cts route final
 export FLOW_DIR = $(CURDIR)/flow
 
 .PHONY: all ci ci-flow early check-floorplan clean-flow FORCE $(STAGES)
@@ -50,7 +50,8 @@ $(1)-pdn: build/$(1)/pdn/$(1).odb
 $(1)-scan: build/$(1)/scan/$(1).odb
 $(1)-place: build/$(1)/place/$(1).odb
 $(1)-cts: build/$(1)/cts/$(1).odb
-$(1)-route: build/$(1)/final/$(1).odb
+$(1)-route: build/$(1)/route/$(1).odb
+$(1)-final: build/$(1)/final/$(1).odb
 
 # synthesis
 build/$(1)/synth/inputs.sha: $$($(1)_VIEWS) FORCE
@@ -97,18 +98,23 @@ build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.sha
 	@$$(call layout,$(1),$$($(1)_ENV) STAGE=cts OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/place/$(1).odb),flow/cts.tcl,$$(@D)/cts.log)
 
 # routing
-build/$(1)/final/inputs.sha: build/$(1)/cts/$(1).odb FORCE
+build/$(1)/route/inputs.sha: build/$(1)/cts/$(1).odb FORCE
 	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/route.tcl flow/read_kit.tcl flow/config.mk)
-build/$(1)/final/$(1).odb: build/$(1)/final/inputs.sha
+build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 	$$(call banner,$(1),routing)
 	@$$(call layout,$(1),$$($(1)_ENV) STAGE=route OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/cts/$(1).odb),flow/route.tcl,$$(@D)/route.log)
-build/$(1)/final/$(1).def build/$(1)/final/$(1).v: build/$(1)/final/$(1).odb
+build/$(1)/route/$(1).def build/$(1)/route/$(1).v build/$(1)/route/$(1).spef: build/$(1)/route/$(1).odb
 
-# hold at the fast corner, in a session of its own
-.PHONY: $(1)-fast-hold
-$(1)-fast-hold: build/$(1)/final/$(1).odb
-	$$(call banner,$(1),fast corner hold)
-	@$$(call layout,$(1),$$($(1)_ENV) STAGE=fast_hold CELL_LIBS="$$(CELL_LIBS_fast)" OUT_DIR=$$(abspath $$(<D)) IN_DB=$$(abspath $$<),flow/fast_hold.tcl,$$(<D)/fast_hold.log)
+# repair on the routed layout at every corner
+build/$(1)/final/inputs.sha: build/$(1)/route/$(1).odb FORCE
+	$$(call stamp,$$< build/$(1)/route/$(1).spef $$($(1)_SDC) $$(CONSTRAINTS) flow/eco.tcl flow/read_kit.tcl flow/config.mk)
+build/$(1)/final/$(1).odb: build/$(1)/final/inputs.sha
+	$$(call banner,$(1),routed repair)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=eco OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/route/$(1).odb) \
+	  IN_SPEF=$$(abspath build/$(1)/route/$(1).spef) BLOCK_LIBS_typical="$$(subst _slow.lib,_typical.lib,$$(filter %.lib,$$($(1)_VIEWS)))" \
+	  BLOCK_LIBS_fast="$$(subst _slow.lib,_fast.lib,$$(filter %.lib,$$($(1)_VIEWS)))" CELL_LIBS_typical="$$(CELL_LIBS_typical)" \
+	  CELL_LIBS_fast="$$(CELL_LIBS_fast)",flow/eco.tcl,$$(@D)/eco.log)
+build/$(1)/final/$(1).def build/$(1)/final/$(1).v: build/$(1)/final/$(1).odb
 
 # constraints and taps before routing
 .PHONY: $(1)-early

@@ -6,8 +6,10 @@ set core [at_mean_arrival core_clk]
 if {$timing_mode eq "shift"} {
 
   # tester pins
-  # In shift every port has the 4 ns outside the block that the scan pins have.
-  port_budget $core 4000 {scan_* enq_* alloc_* deq_* rel_* sched_req_* qstat_* reg_* bist_*}
+  # In shift every port has the 4 ns outside the block that the scan pins
+  # have. The request lane keeps its least delay from the top's spine.
+  port_budget $core 4000 {scan_* enq_* alloc_* deq_* rel_* qstat_* reg_* bist_*}
+  port_budget $core 4000 {sched_req_*} 50
 
 } else {
 

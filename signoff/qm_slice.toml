@@ -38,7 +38,7 @@ reason = "simulation model of the kit's link macro, which the design instantiate
 # port budgets, as derived in the Ashland-QM slice port budgets
 [[timing.port]]
 name = ["sched_req_valid", "sched_req_port*", "sched_req_class*"]
-modes = ["func", "capture", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 input_ns = [0.050, 1.066]
 
 [[timing.port]]
