@@ -194,3 +194,5 @@ picture: build/$(PICTURE_LEVEL)/place/$(PICTURE_LEVEL).def
 	  openroad -no_splash -exit flow/picture.tcl > build/$(PICTURE_LEVEL)/picture.log 2>&1
 	@cp build/$(PICTURE_LEVEL)/layout.png doc/layout.png
 	@ls -l doc/layout.png
+
+include scripts/checks.mk

@@ -45,9 +45,14 @@ puts [format "bump_sources: die %.3f x %.3f um" [expr {$x1 - $x0}] [expr {$y1 - 
 # Collect the straps of each net on the bump layer
 # A wire is LAYER WIDTH [+ SHAPE ...] ( x y ) ( x y ), where * repeats the
 # coordinate before it. Vias have a single point and are passed over.
-if {![regexp {SPECIALNETS\s+\d+\s*;(.*?)END\s+SPECIALNETS} $text -> special]} {
+# Cut the section out by position, because a lazy pattern over a whole
+# placed DEF takes many minutes.
+set first [string first "\nSPECIALNETS " $text]
+set last [string first "\nEND SPECIALNETS" $text $first]
+if {$first < 0 || $last < 0} {
   error "no SPECIALNETS in $def_file"
 }
+set special [string range $text [string first ";" $text $first]+1 $last]
 foreach net $nets {
   set straps($net) {}
 }

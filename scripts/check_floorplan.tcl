@@ -4,6 +4,10 @@ source $::env(FLOW_DIR)/read_kit.tcl
 read_def $::env(DEF)
 
 set level $::env(LEVEL)
+set state [expr {[info exists ::env(LAYOUT_STATE)] ? $::env(LAYOUT_STATE) : "placed"}]
+if {$state ni {placed routed}} {
+  error "LAYOUT_STATE is $state, not placed or routed"
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
@@ -24,13 +28,16 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
 }
 
-# Trace a pin's driver
-proc driver_of {iterm} {
-  set net [$iterm getNet]
+# Trace the driver of a net
+# Buffers and the inverter pairs of timing repair are passed through. An odd
+# count of inverters marks the link as inverted, which the chain file does
+# not list.
+proc driver_of {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [concat [list port [$bterm getName]] [expr {$inverted % 2 ? "inverted" : ""}]]
       }
     }
     set source {}
@@ -43,8 +50,12 @@ proc driver_of {iterm} {
       return {}
     }
     set inst [$source getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return [list pin [$inst getName] [[$source getMTerm] getName]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [concat [list pin [$inst getName] [[$source getMTerm] getName]] [expr {$inverted % 2 ? "inverted" : ""}]]
+    }
+    if {[string match INV* $master]} {
+      incr inverted
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -65,14 +76,18 @@ set core_y1 [expr {[$die yMin] / $dbu + $margin}]
 set core_x2 [expr {[$die xMax] / $dbu - $margin}]
 set core_y2 [expr {[$die yMax] / $dbu - $margin}]
 set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
+# Fill cells are left out of the cell count and area.
 set macros {}
 set cells {}
+set fillers 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
+  } elseif {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -80,8 +95,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "%s: die %.2f x %.2f um, core %.2f x %.2f um, %d cells, %d macros" $level \
-  $die_width $die_height [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] [llength $cells] [llength $macros]]
+puts [format "%s: %s layout, die %.2f x %.2f um, core %.2f x %.2f um, %d cells, %d macros, %d fill cells" $level $state \
+  $die_width $die_height [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] [llength $cells] [llength $macros] $fillers]
 
 # Check the macros
 foreach inst $macros {
@@ -118,21 +133,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 item "pin layers" [expr {![llength $high_pins]}] "[llength $high_pins] signal pins above $top_layer"
+
+# Check the signal wires
+# A via counts by its upper layer.
 set high_wires 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_wires
-      }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      set layer [$shape getTechLayer]
+    } elseif {[$shape getTechVia] ne "NULL"} {
+      set layer [[$shape getTechVia] getTopLayer]
+    } else {
+      set layer [[$shape getVia] getTopLayer]
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      incr high_wires
     }
   }
 }
 item "signal wire layers" [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_layer"
+if {$state eq "routed"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  item "signal nets routed" [expr {$unrouted == 0}] "$unrouted nets with two or more pins and no wire"
+}
 set supply_level [[[$block getTech] findLayer $supply_layer] getRoutingLevel]
 set highest 0
 foreach net [$block getNets] {
@@ -288,13 +323,34 @@ if {$level eq "qm_slice"} {
   # Check the utilization
   # Before routing the clock tree and hold buffers are still to come, so the
   # placed figure must lie between the target shrunk by that growth and the
-  # target itself.
+  # target itself. The routed figure must round to the target's whole
+  # percent, the precision at which the target is given.
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
   set target $::env(SLICE_UTILIZATION)
-  set floor [expr {$target / $::env(SLICE_ROUTED_GROWTH)}]
-  item "utilization" [expr {$utilization <= $target && $utilization >= $floor}] \
-    [format "%.1f%% placed, between %.1f%% and %.1f%%" [expr {100 * $utilization}] [expr {100 * $floor}] [expr {100 * $target}]]
+  if {$state eq "placed"} {
+    set floor [expr {$target / $::env(SLICE_ROUTED_GROWTH)}]
+    set ceiling $target
+  } else {
+    set floor [expr {$target - 0.005}]
+    set ceiling [expr {$target + 0.005}]
+  }
+  item "utilization" [expr {$utilization <= $ceiling && $utilization >= $floor}] \
+    [format "%.1f%% %s, between %.1f%% and %.1f%%" [expr {100 * $utilization}] $state [expr {100 * $floor}] [expr {100 * $ceiling}]]
 }
+
+# Check the SLVT share
+# Every standard cell counts, taps included and fill left out. Each level
+# is held to the limit on its own cells, so the block as a whole keeps it.
+set slvt 0
+foreach inst $cells {
+  if {[string match {*_SL} [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set slvt_limit 0.32
+set share [expr {[llength $cells] ? double($slvt) / [llength $cells] : 1.0}]
+item "SLVT share" [expr {[llength $cells] && $share <= $slvt_limit}] \
+  [format "%.1f%% (%d of %d cells), limit %.0f%%" [expr {100 * $share}] $slvt [llength $cells] [expr {100 * $slvt_limit}]]
 
 # Check the top's slices
 if {$level eq "ashland_qm"} {
@@ -379,7 +435,7 @@ if {![file exists $::env(CHAINS)]} {
         lappend broken "$chain: $name missing"
         continue
       }
-      set found [driver_of [$inst findITerm $input]]
+      set found [driver_of [[$inst findITerm $input] getNet]]
       if {$found ne $expected} {
         lappend broken "$chain: $name/$input from $found"
       }
@@ -410,20 +466,9 @@ if {![file exists $::env(CHAINS)]} {
 
     # End on the scan output
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set sink {}
-    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-      foreach iterm [[$port getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set sink $iterm
-        }
-      }
-    }
-    if {$sink ne {} && [regexp {^(BUF|HB)} [[[$sink getInst] getMaster] getName]]} {
-      set found [driver_of [[$sink getInst] findITerm A]]
-    } elseif {$sink ne {}} {
-      set found [list pin [[$sink getInst] getName] [[$sink getMTerm] getName]]
-    } else {
-      set found {}
+    set found {}
+    if {$port ne "NULL"} {
+      set found [driver_of [$port getNet]]
     }
     if {$found ne $expected} {
       lappend broken "$chain: scan_out from $found"

@@ -1,0 +1,131 @@
+# Flat timing across the hierarchy
+
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set check [dict get {slow setup fast hold} $corner]
+set side [dict get {setup max hold min} $check]
+set start [clock seconds]
+set problems {}
+
+# Stop on a missing input
+foreach file [concat $::env(NETLIST) $::env(SPEF) $::env(SDC) [dict values $::env(INSTANCE_SPEFS)] $::env(BLOCK_NETLISTS)] {
+  if {![file exists $file]} {
+    error "$level: missing input $file"
+  }
+}
+
+# Read the kit
+# No block view is read, so that each block links to its own netlist.
+if {$::env(BLOCK_LEFS) ne "" || $::env(BLOCK_LIBS) ne ""} {
+  error "$level: flat timing reads no block views"
+}
+source $::env(FLOW_DIR)/read_kit.tcl
+
+# Link the netlists of both levels
+# The blocks come in as modules of their own routed netlists, so every
+# block instance is timed through its own cells.
+foreach netlist [concat $::env(BLOCK_NETLISTS) $::env(NETLIST)] {
+  read_verilog $netlist
+}
+link_design -hier $level
+puts "$level: linked [llength [get_cells -hierarchical *]] instances, $mode mode, $corner corner, [expr {[clock seconds] - $start}] s"
+
+# Check the block instances
+dict for {instance spef} $::env(INSTANCE_SPEFS) {
+  set cell [get_cells -quiet $instance]
+  if {![llength $cell] || ![get_property $cell is_hierarchical]} {
+    lappend problems "$instance is not a linked block instance"
+  }
+}
+
+# Check that every leaf instance has a timing view
+set unlinked 0
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq ""} {
+    incr unlinked
+  }
+}
+if {$unlinked} {
+  lappend problems "$unlinked leaf instances without a timing view"
+}
+
+# Read the parasitics
+# The constraints choose their reference registers from the annotated clock
+# tree, and the top's port loads set afterwards are timed right only once
+# the top's parasitics are read again.
+read_spef $::env(SPEF)
+dict for {instance spef} $::env(INSTANCE_SPEFS) {
+  read_spef -path $instance $spef
+}
+puts "$level: parasitics read, [expr {[clock seconds] - $start}] s"
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# Count the nets without parasitics
+# The flow writes every net of a level into its parasitics, and a net that
+# the design lacks stops the reading, so each level must have exactly as
+# many nets as its file. The driver count below misses a net that runs
+# between the top's ports and a block's pins.
+proc spef_nets {file} {
+  set stream [open $file]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {[string match {[*]D_NET *} $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+set top_nets [llength [get_nets *]]
+set all_nets [llength [get_nets -hierarchical *]]
+set top_spef_nets [spef_nets $::env(SPEF)]
+set block_spef_nets 0
+dict for {instance spef} $::env(INSTANCE_SPEFS) {
+  if {![info exists counted($spef)]} {
+    set counted($spef) [spef_nets $spef]
+  }
+  incr block_spef_nets $counted($spef)
+}
+puts "$level: $top_nets top nets against $top_spef_nets in its parasitics, [expr {$all_nets - $top_nets}] block nets against $block_spef_nets"
+if {$top_nets != $top_spef_nets || $all_nets - $top_nets != $block_spef_nets} {
+  lappend problems "[expr {$all_nets - $top_spef_nets - $block_spef_nets}] nets without parasitics"
+}
+
+# Count the unannotated drivers
+with_output_to_variable report_text {
+  report_parasitic_annotation
+}
+if {![regexp {Found (\d+) unannotated drivers} $report_text -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $report_text -> partial]} {
+  error "$level: no driver counts in the parasitic annotation report:\n$report_text"
+}
+puts "$level: $unannotated unannotated and $partial partially annotated drivers"
+if {$unannotated + $partial} {
+  report_parasitic_annotation -report_unannotated
+  lappend problems "$unannotated unannotated and $partial partially annotated drivers"
+}
+
+# Report the worst paths
+set wns [sta::worst_slack -$side]
+set tns [sta::total_negative_slack -$side]
+set violations [sta::endpoint_violation_count $side]
+set report $::env(OUT_DIR)/$mode.$corner.rpt
+file mkdir $::env(OUT_DIR)
+report_checks -path_delay $side -group_path_count 20 -fields {slew cap input_pins} -digits 1 > $report
+puts [format "%s: %s %s %s, worst slack %.1f ps, total negative slack %.1f ps, %d violating endpoints, %d s" $level \
+  $mode $corner $check $wns $tns $violations [expr {[clock seconds] - $start}]]
+puts "$level: paths in $report"
+
+# Report the verdict
+if {$violations > 0} {
+  lappend problems "$violations $check violations"
+}
+if {[llength $problems]} {
+  puts "$level: flat timing failed in $mode at the $corner corner: [join $problems {, }]"
+  exit 1
+}
+puts "$level: flat timing passed in $mode at the $corner corner"
