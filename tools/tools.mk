@@ -84,3 +84,18 @@ tool-versions:
 	@$(EQUIVALENCE) --version | tail -n 1
 	@$(SIMULATOR) --version
 	@signoff --version 2>/dev/null || true
+
+# Gate-level and four-state simulation
+# Every run is four-state. Netlists start from unknown state with the
+# kit's cell models, with their timing paths and checks off, so a run
+# shows function and not timing.
+SIM_FLAGS = --threads $(THREADS) --build-threads $(THREADS)
+GATE_SIM_FLAGS = $(SIM_FLAGS) -nospecify
+SIM_SEED = 1
+SIM_TIME_LIMIT = 3600
+# $(1) level, $(2) file list, $(3) testbench top, $(4) include folders,
+# $(5) defines, $(6) log, $(7) flags
+run_simulation = $(call logged,timeout $(SIM_TIME_LIMIT) $(SIMULATOR) sim $(7) -f $(2) --top $(3) --seed $(SIM_SEED) $(addprefix -I ,$(4)) $(addprefix -D,$(5)),$(6),$(1))
+# $(1) to $(6) as above
+simulate = $(call run_simulation,$(1),$(2),$(3),$(4),$(5),$(6),$(SIM_FLAGS))
+gate_simulate = $(call run_simulation,$(1),$(2),$(3),$(4),$(5),$(6),$(GATE_SIM_FLAGS))

@@ -1,0 +1,7 @@
+# Hand-off constraint checks of the layout tool
+
+# Let the case analysis on slice pins pass
+# The sign-off modes hold each slice's scan_en and bist_mode by case
+# analysis, which the tool flags on the slice's timing model (STA-3793).
+# The constraints are written as given, so the flag does not touch them.
+check_run -allow {STA-3793}
