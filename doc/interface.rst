@@ -92,7 +92,7 @@ Port                                        Dir  Width                     Descr
 ``deq_cell``                                out  8 x 10                    cell pointer
 ``deq_start``                               out  8                         first cell of a packet
 ``deq_end``                                 out  8                         last cell of a packet
-``deq_error``                               out  8                         the link after this cell was uncorrectable, and ``deq_end`` is also set
+``deq_error``                               out  8                         the link after this cell was uncorrectable, and ``deq_end`` is also set; low while ``deq_valid`` is low
 ``rel_valid``                               in   8                         one lane per slice, releases one whole packet
 ``rel_ready``                               out  8                         from a register at the east edge
 ``rel_head``                                in   8 x 10                    first cell of the released packet
@@ -250,9 +250,11 @@ The status bits lag the events that they reflect:
   that port was accepted in cycles *t*\ -4 to *t*\ -1 and every packet claimed for it showed its
   last cell on ``deq_`` before cycle *t*.
 
-``sched_req_ready`` is low in reset and in BIST. It also falls for a cycle at a time to leave a slot
-for a port that has a packet in progress, and it stays low while a first packet waits for the lane
-(see `Dequeue`_). A request that is not taken can be kept or replaced in the next cycle.
+``sched_req_ready`` is low in reset and in BIST. It also falls to leave slots for ports that have a
+packet in progress, for as many cycles in a row as they need. With one or two such ports that is a
+cycle at a time, but while every port of the slice streams a packet it can stay low for most of a
+packet (34 cycles at 36 cells). It stays low while a first packet waits for the lane (see
+`Dequeue`_). A request that is not taken can be kept or replaced in the next cycle.
 
 Dequeue
 -------
@@ -315,7 +317,7 @@ Bits     Field     Meaning
 A request whose node field equals ``NODE_ID`` is executed and leaves on ``ring_out_`` as a response
 with the same node, address and write bit. Every other flit, responses included, passes through
 unchanged. Flits leave in the order they arrived, one cycle or more later. While the node executes a
-request it takes no further flit.
+request it takes at most one more flit, which waits in the node and leaves after the response.
 
 =======================  ============================================================================
 Target (address [11:8])  Registers

@@ -80,6 +80,7 @@ module qm_walk_path
   logic [OUT_W-1:0]       out_push;
   logic [2:0]             out_count_next;
   logic                   lane_open_q;
+  logic                   entry_error;
 
   // read the link of the cell sent last cycle
   assign link_word = walk_rdata[sent_cell_q[CELL_W-1]][16 * sent_cell_q[1:0] +: 16];
@@ -194,7 +195,11 @@ module qm_walk_path
   assign lane_open = lane_open_q;
 
   assign deq_valid = out_valid_q[0] && port_enable;
-  assign {deq_port, deq_class, deq_cell, deq_start, deq_end, deq_error} = out_entry_q[0];
+  assign {deq_port, deq_class, deq_cell, deq_start, deq_end, entry_error} = out_entry_q[0];
+
+  // The error flag is low without a valid cell, so that it is never unknown
+  // after reset.
+  assign deq_error = entry_error && deq_valid;
 
   // the lane never overflows
   always_ff @(posedge clk) begin

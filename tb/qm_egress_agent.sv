@@ -91,6 +91,10 @@ module qm_egress_agent (
         logic [19:0] fields;
         port = int'(deq_port[s*3 +: 3]);
 
+        // Keep the error flag low without a cell
+        if (!deq_valid[s] && deq_error[s] !== 1'b0)
+          board.fail($sformatf("slice %0d drove deq_error without deq_valid", s));
+
         // Hold a stalled cell steady until it is taken
         fields = {deq_port[s*3 +: 3], deq_class[s*3 +: 3], deq_cell[s*CELL_W +: CELL_W], deq_start[s], deq_end[s],
                   deq_error[s], 1'b0};
