@@ -92,6 +92,41 @@
       board.fail($sformatf("hot port streams %.4f cells per cycle", hot_rate));
     drain("hot port");
     check_free_cells("hot port");
+    test_eight_ports_streaming();
+  endtask
+
+  // Every port of slice 7 inside a long packet, with two more packets queued behind each
+  task automatic test_eight_ports_streaming();
+    longint accepted_before;
+    int waited;
+    int low_run;
+    int low_longest;
+    $display("[%0d] hot port: all eight ports of slice 7 streaming 36-cell packets", board.cycle);
+    scheduler_all(0);
+    for (int p = 0; p < PORTS_PER_SLICE; p++)
+      for (int k = 0; k < 3; k++)
+        void'(plan_packet(p, 7 * PORTS_PER_SLICE + p, k, 36 * CELL_BYTES));
+    wait_ingress_idle();
+
+    // No port nears its end within 200 cycles and the lane stays open, so ready falls only for single cycles and every request gets in
+    accepted_before = u_scheduler.accepted[7];
+    waited = 0;
+    low_run = 0;
+    low_longest = 0;
+    u_scheduler.enabled = 8'h80;
+    while (u_scheduler.accepted[7] - accepted_before < 3 * PORTS_PER_SLICE && waited < 200) begin
+      core_cycles(1);
+      waited++;
+      low_run = sched_req_ready[7] ? 0 : low_run + 1;
+      if (low_run > low_longest)
+        low_longest = low_run;
+    end
+    $display("[%0d] hot port: slice 7 took %0d requests in %0d cycles, sched_req_ready low for at most %0d cycles in a row",
+             board.cycle, u_scheduler.accepted[7] - accepted_before, waited, low_longest);
+    if (u_scheduler.accepted[7] - accepted_before < 3 * PORTS_PER_SLICE)
+      board.fail($sformatf("eight ports streaming: slice 7 took only %0d of %0d requests in %0d cycles",
+                           u_scheduler.accepted[7] - accepted_before, 3 * PORTS_PER_SLICE, waited));
+    drain("eight ports streaming");
   endtask
 
   // Port 0 inside a jumbo packet while ports 1 to 3 take one-cell packets
@@ -524,6 +559,27 @@
     end
   endtask
 
+  // Send a request with passing flits right behind it, which must leave after its response
+  task automatic ring_burst(int s);
+    logic [31:0] value;
+    bit error;
+    bit lost;
+    longint passed_before;
+    while (u_ring.passing.size() != 0)
+      @(posedge ring_clk);
+    passed_before = u_ring.passed_total;
+    fork
+      u_ring.access(0, {4'(s), SLICE_INFO}, 0, value, error, lost);
+      for (int k = 0; k < 3; k++)
+        u_ring.send_passing({1'b0, 1'b1, 1'b0, 6'(1 + $urandom_range(62)), 12'($urandom), 11'd0, 32'($urandom)});
+    join
+    if (lost || error || value[7:0] != 8'(QUEUES_PER_SLICE))
+      board.fail($sformatf("ring burst: slice %0d SLICE_INFO reads %08h error %0d", s, value, error));
+    if (!lost && u_ring.last_response_passed != passed_before)
+      board.fail($sformatf("ring burst: %0d flits sent after a request left ahead of its response",
+                           u_ring.last_response_passed - passed_before));
+  endtask
+
   // Backpressure on every valid/ready lane
   task automatic test_backpressure();
     core_cycles(64);
@@ -541,6 +597,8 @@
     scheduler_all(1);
     u_ingress.running = 1;
     ring_traffic(12);
+    for (int k = 0; k < 4; k++)
+      ring_burst(k);
     drain("backpressure");
     u_egress.ready_percent = 100;
     u_egress.release_gap_percent = 0;
@@ -785,6 +843,48 @@
     drain($sformatf("failed link under claims at offset %0d", offset));
   endtask
 
+  // Fail a packet link, then link three packets behind the head that stayed and claim them back to back
+  task automatic refill_after_failed_link(int s, int port, int traffic_class);
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    qm_queue_model target_queue;
+    target_queue = board.slices[s].queues[port * CLASSES + traffic_class];
+    scheduler_all(0);
+    u_scheduler.port_mask[s] = 8'h00;
+    reg_read(s, LOST_CELLS, lost_before);
+    $display("[%0d] ecc: slice %0d queue %0d refilled after a failed packet link", board.cycle, s, port * CLASSES + traffic_class);
+
+    // Park two packets and link a third behind them with a double error in its link
+    void'(plan_packet(2, s * PORTS_PER_SLICE + port, traffic_class, CELL_BYTES));
+    void'(plan_packet(2, s * PORTS_PER_SLICE + port, traffic_class, 2 * CELL_BYTES));
+    wait_ingress_idle();
+    reg_write(s, ECC_INJECT_PKT, 32'h0001_0001);
+    void'(plan_packet(2, s * PORTS_PER_SLICE + port, traffic_class, 3 * CELL_BYTES));
+    wait_ingress_idle();
+
+    // Claim the first packet, which reads the failed link, and take the third as lost
+    push_request(s, port, traffic_class, 0);
+    u_scheduler.enabled[s] = 1'b1;
+    wait_directed(s, "refill after a failed link");
+    core_cycles(40);
+    if (target_queue.waiting[2].size() == 2)
+      board.mark_lost(target_queue.waiting[2][1]);
+    else
+      board.fail($sformatf("ecc: %0d packets of source 2 in the queue before the refill", target_queue.waiting[2].size()));
+
+    // Link three more behind the head that stayed, then claim all four in a row
+    for (int k = 0; k < 3; k++)
+      void'(plan_packet(2, s * PORTS_PER_SLICE + port, traffic_class, (k + 1) * CELL_BYTES - 3));
+    wait_ingress_idle();
+    repeat (4)
+      push_request(s, port, traffic_class, 0);
+    wait_directed(s, "refill after a failed link");
+    drain("refill after a failed link");
+    reg_read(s, LOST_CELLS, lost_after);
+    if (lost_after[31:16] != lost_before[31:16] + 16'd1)
+      board.fail($sformatf("ecc: refill after a failed link counted %0d lost packets", lost_after[31:16] - lost_before[31:16]));
+  endtask
+
   // Hold the model's codes to the properties that the injections rely on
   task automatic check_secded_model();
     int faults;
@@ -851,6 +951,7 @@
     inject_packet_link(30'h0800_0000, "packet link, one check bit");
     inject_packet_link(30'h0001_0001, "packet link, two data bits");
     sweep_link_under_claims();
+    refill_after_failed_link(3, 0, 0);
     expect_reg(6, STATUS, 32'hF, 32'h9, "ecc: slice status");
 
     // Write other registers, which leave LOST_CELLS alone, then clear it
@@ -934,6 +1035,19 @@
     tap_read(IR_BIST_SELECT, 6, data);
     if (data[5:0] != 6'h2D)
       board.fail($sformatf("TAP selection loaded through Pause-DR reads %02h", data[5:0]));
+
+    // Load BIST_SELECT with rests in Pause-IR, pass Update-DR with nothing shifted, then load a selection under it
+    tap_write(IR_BIST_SELECT, 6, 128'h1B);
+    u_tap.scan_ir_paused(IR_BIST_SELECT, 2, captured);
+    if (captured != 4'b0101)
+      board.fail($sformatf("TAP captured %04b in Capture-IR before Pause-IR", captured));
+    u_tap.empty_dr();
+    u_tap.scan_dr(128'h2A, 6, data);
+    if (data[5:0] != 6'h1B)
+      board.fail($sformatf("TAP selection reads %02h after an update with nothing shifted", data[5:0]));
+    tap_exchange(IR_BIST_SELECT, 6, 128'h2A, data);
+    if (data[5:0] != 6'h2A)
+      board.fail($sformatf("TAP selection loaded under an instruction from Pause-IR reads %02h", data[5:0]));
     $display("[%0d] tap: IDCODE and BYPASS checked", board.cycle);
   endtask
 
@@ -1390,5 +1504,10 @@
       board.fail("admission: the incast dropped nothing");
     drain("incast");
     check_occupancy("admission: after the incast", 0);
+
+    // Clear the dropped packets of slice 0 by a write to that counter
+    reg_write(TOP_TARGET, DROPPED_PACKETS + 8'd0, 32'h0);
+    board.slice_dropped_packets[0] = 0;
+    check_occupancy("admission: dropped packets after their clear", 0);
     check_free_cells("incast");
   endtask

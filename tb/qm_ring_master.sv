@@ -25,6 +25,11 @@ module qm_ring_master (
   bit abandoned;
   bit awaiting;
 
+  // passing flits that had left when each response left
+  longint passed_total = 0;
+  longint passed_at_response[$];
+  longint last_response_passed;
+
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -42,6 +47,7 @@ module qm_ring_master (
       outgoing.delete();
       passing.delete();
       responses.delete();
+      passed_at_response.delete();
       ring_in_valid <= 0;
       ring_out_ready <= 0;
     end else begin
@@ -52,11 +58,13 @@ module qm_ring_master (
 
       // Sort a flit leaving the node
       if (ring_out_valid && ring_out_ready) begin
-        if (passing.size() > 0 && ring_out_data == passing[0])
+        if (passing.size() > 0 && ring_out_data == passing[0]) begin
           void'(passing.pop_front());
-        else if (ring_out_data[63] && ring_out_data[60:55] == node_id)
+          passed_total++;
+        end else if (ring_out_data[63] && ring_out_data[60:55] == node_id) begin
           responses.push_back(ring_out_data);
-        else
+          passed_at_response.push_back(passed_total);
+        end else
           board.fail($sformatf("ring gave flit %016h, expected %016h", ring_out_data,
                                passing.size() > 0 ? passing[0] : 64'h0));
       end
@@ -105,6 +113,7 @@ module qm_ring_master (
       return;
     end
     response = responses.pop_front();
+    last_response_passed = passed_at_response.pop_front();
     if (response[62] != write || response[54:43] != address)
       board.fail($sformatf("ring response %016h does not match request %016h", response, flit));
     rdata = response[31:0];

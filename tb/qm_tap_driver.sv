@@ -82,6 +82,48 @@ module qm_tap_driver (
     step(0, 0, tdo);
   endtask
 
+  // Shift the instruction in two parts, resting in Pause-IR between them and again before Update-IR
+  task automatic scan_ir_paused(input logic [3:0] code, input int split, output logic [3:0] captured);
+    logic tdo;
+    captured = '0;
+
+    // Walk to Shift-IR
+    step(1, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+
+    // Shift the first part, rest in Pause-IR and come back through Exit2-IR
+    for (int i = 0; i < split; i++) begin
+      step(i == split - 1, code[i], tdo);
+      captured[i] = tdo;
+    end
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+
+    // Shift the rest, then pause once more and update from Exit2-IR
+    for (int i = split; i < 4; i++) begin
+      step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
+  // Pass through Capture-DR and Update-DR without shifting a bit
+  task automatic empty_dr();
+    logic tdo;
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
   task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [127:0] data_out;
     shift(1, 128'(code), 4, data_out);
