@@ -62,8 +62,8 @@ Each slice takes at most one request per cycle on its ``sched_req_`` lane. The s
 request for port *p* of slice *s* only in a cycle in which ``qstat_port_ready``\ [8\ *s* + *p*] is
 high, and the request is taken when ``sched_req_ready`` of that slice is also high. While the bit
 stays high, the scheduler can send a request for that port in every cycle. ``sched_req_ready`` falls
-for a cycle at a time to give a port with a packet in progress its share of the lane, and for longer
-after ``deq_ready`` was low, so keep the request or choose another in the next cycle. Under this
+to give ports with a packet in progress their share of the lane, for a cycle at a time while few
+ports stream and for most of a packet while all eight do, and for longer after ``deq_ready`` was low, so keep the request or choose another in the next cycle. Under this
 rule no request waits behind another port.
 
 ``qstat_nonempty`` and ``qstat_port_ready`` lag the requests that they reflect. A request that finds
