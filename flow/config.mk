@@ -63,11 +63,14 @@ export MACRO_MIN_GAP = 2.0
 export SLICE_PIN_LAYER = M5
 
 # floorplan, top
+# The slice is shaped for a spine of TOP_SPINE. The slice outline is rounded
+# up to sites and rows, so the die leaves the spine 0.4 um less.
 export TOP_ASPECT = 2.0
 export TOP_CHANNEL = 10.0
-export TOP_SPINE = 30.0
-export TOP_SPINE_MIN = 20.0
+export TOP_SPINE = 45.68
+export TOP_SPINE_MIN = 40.0
 export TOP_MARGIN = 10.0
+export TOP_EDGE_MARGIN = 2.16
 export TOP_PIN_LAYER_H = M4
 export TOP_PIN_LAYER_V = M5
 export TOP_SLICE_HALO = 1.08
@@ -101,10 +104,11 @@ export SCAN_EXCLUDE_qm_slice =
 export SCAN_EXCLUDE_ashland_qm = u_tap.state_q* u_tap.instruction_q*
 export SCAN_MAX_HOP = 40.0
 export LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export LOCKUP_CELL_HIGH = DHLx1_ASAP7_75t_R
 
 # placement
 qm_slice_PLACE_DENSITY = 0.60
-ashland_qm_PLACE_DENSITY = 0.80
+ashland_qm_PLACE_DENSITY = 0.60
 export qm_slice_ROUTING_LAYERS = M2-M6
 export ashland_qm_ROUTING_LAYERS = M2-M7
 
@@ -119,6 +123,15 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 25
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export WRITE_CLOCK_INVERTER = CKINVDCx8_ASAP7_75t_SL
+# A hardened block's clock branch has a repeater every BLOCK_CLOCK_SPACING
+# um and is balanced to within BLOCK_CLOCK_TOLERANCE ps of the registers,
+# about half a repeater's delay.
+export BLOCK_CLOCK_SPACING = 60
+export BLOCK_CLOCK_TOLERANCE = 8
+export BLOCK_CLOCK_ROUNDS = 12
+# The ring and TAP trees end within CLOCK_ALIGN_TOLERANCE ps of the core
+# clock's mean register arrival.
+export CLOCK_ALIGN_TOLERANCE = 8
 
 # timing repair
 # Hold keeps 10 ps in hand, because flat timing reads hold inside a block
@@ -130,6 +143,10 @@ export HOLD_MARGIN = 10
 # Detailed routing starts only from a global route without overflow whose
 # worst slack is no lower than the floor.
 export ROUTE_SLACK_FLOOR = -30
+# Nets longer than LATE_NET_SPAN um on paths with less than LATE_NET_SLACK
+# ps of slack at the clock tree are routed on the two highest signal layers.
+export LATE_NET_SLACK = 30
+export LATE_NET_SPAN = 20
 export ROUTE_ITERATIONS = 40
 # A gap beside SLVT cells takes an SLVT filler, so both kinds are given.
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

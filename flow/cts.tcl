@@ -55,6 +55,28 @@ foreach inverter $write_inverters {
   }
 }
 
+# Take the hardened blocks off the clock net
+# A block clocks its registers through a tree of its own, so its pin must
+# be reached that much ahead of the registers here. The tree builder's own
+# balance against the block's view left the blocks 60 to 90 ps early and
+# added five levels to the register tree, so each block gets a branch of
+# its own below, timed against the built register tree.
+set block_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net && $iterm ni $read_pins} {
+      lappend block_pins $iterm
+    }
+  }
+}
+foreach iterm $block_pins {
+  $iterm disconnect
+}
+puts "$level: [llength $block_pins] block clock pins taken off the tree"
+
 # Build the register tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -174,6 +196,189 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 puts [format "%s: after the tree, worst slack %.0f ps, total negative slack %.0f ps, worst hold slack %.0f ps" $level \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Read a block's own clock tree delay
+# The view gives the earliest and latest register of the block as tables
+# over the slew at its clock pin. Midway between them stands for the block's
+# register arrival.
+proc block_tree_delay {master pin slew} {
+  foreach file $::env(BLOCK_LIBS) {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp [format {cell \("?%s"?\)} $master] $text]} {
+      continue
+    }
+    set at [string first "pin(\"$pin\")" $text]
+    if {$at < 0} {
+      error "no pin $pin of $master in $file"
+    }
+    set pin_text [string range $text $at end]
+    set delays {}
+    foreach kind {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $kind]
+      if {![regexp $pattern $pin_text -> template values]} {
+        error "no ${kind}_clock_tree_path for $master/$pin in $file"
+      }
+      regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
+      set index [split $index ,]
+      set values [split $values ,]
+      set delay [lindex $values end]
+      for {set k 1} {$k < [llength $index]} {incr k} {
+        if {$slew <= [lindex $index $k]} {
+          set low [lindex $index [expr {$k - 1}]]
+          set share [expr {($slew - $low) / ([lindex $index $k] - $low)}]
+          set delay [expr {[lindex $values [expr {$k - 1}]] + $share * ([lindex $values $k] - [lindex $values [expr {$k - 1}]])}]
+          break
+        }
+      }
+      lappend delays $delay
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  }
+  error "no timing view holds block $master"
+}
+
+# Add one clock repeater
+proc clock_repeater {block master name input x y} {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    }
+  }
+  [output_pin $cell] connect $net
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  return $net
+}
+
+# Time a block clock pin midway between early and late
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+# Branch out to the blocks
+# Each block pin gets its own chain of clock repeaters from a root where the
+# clock enters the spine, along the spine and then across to the pin. Its
+# last repeater stands beside the pin.
+if {[llength $block_pins]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [expr {round($::env(BLOCK_CLOCK_SPACING) * $dbu)}]
+  set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {round([tcl::mathop::+ {*}[lmap iterm $block_pins {lindex [$iterm getAvgXY] 2}]] / double([llength $block_pins]))}]
+  set root [clock_repeater $block $::env(CTS_ROOT_BUFFER) block_clock_root $clock_net $root_x $root_y]
+  set ends {}
+  foreach iterm $block_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set inside [expr {$pin_y > $root_y ? -round(2 * $::env(MACRO_HALO) * $dbu) : round(2 * $::env(MACRO_HALO) * $dbu)}]
+    set end_y [expr {$pin_y + $inside}]
+    set length [expr {abs($pin_x - $root_x) + abs($end_y - $root_y)}]
+    set count [expr {max(1, int(ceil($length / double($spacing))))}]
+    set net $root
+    set name [[$iterm getInst] getName]_clock
+    for {set k 1} {$k <= $count} {incr k} {
+      set along [expr {$length * $k / double($count)}]
+      set across [expr {abs($pin_x - $root_x)}]
+      if {$along <= $across} {
+        set x [expr {$root_x + ($pin_x > $root_x ? $along : -$along)}]
+        set y $root_y
+      } else {
+        set x $pin_x
+        set y [expr {$root_y + ($end_y > $root_y ? $along - $across : $across - $along)}]
+      }
+      set net [clock_repeater $block $::env(MACRO_CLOCK_BUFFER) ${name}_$k $net $x $y]
+    }
+    $iterm connect $net
+    dict set ends $iterm [list $name $count $pin_x $end_y]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Balance the blocks against the registers
+  # A block that comes early gets one more repeater at its pin. Where a block
+  # comes late, the register tree's root waits one repeater, so the blocks
+  # gain on the registers.
+  set register_root [lindex [lmap iterm [$clock_net getITerms] {expr {[[$iterm getInst] getName] ne "block_clock_root" && [$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set waits 0
+  for {set round 0} {$round < $::env(BLOCK_CLOCK_ROUNDS)} {incr round} {
+    set registers [mean_clock_arrival core_clk]
+    set early {}
+    set late 0
+    foreach iterm $block_pins {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set inner [block_tree_delay [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]
+      set gap [expr {$registers - [pin_arrival $iterm] - $inner}]
+      if {$gap > $::env(BLOCK_CLOCK_TOLERANCE)} {
+        lappend early $iterm
+      } elseif {$gap < -$::env(BLOCK_CLOCK_TOLERANCE)} {
+        set late 1
+      }
+    }
+    if {$late} {
+      set input [$register_root getNet]
+      set net [clock_repeater $block $::env(MACRO_CLOCK_BUFFER) register_clock_wait_[incr waits] $input $root_x $root_y]
+      $register_root disconnect
+      $register_root connect $net
+    } elseif {[llength $early]} {
+      foreach iterm $early {
+        lassign [dict get $ends $iterm] name count pin_x end_y
+        dict set ends $iterm [list $name [incr count] $pin_x $end_y]
+        set net [clock_repeater $block $::env(MACRO_CLOCK_BUFFER) ${name}_$count [$iterm getNet] $pin_x $end_y]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    } else {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set registers [mean_clock_arrival core_clk]
+  foreach iterm $block_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set inner [block_tree_delay [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]
+    puts [format "%s: %s clock pin at %.0f ps, its registers at %.0f ps against %.0f ps here, %d repeaters" $level \
+      [[$iterm getInst] getName] [pin_arrival $iterm] [expr {[pin_arrival $iterm] + $inner}] $registers [lindex [dict get $ends $iterm] 1]]
+  }
+  puts "$level: register tree root waits $waits repeaters"
+}
+
+# Bring the other clocks to the core clock
+# In shift the tester drives every clock in phase, so paths between the
+# registers of the core clock and those of the ring or TAP clock are timed
+# together there. Each other tree waits at its root, a repeater at a time,
+# until its registers' mean arrival is within tolerance of the core
+# clock's. The clocks are asynchronous in every other mode.
+set core_arrival [mean_clock_arrival core_clk]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {$name eq "core_clk"} {
+    continue
+  }
+  set source_net [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  set root_loads [lmap iterm [$source_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [[lindex $root_loads 0] getAvgXY] found root_x root_y
+  set waits 0
+  while {$core_arrival - [mean_clock_arrival $name] > $::env(CLOCK_ALIGN_TOLERANCE)} {
+    if {[incr waits] > 64} {
+      error "$name stays more than [expr {$core_arrival - [mean_clock_arrival $name]}] ps ahead of core_clk"
+    }
+    set net [clock_repeater $block $::env(MACRO_CLOCK_BUFFER) ${name}_wait_$waits [[lindex $root_loads 0] getNet] $root_x $root_y]
+    foreach iterm $root_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %s registers at %.0f ps against %.0f ps for core_clk, %d repeaters added" $level \
+    $name [mean_clock_arrival $name] $core_arrival $waits]
+}
 
 # Repair setup and hold
 repair_design

@@ -50,8 +50,8 @@ set core_area [expr {$core_area + $tap_estimate / $::env(SLICE_UTILIZATION)}]
 # slice comes out wider than tall by a share of the spine and channels.
 set shape [expr {$::env(TOP_ASPECT) / 2.0}]
 set margin $::env(CORE_MARGIN)
-set top_margin $::env(TOP_MARGIN)
-set excess [expr {($::env(TOP_ASPECT) * ($::env(TOP_SPINE) + 2 * $top_margin) - 3 * $::env(TOP_CHANNEL) - 2 * $top_margin) / 4.0 + 2 * $margin * ($shape - 1)}]
+set spare_height [expr {$::env(TOP_SPINE) + 2 * $::env(TOP_EDGE_MARGIN)}]
+set excess [expr {($::env(TOP_ASPECT) * $spare_height - 3 * $::env(TOP_CHANNEL) - 2 * $::env(TOP_MARGIN)) / 4.0 + 2 * $margin * ($shape - 1)}]
 set height [expr {(-$excess + sqrt($excess * $excess + 4 * $shape * $core_area)) / (2 * $shape)}]
 set width [expr {$core_area / $height}]
 

@@ -26,12 +26,17 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 # Size the die
 # The die is 2:1, so the spine is what its height leaves between the rows.
+# The slice rows stand one halo inside the north and south edges. Nothing
+# enters on the north edge, and the slow south pins reach the spine up the
+# channels or on M7 over the lower row, so height there would only be taken
+# from the spine, whose east-west tracks carry the top's traffic.
 set channel $::env(TOP_CHANNEL)
 set margin $::env(TOP_MARGIN)
+set edge_margin $::env(TOP_EDGE_MARGIN)
 set die_width [expr {4 * $slice_width + 3 * $channel + 2 * $margin}]
 set die_width [expr {ceil($die_width / $site_width / 2) * 2 * $site_width}]
 set die_height [expr {$die_width / $::env(TOP_ASPECT)}]
-set spine [expr {$die_height - 2 * $slice_height - 2 * $margin}]
+set spine [expr {$die_height - 2 * $slice_height - 2 * $edge_margin}]
 puts [format "%s: die %.3f x %.3f um, slices %.3f x %.3f um, spine %.1f um" $level \
   $die_width $die_height $slice_width $slice_height $spine]
 if {$spine < $::env(TOP_SPINE_MIN)} {
@@ -58,12 +63,14 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the slices
-# Both rows sit on the M4 track grid, so every copy's pins stay on track.
-set lower_y [expr {ceil($margin / 0.048) * 0.048}]
-set upper_y [expr {floor(($die_height - $margin - $slice_height) / 0.048) * 0.048}]
+# Both rows sit on the M4 track grid, and every column on a common multiple
+# of the site and the M5 pitch, so every copy's pins stay on track.
+set lower_y [expr {ceil($edge_margin / 0.048) * 0.048}]
+set upper_y [expr {floor(($die_height - $edge_margin - $slice_height) / 0.048) * 0.048}]
+set column_step 0.432
 for {set i 0} {$i < 8} {incr i} {
   set column [expr {$i % 4}]
-  set x [expr {round(($margin + $column * ($slice_width + $channel)) / $site_width) * $site_width}]
+  set x [expr {round(($margin + $column * ($slice_width + $channel)) / $column_step) * $column_step}]
   if {$i < 4} {
     place_macro -macro_name u_slice$i -location [list $x $upper_y] -orientation R0 -exact
   } else {
@@ -91,8 +98,13 @@ tapcell -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(TOP_SLICE_HALO) -halo_width_y $::env(TOP_SLICE_HALO) \
   -row_min_width $::env(ROW_MIN_WIDTH)
 
-# Place the clock pin
+# Place the clock and reset pins
+# The core reset reaches all eight slices, and its path through the end
+# slices to their dequeue valids is timed, so it enters beside the clock at
+# mid-width, as near as it can be to both ends.
 place_pin -pin_name core_clk -layer $::env(TOP_PIN_LAYER_V) -location [list [expr {$die_width / 2}] 0] \
+  -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $::env(TOP_PIN_LAYER_V) -location [list [expr {$die_width / 2 - 1.0}] 0] \
   -force_to_die_boundary
 
 # Find the slice lane of each port
@@ -157,7 +169,7 @@ pin_region right $lower [expr {$spine_middle - $band_span / 2}] $pitch below
 
 # south edge
 set names {}
-foreach port [get_ports {ring_* tap_* tck trst_n scan_* core_rst_n ring_clk ring_rst_n}] {
+foreach port [get_ports {ring_* tap_* tck trst_n scan_* ring_clk ring_rst_n}] {
   lappend names [get_full_name $port]
 }
 set_io_pin_constraint -pin_names $names -region bottom:*

@@ -9,6 +9,46 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
 set level $::env(LEVEL)
 set start [clock seconds]
+set block [ord::get_db_block]
+
+# Apply the layout tool's own settings
+route_settings
+
+# Find the long nets of late paths
+# A late path across the spine is a chain of repeaters, and each short
+# segment would take the lower layers, where the chain runs at about twice
+# the delay of repeated upper metal. Such nets are kept on the two highest
+# signal layers, and the repeaters that repair adds behind them follow.
+estimate_parasitics -placement
+set late_nets {}
+foreach end [find_timing_paths -path_delay max -slack_max $::env(LATE_NET_SLACK) -group_path_count 10000 -endpoint_path_count 1] {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    if {[$iterm getNet] ne "NULL"} {
+      dict set late_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set long_nets {}
+foreach name [dict keys $late_nets] {
+  set net [$block findNet $name]
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > $::env(LATE_NET_SPAN) * [$block getDbUnitsPerMicron]} {
+    lappend long_nets $name
+  }
+}
+set layers [lrange [split $::env(ROUTING_LAYERS) -] end end]
+set tech [[ord::get_db] getTech]
+set highest [[$tech findLayer [lindex $layers 0]] getRoutingLevel]
+set upper [[$tech findRoutingLayer [expr {$highest - 1}]] getName]-[lindex $layers 0]
+puts "$level: [dict size $late_nets] nets on late paths, [llength $long_nets] of them over $::env(LATE_NET_SPAN) um kept on $upper"
+route_on_layers $upper $long_nets
 
 # Route globally
 # M1 carries the rails, so routing starts on M2.

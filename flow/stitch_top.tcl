@@ -6,6 +6,11 @@
 set chains $::env(SCAN_CHAINS)
 set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_CELL)]
 
+# A flop that captures on the falling edge takes its lockup latch open in
+# the high phase. A latch open in the low phase would open at the very edge
+# at which that flop captures, and the two would race.
+set lockup_high_master [[ord::get_db] findMaster $::env(LOCKUP_CELL_HIGH)]
+
 # Trace a clock to its port
 proc clock_of {iterm} {
   set edge rise
@@ -72,7 +77,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set band [expr {$x / $column}]
   if {$y < $spine_middle} {
-    set place [list 0 [expr {-$band * 1e9 + ($band % 2 ? $y : -$y)}]]
+    set place [list 0 [expr {-$band * 1e9 + ($band % 2 ? -$y : $y)}]]
   } else {
     set place [list 1 [expr {$band * 1e9 + ($band % 2 ? -$y : $y)}]]
   }
@@ -89,33 +94,78 @@ foreach clock $clocks {
   puts "$level: [llength [dict get $groups $clock]] scan flops on $clock"
 }
 
-# Find the nearest member
-proc nearest {members x y} {
-  set best 0
-  set distance Inf
-  set index 0
-  foreach entry $members {
-    set d [expr {abs([lindex $entry 3] - $x) + abs([lindex $entry 4] - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $index
+# Measure the hop between two members
+proc hop {a b} {
+  expr {abs([lindex $a 3] - [lindex $b 3]) + abs([lindex $a 4] - [lindex $b 4])}
+}
+
+# Order a small group by nearest neighbour
+# The groups of the other clocks sit in a few places of the spine, where
+# the loop's turn between its halves could make a long hop. The greedy tour
+# leaves a few long jumps back to stragglers, which reversing the stretch
+# between two crossing hops removes.
+proc nearest_order {members} {
+  set members [lsort -real -index 3 $members]
+  set order [list [lindex $members 0]]
+  set members [lrange $members 1 end]
+  while {[llength $members]} {
+    set last [lindex $order end]
+    set best 0
+    set best_hop Inf
+    set index 0
+    foreach entry $members {
+      set d [hop $last $entry]
+      if {$d < $best_hop} {
+        set best_hop $d
+        set best $index
+      }
+      incr index
     }
-    incr index
+    lappend order [lindex $members $best]
+    set members [lreplace $members $best $best]
   }
-  return $best
+  set count [llength $order]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        set a [lindex $order $i]
+        set b [lindex $order [expr {$i + 1}]]
+        set c [lindex $order $j]
+        set d [lindex $order [expr {$j + 1}]]
+        if {[hop $a $c] + [hop $b $d] < [hop $a $b] + [hop $c $d] - 1} {
+          set order [concat [lrange $order 0 $i] [lreverse [lrange $order [expr {$i + 1}] $j]] [lrange $order [expr {$j + 1}] end]]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $order
 }
 
 # Splice in the other clocks
-# Each group goes in beside the core flop nearest its centre, starting at its
-# own flop nearest that place, so both junctions are short.
+# Each group goes in, forward or reversed, between the two neighbouring
+# core flops where it adds the least wire, so both junctions are short.
 set order [dict get $groups [lindex $clocks 0]]
 foreach clock [lrange $clocks 1 end] {
-  set members [dict get $groups $clock]
-  set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 3}]] / [llength $members]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 4}]] / [llength $members]}]
-  set at [nearest $order $x $y]
-  set turn [nearest $members [lindex $order $at 3] [lindex $order $at 4]]
-  set members [concat [lrange $members $turn end] [lrange $members 0 [expr {$turn - 1}]]]
+  set members [nearest_order [dict get $groups $clock]]
+  set reversed [lreverse $members]
+  set best {}
+  set best_cost Inf
+  for {set at 0} {$at < [llength $order] - 1} {incr at} {
+    set here [lindex $order $at]
+    set next [lindex $order [expr {$at + 1}]]
+    set base [hop $here $next]
+    foreach candidate [list $members $reversed] {
+      set cost [expr {[hop $here [lindex $candidate 0]] + [hop [lindex $candidate end] $next] - $base}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $at $candidate]
+      }
+    }
+  }
+  lassign $best at members
   set order [concat [lrange $order 0 $at] $members [lrange $order [expr {$at + 1}] end]]
 }
 
@@ -126,9 +176,12 @@ proc link {iterm net} {
 }
 
 # Add a lockup latch
-proc lockup {name data clock x y} {
+proc lockup {name data clock x y {master {}}} {
   global block lockup_master dbu
-  set latch [odb::dbInst_create $block $lockup_master $name]
+  if {$master eq {}} {
+    set master $lockup_master
+  }
+  set latch [odb::dbInst_create $block $master $name]
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect $clock
   set output [odb::dbNet_create $block ${name}_q]
@@ -164,7 +217,11 @@ for {set c 0} {$c < $chains} {incr c} {
     lassign $entry inst region key x y clock
     if {$previous_clock ne {} && $clock ne $previous_clock} {
       set clock_net [[[lindex $previous_entry 0] findITerm CLK] getNet]
-      set latch [lockup scan_lockup_${c}_[incr lockups] $previous $clock_net [lindex $previous_entry 3] [lindex $previous_entry 4]]
+      set master {}
+      if {[string match SDFL* [[$inst getMaster] getName]]} {
+        set master $lockup_high_master
+      }
+      set latch [lockup scan_lockup_${c}_[incr lockups] $previous $clock_net [lindex $previous_entry 3] [lindex $previous_entry 4] $master]
       puts $chain_file [list $c [$latch getName] D Q]
       set previous [[$latch findITerm Q] getNet]
     }
