@@ -47,8 +47,10 @@ if {$timing_mode eq "shift"} {
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # The slice's timing view holds a setup check on its reset pin, which the
 # timer counts as constrained only from a clocked input, so the core reset
-# also gets a core input delay of zero.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
+# also gets a core input delay of zero. It counts from the clock's source
+# and not from the registers' mean arrival, because the bound above leaves
+# clock latency out at the capture end as well.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # Release is timed by the reset synchronizers, so the pins have no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 
