@@ -142,19 +142,19 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
 
 # Slice abstract for the top
-# The views come from the placed slice until it is routed. Each corner's
-# timing view is written in a session of its own, because with several
-# corners loaded every view would take the slow clock-to-output.
+# The views come from the routed slice and its extracted parasitics, timed
+# with ports driven ideally. Each corner's timing view is written in a
+# session of its own, because with several corners loaded every view would
+# take the slow clock-to-output.
+SLICE_ABSTRACT_SDC = constraints/qm_slice.abstract.sdc
 SLICE_VIEWS = build/qm_slice/abstract/qm_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),build/qm_slice/abstract/qm_slice_$(corner).lib)
-build/qm_slice/abstract/inputs.sha: build/qm_slice/place/qm_slice.odb FORCE
-	$(call stamp,$< $(qm_slice_SDC) $(CONSTRAINTS) flow/abstract.tcl flow/read_kit.tcl flow/config.mk)
+build/qm_slice/abstract/inputs.sha: build/qm_slice/final/qm_slice.odb build/qm_slice/final/qm_slice.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_ABSTRACT_SDC) $(CONSTRAINTS) flow/abstract.tcl flow/read_kit.tcl flow/config.mk)
 $(SLICE_VIEWS) &: build/qm_slice/abstract/inputs.sha
 	$(call banner,qm_slice,abstract)
-	@$(foreach corner,$(ABSTRACT_CORNERS),$(call layout,qm_slice,$(qm_slice_ENV) STAGE=abstract CORNER=$(corner) \
-	  CELL_LIBS="$(CELL_LIBS_$(corner))" OUT_DIR=$(abspath $(@D)) IN_DB=$(abspath build/qm_slice/place/qm_slice.odb),flow/abstract.tcl,$(@D)/abstract_$(corner).log);)
-
-# GDS, hand-off views and sign-off follow routing as further stages of the
-# same form.
+	@$(foreach corner,$(ABSTRACT_CORNERS),$(call layout,qm_slice,$(qm_slice_ENV) SDC=$(abspath $(SLICE_ABSTRACT_SDC)) STAGE=abstract CORNER=$(corner) \
+	  CELL_LIBS="$(CELL_LIBS_$(corner))" OUT_DIR=$(abspath $(@D)) IN_DB=$(abspath build/qm_slice/final/qm_slice.odb) \
+	  SPEF=$(abspath build/qm_slice/final/qm_slice.spef),flow/abstract.tcl,$(@D)/abstract_$(corner).log);)
 
 # Flow in CI: the slice through placement, each stage checking its own result
 ci-flow: qm_slice-place
@@ -196,3 +196,5 @@ picture: build/$(PICTURE_LEVEL)/place/$(PICTURE_LEVEL).def
 	@ls -l doc/layout.png
 
 include scripts/checks.mk
+include flow/views.mk
+

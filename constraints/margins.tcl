@@ -20,5 +20,9 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A block's timing views are written without the driving cell, which the
+# timing model would otherwise add to every arc.
+if {![info exists ideal_port_drive]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]

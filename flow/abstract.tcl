@@ -2,9 +2,10 @@
 
 source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(IN_DB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 # Write the views for the top
 if {$::env(CORNER) eq "slow"} {
@@ -12,3 +13,4 @@ if {$::env(CORNER) eq "slow"} {
 }
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) -cell_name $::env(LEVEL) \
   $::env(OUT_DIR)/$::env(LEVEL)_$::env(CORNER).lib
+puts "$::env(LEVEL): $::env(CORNER) timing view written"

@@ -1,0 +1,10 @@
+# Hand-off constraints
+
+source $::env(FLOW_DIR)/read_kit.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+
+# Write the mode's constraints for the final netlist
+write_sdc -digits 4 $::env(OUT)
+puts "$::env(LEVEL): [file tail $::env(MODE_SDC)] written for the final netlist"
