@@ -198,3 +198,4 @@ picture: build/$(PICTURE_LEVEL)/place/$(PICTURE_LEVEL).def
 include scripts/checks.mk
 include flow/views.mk
 
+include tests/gate/gate.mk
