@@ -25,4 +25,5 @@ slice-route-1     ac49b2f  qm_slice    routed         -24       -134      0     
 mutants-2         7538f7f  both        sign-off       n/a       n/a       n/a     n/a       n/a  n/a                          `Mutants <mutants.rst>`_
 slice-route-2     5294268  qm_slice    routed repair  \+4.3     0         \+5.0   0         0    48.6%, sign-off timing       `Slice routing <slice_routing.rst>`_
 top-final-5       ca944c3  ashland_qm  routed repair  \+23      0         \+14.1  0         0    72,123 cells, spine 45.2 um  `Top routing <top_routing.rst>`_
+top-final-6       a322dbe  ashland_qm  routed repair  0         0         \+11.1  0         0    sign-off slack, all modes    `Top routing <top_routing.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

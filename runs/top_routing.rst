@@ -182,3 +182,16 @@ all three corners in one session with the slice views of each corner. The worst 
 2.0% of the period. On the extracted top-final-3 the slices' registers stood 0 to 6 ps after the top's
 mean arrival of 331 ps. The top's figures follow the slice's views, so a change in the slice needs the
 top rerun from synthesis.
+
+
+Sign-off timing of the committed flow
+=====================================
+
+Run top-final-6 rebuilt both levels from commit a322dbe, with the core reset's input delay counted
+from the clock source (commit 5775798) and a high-phase lockup latch ahead of the TAP's falling-edge
+``tdo_q`` (commit ca944c3). The layout tool read setup 0 ps (a lockup latch that borrows) and hold
++12.7 ps at FF after the routed repair. The sign-off command's slack group then passed all 84 items,
+every mode at SS, TT and FF, with a worst hold slack of +11.1 ps. It timed the slices by their
+Liberty views; flat timing, clocks, electrical and the rest of the sign-off were not run on this
+layout.
+

@@ -23,7 +23,7 @@ with its figure. The figures below name their run in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack, clocks and electrical pass in all four modes at SS, TT and FF (setup +4.3 ps, hold +5.0 ps). Top: the layout tool reads setup +23 ps at SS and hold +14.1 ps at FF; the sign-off command's reading of that layout failed only on core reset paths, whose input delay commit 5775798 corrects, and on one shift hold path, not read again since | slice-route-2, top-final-5 |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack, clocks and electrical pass in all four modes at SS, TT and FF (setup +4.3 ps, hold +5.0 ps). Top: sign-off slack passes in all four modes at SS, TT and FF (setup 0 ps, at a lockup latch that borrows; hold +11.1 ps), timed with the slice's Liberty views | slice-route-2, top-final-6 |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
