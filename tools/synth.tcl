@@ -27,6 +27,16 @@ read_rtl -top $env(TOP) {*}$env(RTL_FILES)
 link_design
 read_sdc -read_dir $env(SDC_DIR) $env(SDC)
 
+# Keep each reset synchronizer as written
+# Merged into the logic that it resets, the scan bypass mux became a gate
+# that still passed the raw reset under case analysis, so the raw reset
+# seemed to reach every register of the top.
+set reset_syncs [get_cells -quiet {u_reset_sync u_*_reset}]
+if {![llength $reset_syncs]} {
+  error "no reset synchronizer found in $env(TOP)"
+}
+set_dont_touch $reset_syncs
+
 # Build and report
 synthesize -stages $env(OUT_DIR)/stages
 report_results > $env(OUT_DIR)/results.rpt
