@@ -118,7 +118,9 @@ Port                                        Dir  Width                     Descr
 ``scan_out``                                out  64                        scan chain outputs, tied low in the RTL
 ==========================================  ===  ========================  =======================================================================================
 
-``scan_out`` stays low in RTL simulation because the chains are stitched after placement.
+``scan_out`` stays low in RTL simulation because the chains are stitched after placement. In the
+netlist each ``scan_out`` bit follows the last register of its chain in every mode, so it carries
+no meaning outside scan shift and the testbench does not read it.
 
 
 Transfers
