@@ -57,7 +57,7 @@ export MACRO_HALO = 1.08
 
 # floorplan, slice
 export SLICE_UTILIZATION = 0.52
-export SLICE_ROUTED_GROWTH = 1.15
+export SLICE_ROUTED_GROWTH = 1.05
 export MACRO_CHANNEL = 8.0
 export MACRO_MIN_GAP = 2.0
 export SLICE_PIN_LAYER = M5
@@ -92,7 +92,8 @@ export M6_STRAP_PITCH = 5.4
 export M7_STRAP_WIDTH = 0.544
 export M7_STRAP_PITCH = 10.8
 export M6_M7_CUT_PITCH = 0.078
-export MESH_STRAP_WIDTH = 1.6
+export MESH_STRAP_WIDTH = 2.0
+export MESH_PAIRS_PER_BUMP = 4
 export M8_M9_CUT_PITCH = 0.114
 export BUMP_PITCH = 50.0
 export BUMP_OFFSET = 25.0
@@ -132,6 +133,10 @@ export BLOCK_CLOCK_ROUNDS = 12
 # The ring and TAP trees end within CLOCK_ALIGN_TOLERANCE ps of the core
 # clock's mean register arrival.
 export CLOCK_ALIGN_TOLERANCE = 8
+# The slice's request registers stand PORT_REGISTER_LATE ps after the mean
+# arrival, within the same tolerance.
+export PORT_REGISTER_INPUTS_qm_slice = sched_req_valid sched_req_port* sched_req_class*
+export PORT_REGISTER_LATE = 12
 
 # timing repair
 # Hold keeps 10 ps in hand, because flat timing reads hold inside a block

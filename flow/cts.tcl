@@ -380,6 +380,54 @@ foreach clock [all_clocks] {
     $name [mean_clock_arrival $name] $core_arrival $waits]
 }
 
+# Hang the request registers behind the mean arrival
+# The request lane's budget counts from the register nearest the mean
+# arrival and leaves the lane about 80 ps in the slice. The derates on the
+# launch and capture trees take about 20 ps of that where the two part, so
+# the registers behind those inputs wait on a branch of their own, a
+# repeater at a time, until they stand PORT_REGISTER_LATE ps after the mean.
+# Their hold is met by the 50 ps that the top guarantees on the lane.
+set port_inputs_name PORT_REGISTER_INPUTS_$level
+if {[info exists ::env($port_inputs_name)] && $::env($port_inputs_name) ne ""} {
+  set clock_pins {}
+  foreach pin [get_fanout -from [get_ports $::env($port_inputs_name)] -endpoints_only -flat] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $iterm ni $clock_pins} {
+        lappend clock_pins $iterm
+      }
+    }
+  }
+  if {![llength $clock_pins]} {
+    error "no registers behind $::env($port_inputs_name)"
+  }
+  set waits 0
+  while 1 {
+    set core_arrival [mean_clock_arrival core_clk]
+    set arrival [expr {[tcl::mathop::+ {*}[lmap iterm $clock_pins {pin_arrival $iterm}]] / double([llength $clock_pins])}]
+    if {$core_arrival + $::env(PORT_REGISTER_LATE) - $arrival <= $::env(CLOCK_ALIGN_TOLERANCE)} {
+      break
+    }
+    if {[incr waits] > 4} {
+      error "the request registers stay [expr {$core_arrival + $::env(PORT_REGISTER_LATE) - $arrival}] ps short of their arrival"
+    }
+    set net [[lindex $clock_pins 0] getNet]
+    lassign [[lindex $clock_pins 0] getAvgXY] found x y
+    set net [clock_repeater $block $::env(MACRO_CLOCK_BUFFER) request_clock_wait_$waits $net $x $y]
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d request registers at %.0f ps against %.0f ps, %d repeaters added" $level \
+    [llength $clock_pins] $arrival $core_arrival $waits]
+}
+
 # Repair setup and hold
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

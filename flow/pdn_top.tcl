@@ -21,11 +21,13 @@ add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing $::en
 # Straps over the whole die
 # M7 lands on the slices' M6 pins. The M8 and M9 pairs are centred on the
 # bump rows and columns, so that every bump has a strap of its own net
-# under its pad, and one more pair runs midway between.
+# under its pad, and MESH_PAIRS_PER_BUMP pairs share each bump pitch. The
+# straps are as wide as the kit allows, because the drop at the BIST load
+# falls with the metal on these two layers.
 set core_margin $::env(CORE_MARGIN)
 set mesh $::env(MESH_STRAP_WIDTH)
 set mesh_spacing [expr {2 * $mesh}]
-set mesh_pitch [expr {$::env(BUMP_PITCH) / 2}]
+set mesh_pitch [expr {$::env(BUMP_PITCH) / $::env(MESH_PAIRS_PER_BUMP)}]
 set mesh_offset [expr {$::env(BUMP_OFFSET) - $core_margin - $mesh - $mesh_spacing / 2}]
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing $::env(M7_STRAP_WIDTH) \
   -pitch $::env(M7_STRAP_PITCH) -offset [expr {$::env(M7_STRAP_PITCH) / 4}] -snap_to_grid

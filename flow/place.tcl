@@ -59,6 +59,14 @@ drop_dead_drivers $left_nets
 # Repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Keep the port buffers
+# Setup repair would otherwise hang logic straight on an input's port net,
+# and sign-off wants a buffer between every port and the logic. The clock
+# ports are left to the tree.
+set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch $port_nets
+puts "$::env(LEVEL): [llength $port_nets] port nets kept on their buffers"
 repair_design
 global_connect
 
