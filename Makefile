@@ -166,7 +166,8 @@ check-floorplan: qm_slice-check
 
 # Checks of every landing
 # Every check runs, and the target fails at the end if any of them failed.
-CI_CHECKS = lock,design,bench,mutants
+# Coverage joins the checks from RTL freeze on.
+CI_CHECKS = lock,design,bench,mutants,coverage
 CI_TARGETS = ci-flow equivalence early check-floorplan
 ci:
 	@failed=""; \

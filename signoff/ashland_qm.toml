@@ -65,9 +65,9 @@ reason = "simulation model of the kit's link macro, which the design instantiate
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "scan_en"]
+ports = ["scan_in*", "scan_out*", "scan_en", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops and stitched into chains after placement"
+reason = "the flops are swapped for scan flops and stitched into chains after placement, and the top segment of each chain drives its slice's scan input"
 
 # lockup latches
 [[allow]]

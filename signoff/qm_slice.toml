@@ -82,6 +82,12 @@ ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after placement"
 
+# ring write data
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field of a slice register reaches bit 30, and bit 31 of the injection registers reads back the armed flag, which a nonzero mask sets"
+
 # The lockup latches (DLLx1) that stitching adds at the crossings between the
 # slice and the top need an [[allow]] entry of what "latch", naming them once
 # the stitching script has fixed their instance names.
