@@ -60,9 +60,11 @@ set spine_middle [expr {($lower_top + $upper_bottom) / 2}]
 # Order the flops along a loop
 # The loop runs west along the lower half of the spine and back east along
 # its upper half, snaking through columns, so a segment cut from it is
-# compact wherever it starts.
+# compact wherever it starts. The snake of each half is phased from its
+# westmost occupied column, so the loop turns near the middle of the spine.
 set column [expr {round(10.0 * $dbu)}]
-set groups {}
+set flops {}
+set first_band [dict create 0 Inf 1 Inf]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match {SDF*} $master]} {
@@ -76,10 +78,18 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set band [expr {$x / $column}]
-  if {$y < $spine_middle} {
-    set place [list 0 [expr {-$band * 1e9 + ($band % 2 ? -$y : $y)}]]
+  set half [expr {$y < $spine_middle ? 0 : 1}]
+  dict set first_band $half [expr {min([dict get $first_band $half], $band)}]
+  lappend flops [list $inst $clock $x $y $band $half]
+}
+set groups {}
+foreach flop $flops {
+  lassign $flop inst clock x y band half
+  set phase [expr {($band - [dict get $first_band $half]) % 2}]
+  if {$half == 0} {
+    set place [list 0 [expr {-$band * 1e9 + ($phase ? -$y : $y)}]]
   } else {
-    set place [list 1 [expr {$band * 1e9 + ($band % 2 ? -$y : $y)}]]
+    set place [list 1 [expr {$band * 1e9 + ($phase ? -$y : $y)}]]
   }
   dict lappend groups $clock [list $inst {*}$place $x $y $clock]
 }
