@@ -188,7 +188,7 @@ clean-flow:
 # The picture is committed. It is drawn by the open layout viewer, because
 # the layout tool draws none.
 PICTURE_LEVEL = ashland_qm
-picture: build/$(PICTURE_LEVEL)/place/$(PICTURE_LEVEL).def
+picture: build/$(PICTURE_LEVEL)/final/$(PICTURE_LEVEL).def
 	$(call banner,$(PICTURE_LEVEL),picture)
 	@QT_QPA_PLATFORM=offscreen IN_DEF=$(abspath $<) OUT_PNG=$(abspath build/$(PICTURE_LEVEL)/layout.png) RESOLUTION=0.6 \
 	  BLOCK_LEFS="$(abspath build/qm_slice/abstract/qm_slice.lef)" \
