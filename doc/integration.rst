@@ -109,7 +109,14 @@ so all slices carry an equal share. Chain lengths are within 5% of the mean, and
 sit at every change of clock domain and at every crossing between the top and a slice. The chains
 are stitched after placement, so ``scan_out`` is tied low in the RTL, and the chain definitions are
 part of the hand-off. Tie ``scan_mode`` and ``scan_en`` low in functional use. Shift runs at 100 MHz
-and capture at the functional clocks.
+and capture at the functional clocks, with every clock pulsed in phase during shift.
+
+Each scan flop stores the complement of its scan input, so a chain with an odd number of flops
+delivers its input inverted. The TAP's ``tdo`` register captures on the falling edge of ``tck``, and
+a lockup latch that is open in the high phase stands ahead of it. Behind a rising-edge flop, as in
+the delivered chains, it takes that flop's new value half a cycle later and adds no shift cycle, so
+its chain shifts in one cycle fewer than it has flops. ``make scan-shift`` counts the cycles from
+the chain definition and the netlist.
 
 
 Hand-off views

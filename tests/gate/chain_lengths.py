@@ -34,8 +34,18 @@ def main():
     parser.add_argument("--count", type=int, required=True, help="number of chains expected")
     parser.add_argument("--block", action="append", default=[], metavar="INSTANCE=CHAINS",
                         help="chain definition of a hardened block instance")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="netlist that gives each flop's cell, to find the falling-edge flops")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # Find the falling-edge scan flops
+    falling = set()
+    for path in args.netlist:
+        for match in re.finditer(r"^\s*(SDFL\w+)\s+(\\\S+|\S+)\s*\(", Path(path).read_text(), re.M):
+            falling.add(match.group(2).lstrip("\\"))
+    if not args.netlist:
+        sys.exit("chain lengths: no netlist given")
 
     # Read the block chains
     blocks = {}
@@ -44,20 +54,35 @@ def main():
         blocks[instance] = read_chains(path)
 
     # Count each chain
-    # A flop inverts (SI to QN) and adds one shift cycle. A lockup latch
-    # (D to Q) adds neither. A block segment adds its own chain.
+    # A flop inverts (SI to QN) and adds one shift cycle. A falling-edge flop
+    # right behind a rising-edge one takes that flop's new value half a
+    # cycle later, so it inverts but adds no cycle. A lockup latch (D to Q)
+    # adds neither. A block segment adds its own chain of rising-edge flops.
     chains = read_chains(args.chains)
     if len(chains) != args.count:
         sys.exit(f"chain lengths: {args.chains} has {len(chains)} chains, expected {args.count}")
     flops = []
+    cycles = []
     latches = 0
+    half_cycles = 0
     for chain in range(len(chains)):
         total = 0
+        shift = 0
         segments = 0
+        behind_rising = False
         for inst, input_pin, output_pin in chains[chain]:
             block_pin = BLOCK_PIN.match(input_pin)
             if (input_pin, output_pin) == ("SI", "QN"):
                 total += 1
+                if inst.replace("\\", "") in falling:
+                    if behind_rising:
+                        half_cycles += 1
+                    else:
+                        shift += 1
+                    behind_rising = False
+                else:
+                    shift += 1
+                    behind_rising = True
             elif (input_pin, output_pin) == ("D", "Q"):
                 latches += 1
             elif block_pin and inst in blocks:
@@ -68,13 +93,16 @@ def main():
                 if any((first, second) != ("SI", "QN") for _, first, second in entries):
                     sys.exit(f"chain lengths: chain {block_chain} of {inst} holds more than flops")
                 total += len(entries)
+                shift += len(entries)
                 segments += 1
+                behind_rising = True
             else:
                 sys.exit(f"chain lengths: chain {chain} has an element {inst} {input_pin} {output_pin} "
                          "that is neither a flop, a lockup latch nor a known block")
         if blocks and segments != 1:
             sys.exit(f"chain lengths: chain {chain} crosses {segments} block segments, expected 1")
         flops.append(total)
+        cycles.append(shift)
 
     # Write the include
     lines = [
@@ -82,11 +110,12 @@ def main():
         + "".join(f" and {path}" for path in sorted({item.partition('=')[2] for item in args.block})),
         f"localparam int CHAINS = {len(flops)};",
         "localparam int CHAIN_FLOPS [CHAINS] = '{" + ", ".join(str(count) for count in flops) + "};",
+        "localparam int CHAIN_CYCLES [CHAINS] = '{" + ", ".join(str(count) for count in cycles) + "};",
         "",
     ]
     Path(args.out).write_text("\n".join(lines))
     print(f"chain lengths: {len(flops)} chains of {min(flops)} to {max(flops)} flops, "
-          f"{sum(flops)} flops and {latches} lockup latches in all")
+          f"{sum(flops)} flops, {half_cycles} falling-edge flops that add no cycle and {latches} lockup latches in all")
 
 
 if __name__ == "__main__":

@@ -73,7 +73,7 @@ $(SCAN_SHIFT_TARGETS): scan-shift-%:
 	@$(call newer,$(GATE_NETLIST_$*),$(GATE_CHAINS_$*),$* scan shift)
 	@$(call gate_files,$(GATE_DIR)/$@,$(GATE_NETLISTS_$*),tests/gate/scan_shift_tb.sv)
 	@python3 tests/gate/chain_lengths.py --chains $(GATE_CHAINS_$*) --count $(SCAN_CHAINS_$*) \
-	  $(GATE_BLOCK_CHAINS_$*) --out $(GATE_DIR)/$@/chains.svh
+	  $(GATE_BLOCK_CHAINS_$*) $(addprefix --netlist ,$(GATE_NETLISTS_$*)) --out $(GATE_DIR)/$@/chains.svh
 	@$(call gate_simulate,$*,$(GATE_DIR)/$@/files.f,scan_shift_tb,$(GATE_DIR)/$@ tests/gate,$(GATE_DEFINES_$*),$(GATE_DIR)/$@/simulation.log)
 	@$(call passed,$*: scan shift passed,$(GATE_DIR)/$@/simulation.log)
 	$(call banner,$*,scan shift passed)

@@ -12,8 +12,8 @@ module scan_shift_tb;
 
   function automatic int longest_chain();
     int longest = 0;
-    foreach (CHAIN_FLOPS[c])
-      longest = CHAIN_FLOPS[c] > longest ? CHAIN_FLOPS[c] : longest;
+    foreach (CHAIN_CYCLES[c])
+      longest = CHAIN_CYCLES[c] > longest ? CHAIN_CYCLES[c] : longest;
     return longest;
   endfunction
 
@@ -67,16 +67,17 @@ module scan_shift_tb;
              shortest_chain(), longest_chain());
 
     // Shift and compare each chain once it is full
-    // Each flop stores the complement of its scan input, so a chain of odd
-    // length delivers its input inverted.
+    // Each flop stores the complement of its scan input, so a chain of an
+    // odd number of flops delivers its input inverted. A falling-edge flop
+    // behind a rising-edge one adds no shift cycle.
     for (int s = 0; s < CYCLES; s++) begin
       foreach (scan_in[c])
         scan_in[c] = pattern[c][s];
       #(PERIOD * 2 / 5);
-      foreach (CHAIN_FLOPS[c]) begin
-        automatic int length = CHAIN_FLOPS[c];
+      foreach (CHAIN_CYCLES[c]) begin
+        automatic int length = CHAIN_CYCLES[c];
         if (s >= length && s < length + COMPARED_BITS) begin
-          automatic logic expected = pattern[c][s - length] ^ 1'(length % 2);
+          automatic logic expected = pattern[c][s - length] ^ 1'(CHAIN_FLOPS[c] % 2);
           compared[c]++;
           if (scan_out[c] !== expected) begin
             mismatches[c]++;
