@@ -30,12 +30,15 @@ read_sdc -read_dir $env(SDC_DIR) $env(SDC)
 # Keep each reset synchronizer as written
 # Merged into the logic that it resets, the scan bypass mux became a gate
 # that still passed the raw reset under case analysis, so the raw reset
-# seemed to reach every register of the top.
+# seemed to reach every register of the top. The gate that passes the raw
+# pin in scan mode keeps its own net, so no other logic absorbs it.
 set reset_syncs [get_cells -quiet {u_reset_sync u_*_reset}]
-if {![llength $reset_syncs]} {
-  error "no reset synchronizer found in $env(TOP)"
+set scan_resets [get_nets -quiet {u_reset_sync.scan_reset_n u_*_reset.scan_reset_n}]
+if {![llength $reset_syncs] || [llength $scan_resets] != [llength $reset_syncs]} {
+  error "[llength $reset_syncs] reset synchronizers and [llength $scan_resets] scan reset nets found in $env(TOP)"
 }
 set_dont_touch $reset_syncs
+set_dont_touch $scan_resets
 
 # Build and report
 synthesize -stages $env(OUT_DIR)/stages
