@@ -8,6 +8,7 @@ module qm_reset_sync (
 
   logic first_stage_q;
   logic second_stage_q;
+  logic scan_reset_n;
 
   // These are the only flops with an asynchronous reset. Assertion reaches
   // the domain at once, and release waits for two edges of clk.
@@ -22,6 +23,10 @@ module qm_reset_sync (
   end
 
   // Hand the raw pin to the domain in scan mode
-  assign rst_n_out = scan_mode ? rst_n_in : second_stage_q;
+  // The raw pin passes a gate of its own, which scan_mode closes, so that
+  // case analysis stops it in the functional modes. As a mux it was mapped
+  // with a redundant term that kept the raw pin sensitized.
+  assign scan_reset_n = rst_n_in & scan_mode;
+  assign rst_n_out = scan_reset_n | (second_stage_q & !scan_mode);
 
 endmodule
