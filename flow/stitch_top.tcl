@@ -156,7 +156,9 @@ proc nearest_order {members} {
 
 # Splice in the other clocks
 # Each group goes in, forward or reversed, between the two neighbouring
-# core flops where it adds the least wire, so both junctions are short.
+# core flops where it adds the least wire, so both junctions are short. A
+# lockup latch stands at each junction, and no synchronizer's first stage
+# may feed one, so neither side of a junction is a first stage.
 set order [dict get $groups [lindex $clocks 0]]
 foreach clock [lrange $clocks 1 end] {
   set members [nearest_order [dict get $groups $clock]]
@@ -166,8 +168,14 @@ foreach clock [lrange $clocks 1 end] {
   for {set at 0} {$at < [llength $order] - 1} {incr at} {
     set here [lindex $order $at]
     set next [lindex $order [expr {$at + 1}]]
+    if {[string match {*first_stage*} [[lindex $here 0] getName]]} {
+      continue
+    }
     set base [hop $here $next]
     foreach candidate [list $members $reversed] {
+      if {[string match {*first_stage*} [[lindex $candidate end 0] getName]]} {
+        continue
+      }
       set cost [expr {[hop $here [lindex $candidate 0]] + [hop [lindex $candidate end] $next] - $base}]
       if {$cost < $best_cost} {
         set best_cost $cost

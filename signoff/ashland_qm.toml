@@ -64,10 +64,10 @@ reason = "simulation model of the kit's link macro, which the design instantiate
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "scan_en", "u_slice*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
-reason = "the flops are swapped for scan flops and stitched into chains after placement, and the top segment of each chain drives its slice's scan input"
+reason = "the flops are swapped for scan flops and stitched into chains after placement; the top segment of each chain then drives its slice's scan input, which the slice reads only while scan_en is high"
 
 # lockup latches
 [[allow]]
@@ -76,6 +76,15 @@ names = ["scan_lockup_*"]
 reason = "the chain stitching puts a lockup latch at every change of clock domain and at every crossing between a slice and the top"
 
 # resets
+# Each slice takes the raw core reset into a reset synchronizer of its own,
+# which the slice's own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice*.core_rst_n"]
+modes = ["func", "bist"]
+reason = "each slice synchronizes the raw core reset itself, which the slice's crossing check verifies"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "trst_n"]
