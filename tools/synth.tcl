@@ -32,11 +32,13 @@ read_sdc -read_dir $env(SDC_DIR) $env(SDC)
 # that still passed the raw reset under case analysis, so the raw reset
 # seemed to reach every register of the top. The gate that passes the raw
 # pin in scan mode keeps its own net, so no other logic absorbs it.
+# Synchronizers of one raw pin share that net.
 set reset_syncs [get_cells -quiet {u_reset_sync u_*_reset}]
 set scan_resets [get_nets -quiet {u_reset_sync.scan_reset_n u_*_reset.scan_reset_n}]
-if {![llength $reset_syncs] || [llength $scan_resets] != [llength $reset_syncs]} {
+if {![llength $reset_syncs] || ![llength $scan_resets]} {
   error "[llength $reset_syncs] reset synchronizers and [llength $scan_resets] scan reset nets found in $env(TOP)"
 }
+puts "$env(TOP): [llength $reset_syncs] reset synchronizers on [llength $scan_resets] scan reset nets kept"
 set_dont_touch $reset_syncs
 set_dont_touch $scan_resets
 
