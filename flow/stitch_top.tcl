@@ -99,6 +99,7 @@ set clocks [lsort [dict keys $groups]]
 set core [lsearch -all -inline -exact -index 0 $clocks core_clk]
 set others [lsearch -all -inline -not -exact -index 0 $clocks core_clk]
 set clocks [concat $core $others]
+set core_clock [lindex $clocks 0]
 foreach clock $clocks {
   dict set groups $clock [lsort -integer -index 1 [lsort -real -index 2 [dict get $groups $clock]]]
   puts "$level: [llength [dict get $groups $clock]] scan flops on $clock"
@@ -216,6 +217,25 @@ set lockups 0
 set longest_hop 0.0
 for {set c 0} {$c < $chains} {incr c} {
   set segment [lrange $order [expr {$c * $count / $chains}] [expr {($c + 1) * $count / $chains - 1}]]
+
+  # End each segment on a core clock flop
+  # A segment that ends inside a group of another clock would hand its
+  # slice a scan input from that clock. The last core flop ahead of the
+  # group moves to the end, beside the group's far junction, and neither
+  # it nor the flop left ahead of the group may be a first stage.
+  if {[lindex $segment end 5] ne $core_clock} {
+    for {set k [expr {[llength $segment] - 1}]} {$k > 0} {incr k -1} {
+      set entry [lindex $segment $k]
+      if {[lindex $entry 5] eq $core_clock && ![string match {*first_stage*} [[lindex $entry 0] getName]]
+          && ![string match {*first_stage*} [[lindex $segment [expr {$k - 1}] 0] getName]]} {
+        break
+      }
+    }
+    if {$k == 0} {
+      error "segment $c holds no core clock flop to end on"
+    }
+    set segment [concat [lreplace $segment $k $k] [list [lindex $segment $k]]]
+  }
 
   # Keep synchronizers off segment ends
   set last_name [[lindex $segment end 0] getName]
