@@ -220,21 +220,30 @@ for {set c 0} {$c < $chains} {incr c} {
 
   # End each segment on a core clock flop
   # A segment that ends inside a group of another clock would hand its
-  # slice a scan input from that clock. The last core flop ahead of the
-  # group moves to the end, beside the group's far junction, and neither
-  # it nor the flop left ahead of the group may be a first stage.
+  # slice a scan input from that clock. The core flop whose move to the end
+  # makes the shortest longest hop goes there. Neither it nor the flops
+  # that close up behind it may be a first stage.
   if {[lindex $segment end 5] ne $core_clock} {
-    for {set k [expr {[llength $segment] - 1}]} {$k > 0} {incr k -1} {
+    set best {}
+    set best_hop Inf
+    for {set k 1} {$k < [llength $segment] - 1} {incr k} {
       set entry [lindex $segment $k]
-      if {[lindex $entry 5] eq $core_clock && ![string match {*first_stage*} [[lindex $entry 0] getName]]
-          && ![string match {*first_stage*} [[lindex $segment [expr {$k - 1}] 0] getName]]} {
-        break
+      set before [lindex $segment [expr {$k - 1}]]
+      set after [lindex $segment [expr {$k + 1}]]
+      if {[lindex $entry 5] ne $core_clock || [string match {*first_stage*} [[lindex $entry 0] getName]]
+          || [string match {*first_stage*} [[lindex $before 0] getName]]} {
+        continue
+      }
+      set worst [expr {max([hop [lindex $segment end] $entry], [hop $before $after])}]
+      if {$worst < $best_hop} {
+        set best_hop $worst
+        set best $k
       }
     }
-    if {$k == 0} {
+    if {$best eq {}} {
       error "segment $c holds no core clock flop to end on"
     }
-    set segment [concat [lreplace $segment $k $k] [list [lindex $segment $k]]]
+    set segment [concat [lreplace $segment $best $best] [list [lindex $segment $best]]]
   }
 
   # Keep synchronizers off segment ends
