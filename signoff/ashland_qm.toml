@@ -85,6 +85,17 @@ to = ["u_slice*.core_rst_n"]
 modes = ["func", "bist"]
 reason = "each slice synchronizes the raw core reset itself, which the slice's crossing check verifies"
 
+# A slice's timing view keeps the arcs of its scan-mode reset bypass from
+# core_rst_n into its port handshakes, which case analysis at the top cannot
+# close inside the view.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_admission*.u_admission.out_entry_q*", "g_admission*.u_admission.out_used_q*", "u_rel_path.g_lane*.u_fifo.*",
+      "u_alloc_path.g_lane*.u_fifo.*", "u_rel_path.release_valid*", "u_sched_path.port_ready_q*", "u_sched_path.request_ready_q*"]
+modes = ["func", "bist"]
+reason = "these registers take the slices' handshake outputs, which the raw core reset reaches only along each slice's scan-mode bypass; scan_mode at 0 closes it inside the slice, as the slice's crossing check and the top's flat timing show"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "trst_n"]
