@@ -220,7 +220,27 @@ spine                                                                  about 30 
 The spine was sized for the top's planned 14,000 cells (about 2,100 um2) and its buffers. At the
 first synthesis the top has three times as many cells (about 6,500 um2), which is part of the open
 size miss described under `Levels`_. The longest spine route, from the east edge to the pins of
-slice 0 or 4, is about 430 um. The first full pass replaces these figures.
+slice 0 or 4, is about 430 um.
+
+The first full pass measured the growth from synthesis to the routed slice at about 6%, taps
+included, against the 19% of the estimate. The floorplan script now sizes the slice for 5% growth of
+the synthesized and scan cells, plus its taps, and the routed slice (run slice-route-3) gives the
+outline below, which can join the limits.
+
+=====================================================================  ===============================
+Item                                                                   Figure (slice-route-3)
+=====================================================================  ===============================
+synthesized cells                                                      3,584 um2
+scan flop swap                                                         394 um2
+routed cells, taps included (x 1.06)                                   4,224 um2
+macros                                                                 2,247 um2
+slice core                                                             118.26 x 105.84 um (12,517 um2)
+routed slice utilization                                               51.7%
+slice outline with margins                                             120.42 x 108.00 um (13,005 um2)
+die                                                                    531.68 x 265.84 um
+spine                                                                  45.5 um high
+channels between slices                                                10.0 um
+=====================================================================  ===============================
 
 
 Clocks
@@ -422,3 +442,13 @@ goals are listed under Performance in the interface. Scripts of the project cove
 simulation through all chains, a four-state simulation in which no control output is unknown after
 reset, flat timing across the hierarchy, the static drop at the BIST load, utilization, channel
 widths, pin sides, macro orientation, chain lengths and hops, routing layers and the SLVT share.
+
+RTL freeze
+----------
+
+The RTL has been frozen since commit 85b778b, the last change to ``rtl/``, which gave the reset
+synchronizer's scan bypass a gate of its own after the top's crossing check. Coverage (90% of lines
+and branches) runs in CI from commit b96b32b on. A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The second
+review's case 4, the test points between the link macros' read data and read address, is such a
+change that is still open.

@@ -6,6 +6,9 @@ Each row is one run of the flow or of the sign-off command. Slack figures at pla
 tool's estimate at the SS corner with ideal clocks, 5% derates and 30 ps of setup uncertainty. Hold,
 overflow and DRC are not reached before the clock tree and routing.
 
+``signoff.csv`` holds the sign-off command's main figures, written by its ``--record`` option, and
+``signoff/`` holds excerpts of the sign-off reports.
+
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================
 Run               Commit   Level       Stage reached  WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Area                         Record
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================
@@ -26,4 +29,13 @@ mutants-2         7538f7f  both        sign-off       n/a       n/a       n/a   
 slice-route-2     5294268  qm_slice    routed repair  \+4.3     0         \+5.0   0         0    48.6%, sign-off timing       `Slice routing <slice_routing.rst>`_
 top-final-5       ca944c3  ashland_qm  routed repair  \+23      0         \+14.1  0         0    72,123 cells, spine 45.2 um  `Top routing <top_routing.rst>`_
 top-final-6       a322dbe  ashland_qm  routed repair  0         0         \+11.1  0         0    sign-off slack, all modes    `Top routing <top_routing.rst>`_
+signoff-slice-1   86a4700  qm_slice    sign-off       \+5.9     0         \+3.1   0         0    FAIL, three faults           `First whole sign-off <first_signoff.rst>`_
+signoff-top-pre   86a4700  ashland_qm  sign-off part  0         0         pass    0         n/a  four faults, stopped         `First whole sign-off <first_signoff.rst>`_
+slice-route-3     25e256f  qm_slice    routed repair  \+0.7     0         \+15.9  1 edge    0    51.7%, 120.4 x 108.0 um      `First whole sign-off <first_signoff.rst>`_
+top-final-7       67a8425  ashland_qm  routed repair  0         0         \+13.7  2 edges   0    82.3% of the spine           `First whole sign-off <first_signoff.rst>`_
+signoff-slice-2   e100162  qm_slice    sign-off       \+18.5    0         \+0.7   0         0    SIGNOFF PASS                 `First whole sign-off <first_signoff.rst>`_
+slice-route-4     1faeb04  qm_slice    routed repair  \+5.7     0         \+16.1  2 edges   0    51.8%                        `First whole sign-off <first_signoff.rst>`_
+signoff-slice-3   44fb287  qm_slice    sign-off       \+17.4    0         \+3.1   0         0    SIGNOFF PASS                 `First whole sign-off <first_signoff.rst>`_
+top-final-8       b0b8cb2  ashland_qm  routed repair  0         0         \+15.5  1 edge    0    82.3%, longest hop 36.2 um   `First whole sign-off <first_signoff.rst>`_
+signoff-top-1     b0b8cb2  ashland_qm  sign-off       0         0         \+14.1  0         n/a  ended by memory, see record  `First whole sign-off <first_signoff.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

@@ -8,44 +8,57 @@ level (`ashland_qm`): the ingress queues and enqueue crossbar, admission, the re
 ring node, an IEEE 1149.1 TAP and the memory BIST controller. The target is ASAP7 at 850 MHz with full
 scan and at-speed March C- BIST.
 
-![Placed top level: eight slices in two rows, the top logic in the spine](doc/layout.png)
+![Routed top level: eight slices in two rows, the top logic in the spine, the M8 and M9 supply mesh](doc/layout.png)
 
-The picture is the placed top of commit 9b39210 (`make picture`); the routed top of commit ca944c3 has
-the same arrangement with a 45.2 um spine.
+The picture is the routed top of commit b0b8cb2 (`make picture`).
 
 ## Status
 
-The design is **not signed off**, and RTL freeze is not declared. Both levels now run from RTL through
-placement, clock tree, routing and a routed repair at every corner to GDS and hand-off views
-(`make gds views`). The whole sign-off command has not been run at either level; its timing groups,
-DRC and LVS were run as parts, and every check that is not known to pass stands in `signoff/pending`
-with its figure. The figures below name their run in `runs/`.
+The design is **not signed off**. The slice passes the whole sign-off command (SIGNOFF PASS, run
+signoff-slice-3). The top's whole run (signoff-top-1) is described below with every check that does
+not pass, and each miss stands in `signoff/pending` with its figure. RTL freeze is declared: the RTL
+has not changed since commit 85b778b, and coverage runs in CI. The figures below come from the
+layouts of commit b0b8cb2 and name their run in `runs/`; excerpts of both sign-off reports are in
+`runs/signoff/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack, clocks and electrical pass in all four modes at SS, TT and FF (setup +4.3 ps, hold +5.0 ps). Top: sign-off slack passes in all four modes at SS, TT and FF (setup 0 ps, at a lockup latch that borrows; hold +11.1 ps), timed with the slice's Liberty views | slice-route-2, top-final-6 |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +17.4 ps, hold +3.1 ps). Top: sign-off slack passes in all four modes at SS, TT and FF (setup 0 ps at a lockup latch that borrows, hold +14.1 ps), timed with the slice's Liberty views | signoff-slice-3, signoff-top-1 |
+| Flat timing across the hierarchy | the same | passes in all four modes at SS and FF (setup 0 ps at a lockup latch that borrows, hold +15.5 ps) | `make flat-timing` |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
 | Port with a packet in progress | a cell at least once in 8 cycles | longest wait 8 cycles | bench starvation |
 | Random destinations, per slice | at least 0.92 cells per cycle | 0.938 | bench random_dest |
-| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 899 to 901 flops; shift simulation passes on every chain of both final netlists | top-final-5, `make scan-shift` |
-| Scan hop outside crossings | at most 40 um | 33 to 37 um top, 15.8 um slice | top-final-5, slice-route-2 |
+| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 899 to 901 flops; shift simulation passes on every chain of both final netlists | `make scan-shift` |
+| Scan hop outside crossings | at most 40 um | 36.2 um top, 13.4 um slice | `make check-routed` |
 | BIST | March C- on all 64 macros through the TAP | passes on the top's final netlist, and finds a planted stuck bit in every macro | `make bist-netlist` |
-| Outline | 2:1, two rows of four slices, channels at most 12 um | die 545.1 x 272.5 um, channels 10.15 um, spine 45.2 um | top-final-5 |
-| Slice utilization | 52% routed | 48.7% routed, a miss | slice-route-2, `make check-routed` |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check on both routed levels; no overflow or router violation at either level | slice-route-2, top-final-5 |
-| DRC and LVS | no class of error beyond a stock block's | slice DRC and LVS pass, top LVS passes, top DRC not run | sign-off `--only drc,lvs` |
-| Static IR drop | 0.6% slice, 1.8% top | BIST load: slice 0.47 to 0.91% on VDD, top 9.1% VDD and 12.1% VSS, misses | `make ir-drop-bist` |
-| SLVT share | at most 32% | 7.4% slice, 15.8% top | `make check-routed` |
-| Coverage | 90% of lines and branches | 100% lines; 99.4% (slice) and 99.5% (top) of branches | sign-off `--only coverage` |
-| Mutants | 85% of all, 70% of control | slice 30 of 30 and 19 of 20; top 30 of 30 and 17 of 20 | mutants-2 and the coverage run |
-| Cells | slice 48,000 and top 42,000 (1.5 times the plan) | slice 25,063; top 60,331 synthesized, a miss | synthesis |
+| Unknown control outputs after reset | none | none, on the RTL and the final netlists of both levels | `make reset-unknowns` |
+| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um, channels 10.0 um, spine 45.5 um | top-final-8 |
+| Slice utilization | 52% routed | 51.8% routed, in a 120.4 x 108.0 um slice | slice-route-4, `make check-routed` |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check on both routed levels; no router violation at either level | `make check-routed` |
+| DRC and LVS | no class of error beyond a stock block's | slice DRC and LVS pass; top LVS passes; top DRC not finished (95 of 292 windows checked, see below) | signoff-slice-3, signoff-top-1 |
+| Static IR drop | 0.6% slice, 1.8% top | sign-off at the workload: slice passes fed over its pins; top 4.05% VDD and 4.11% VSS at the node that carries a slice's whole current, 1.68% and 1.51% at the top's own cells, a miss. BIST load (own script): slice 0.74% VDD and 0.76% VSS fed at the top's M7 crossings, top 5.3% VDD and 4.2% VSS, misses | signoff-top-1, `make ir-drop-bist` |
+| SLVT share | at most 32% | 5.9% slice, 7.7% top | `make check-routed` |
+| Coverage | 90% of lines and branches | passes at both levels, in CI | signoff-slice-3, signoff-top-1 |
+| Mutants | 85% of all, 70% of control | pass at both levels | signoff-slice-3, signoff-top-1 |
+| Cells | slice 48,000 and top 42,000 (1.5 times the plan) | slice 25,008; top 60,295 (buffers and ties aside), a miss | signoff-slice-3, signoff-top-1 |
+
+The top's whole run (signoff-top-1) was ended by the machine's out-of-memory handler after 53
+minutes, while a CI run shared the machine. By then lock, design, structure, bench, placement,
+coverage, equivalence, grid, macros, gatesim, parasitics, electrical, corners, slack, power, LVS,
+the RTL comparison and mutants had passed, and size was open as listed. Crossings had failed on 1,340
+registers that the raw core reset reaches only through the slices' timing views, along each slice's
+scan-mode reset bypass. Commit 8b3a8d4 lists them with that reason, and the crossing check passes
+with it. The remaining groups then ran with `--only` (signoff-top-1b): routing passes, the drop at
+the workload misses as listed, and the clock, constraint and exception audits and DRC had not ended
+when the work stopped (DRC had checked 95 of the die's 292 windows in 70 minutes). The top is
+therefore not signed off, and a whole `make signoff` run, alone on the machine, is the next step.
 
 The top's size is over its bound because of the per-source, per-slice enqueue queues that the second
-review of the plan called for. The top's power grid misses its drop at the BIST load by far and needs
-more upper metal. The second review's case 4 (test points between the link macros' read data and read
-address) is not built. Each of these stands in `signoff/pending`.
+review of the plan called for. The second review's case 4 (test points between the link macros' read
+data and read address) is not built, and is the one RTL change that is known to follow the freeze.
+Each of these stands in `signoff/pending`.
 
 ## Build and test
 
@@ -55,7 +68,7 @@ under `$FLOW_HOME`. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice through
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the slice through
 placement (synthesis, floorplan, power grid, scan swap, placement and chain stitching), the equivalence
 check of the placed slice against the RTL, the early constraint checks at both levels (the top's needs
 the routed slice's abstract, so CI also routes the slice), and the floorplan and scan check. It takes
@@ -73,7 +86,7 @@ Other targets:
 | `make equivalence` | the placed slice netlist against the RTL |
 | `make early` | early sign-off of constraints and taps at both levels |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro order and orientation, chains, routing layers and SLVT share |
-| `make picture` | `doc/layout.png` from the placed top |
+| `make picture` | `doc/layout.png` from the routed top |
 
 Builds go to `build/`, which is not committed.
 
