@@ -537,7 +537,55 @@
       board.fail($sformatf("random destinations accepted %.4f cells per cycle per slice", rate));
     u_ingress.clear_plans();
     drain("random");
+    test_incast_wait();
     check_free_cells("random");
+  endtask
+
+  // Every source streaming into slice 7, so that all eight of its queues in the crossbar stay full
+  task automatic test_incast_wait();
+    int stalled[SOURCES];
+    int longest[SOURCES];
+    int taken[SOURCES];
+    int limit;
+    $display("[%0d] random: eight sources streaming one-cell packets into slice 7", board.cycle);
+
+    // Hold enough pointers of slice 7 that no source goes without one, which would hide its wait
+    u_ingress.hold_limit = 160;
+    core_cycles(140);
+    for (int i = 0; i < SOURCES; i++)
+      for (int k = 0; k < 120; k++)
+        void'(plan_packet(i, 7 * PORTS_PER_SLICE + (i + k) % PORTS_PER_SLICE, k % CLASSES, 64));
+    scheduler_all(1);
+    u_ingress.running = 1;
+    core_cycles(40);
+
+    // A plain round-robin choice in every eighth cycle reaches each of the eight sources within 64 cycles. The
+    // limit adds the ingress register and the queue in front of the arbiter.
+    limit = 64 + 16;
+    stalled = '{default: 0};
+    longest = '{default: 0};
+    taken = '{default: 0};
+    repeat (500) begin
+      @(posedge core_clk);
+      for (int i = 0; i < SOURCES; i++) begin
+        stalled[i] = (enq_valid[i] && !enq_ready[i]) ? stalled[i] + 1 : 0;
+        if (stalled[i] > longest[i])
+          longest[i] = stalled[i];
+        if (enq_valid[i] && enq_ready[i])
+          taken[i]++;
+      end
+    end
+    for (int i = 0; i < SOURCES; i++) begin
+      $display("[%0d] random: source %0d sent %0d cells into slice 7 in 500 cycles, held off for at most %0d cycles in a row",
+               board.cycle, i, taken[i], longest[i]);
+      if (taken[i] == 0)
+        board.fail($sformatf("incast onto slice 7: source %0d sent no cell", i));
+      if (longest[i] > limit)
+        board.fail($sformatf("incast onto slice 7: source %0d waited %0d cycles for enq_ready, above %0d", i, longest[i], limit));
+    end
+    u_ingress.clear_plans();
+    u_ingress.hold_limit = 40;
+    drain("incast onto slice 7");
   endtask
 
   // Run register traffic on the ring beside the data traffic. A ring reset may abandon an access.
