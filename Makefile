@@ -200,3 +200,4 @@ include scripts/checks.mk
 include flow/views.mk
 
 include tests/gate/gate.mk
+include tests/formal/formal.mk
