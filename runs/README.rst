@@ -38,4 +38,8 @@ slice-route-4     1faeb04  qm_slice    routed repair  \+5.7     0         \+16.1
 signoff-slice-3   44fb287  qm_slice    sign-off       \+17.4    0         \+3.1   0         0    SIGNOFF PASS                 `First whole sign-off <first_signoff.rst>`_
 top-final-8       b0b8cb2  ashland_qm  routed repair  0         0         \+15.5  1 edge    0    82.3%, longest hop 36.2 um   `First whole sign-off <first_signoff.rst>`_
 signoff-top-1     b0b8cb2  ashland_qm  sign-off       0         0         \+14.1  0         n/a  ended by memory, see record  `First whole sign-off <first_signoff.rst>`_
+signoff-slice-4   281a8ea  qm_slice    sign-off       \+17.4    0         \+3.1   0         0    SIGNOFF PASS, rebuilt        `First whole sign-off <first_signoff.rst>`_
+signoff-top-2     281a8ea  ashland_qm  sign-off       0         0         \+14.1  0         0    FAIL on seven stale rows     `First whole sign-off <first_signoff.rst>`_
+signoff-slice-5   6dafd0f  qm_slice    sign-off       \+17.4    0         \+3.1   0         0    SIGNOFF PASS                 `First whole sign-off <first_signoff.rst>`_
+signoff-top-3     6dafd0f  ashland_qm  sign-off       0         0         \+14.1  0         0    SIGNOFF OPEN, size and ir    `First whole sign-off <first_signoff.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

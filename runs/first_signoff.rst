@@ -143,3 +143,47 @@ constraint and exception audits and DRC had not ended when the work stopped, DRC
 die's 292 windows in 70 minutes, and the levels and record checks did not run. Each stands in
 ``signoff/pending`` as not finished, and the next whole run of the top must not share the machine.
 
+
+Runs of record
+==============
+
+The layouts were rebuilt by ``make`` on a new machine from the committed files, and came out the
+same: the slice's run signoff-slice-4 (commit 281a8ea) gave the figures of signoff-slice-3 to the
+last digit, and the top's slack and hold did not move.
+
+A whole top run needs about 45 GB at its peak, with the command's main process at 30 GB beside a
+proof of 12 GB. On the new machine's 48 GB, a first attempt that shared the machine with the end of
+signoff-slice-4 was ended by the out-of-memory handler after 17 minutes. With a 40 GB swap file the
+next one, signoff-top-2, ran alone to its end in 70 minutes on six threads. It failed only on the
+seven pending rows of the groups that had not finished before (DRC, the clock, constraint and
+exception audits, levels and record), all of which now passed. Commit d6446af removes those rows.
+
+Two later top runs were stopped and decided nothing. The first had read a bench that was being
+extended for the surviving mutants (commit a87552e), so its groups did not all run the same bench.
+The second shared the machine with signoff-slice-5, which empties the slice's folder when it starts.
+The top then found no power for the slices and charged them nothing, so its drop check passed on
+the top's own current alone. The slice's run must therefore end before the top's starts.
+
+Run signoff-slice-5 (commit 6dafd0f) passes, with the figures of signoff-slice-4. Run
+signoff-top-3 (commit 6dafd0f, alone, seven threads) ends SIGNOFF OPEN in 45 minutes. Every check passes but
+the two that stand in ``signoff/pending``:
+
+================  ===========================================================================
+Group             Result
+================  ===========================================================================
+slack             passes in all four modes at SS, TT and FF (setup 0 ps at a lockup latch
+                  that borrows, hold +14.1 ps)
+drc               passes on the 292 of the die's 1,458 windows that the command draws; 240,285
+                  markers lie in 17 rules that stock blocks break too, and are not judged
+levels            passes, on signoff-slice-5
+mutants           passes; 94 and 107 still survive, and 90 is killed (``runs/mutants.rst``)
+power             411 mW at the workload, each slice counted with the 47.9 mW of its own run
+size              open: 60,295 cells against 42,000
+ir                open: 4.05% on VDD and 4.11% on VSS against 1.8%, at the node at which the
+                  analysis charges the whole current of ``u_slice7``
+================  ===========================================================================
+
+The other groups (lock, design, structure, bench, placement, crossings, equivalence, coverage, LVS,
+grid, gatesim, macros, parasitics, electrical, corners, the RTL comparison, the clock, constraint
+and exception audits, routing and goals) pass. The run wrote the top's figures to
+``runs/signoff.csv``, and ``runs/signoff/ashland_qm.txt`` holds an excerpt of its report.

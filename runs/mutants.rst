@@ -36,3 +36,34 @@ Both levels pass. The survivors still need better tests:
 - ``qm_ingress`` line 179, the reset value of ``arbiter_mask_q`` stuck at 0 (top 90).
 - ``qm_queue_state`` line 296, ``tail_q`` never loaded from ``tail_now`` (top 94).
 - ``qm_queue_state`` line 285, ``pop_here`` stuck at 0 in the ``next_cell_q`` update (top 107).
+
+The third look (commits a87552e and 6dafd0f) took each survivor in turn. The mutants that the sign-off
+command draws are fixed by the RTL, so the same ones came back in the whole runs of commit 281a8ea
+(signoff-slice-4 and signoff-top-2): 92 at the slice, and 90, 94 and 107 at the top. The bit of
+``~busy`` in ``fresh_possible`` (top 0) no longer survives.
+
+=========  =====================  ==============================================================
+Mutant     Change                 Result
+=========  =====================  ==============================================================
+top 90     slice 7's crossbar     Killed by a new incast case in ``random_dest``: every source
+           arbiter never moves    streams into slice 7 for 500 cycles and must wait no more than
+           its round-robin        80 cycles in a row. On the mutant, sources 6 and 7 send nothing
+           pointer                and source 2 waits 199 cycles. The real RTL waits at most 7.
+slice 92   the hole history is    Equivalent in service. ``make mutant-proof`` proves by induction
+           kept through reset     that a miter of the RTL and the mutant agrees on every output in
+                                  service once the reset has lasted 16 cycles, the specification's
+                                  minimum. ``make mutant-proof-bad`` fails with a reset of 2.
+top 94     ``tail_q`` of queue 0  Not killed. The tail differs only after an uncorrectable
+           in slice 3 is never    next-packet link truncates the queue, and then only the entry
+           loaded from            that the next link is written to changes. That entry is never
+           ``tail_now``           read before it is written again, so no port shows it.
+top 107    ``next_cell_q`` of     Not killed. The extra load lands only while ``next_valid_q`` is
+           queue 11 in slice 2    0, and every reader of the register is guarded by it.
+           also loads in a pop
+           cycle
+=========  =====================  ==============================================================
+
+The reasoning for 94 and 107 was checked by simulation only: a stronger copy of each mutation, in
+every queue of every slice, passes all bench tests, the ECC test's refill after a failed link
+included. Neither has a proof, so both stay listed here as survivors that the bench can't reach, and
+the sign-off command still prints them, with 92, as survivors.

@@ -15,15 +15,16 @@ The picture is the routed top of commit b0b8cb2 (`make picture`).
 ## Status
 
 The design is **not signed off**. The slice passes the whole sign-off command (SIGNOFF PASS, run
-signoff-slice-3). The top's whole run (signoff-top-1) is described below with every check that does
-not pass, and each miss stands in `signoff/pending` with its figure. RTL freeze is declared: the RTL
-has not changed since commit 85b778b, and coverage runs in CI. The figures below come from the
-layouts of commit b0b8cb2 and name their run in `runs/`; excerpts of both sign-off reports are in
-`runs/signoff/`.
+signoff-slice-5). The top's whole run (signoff-top-3) ends SIGNOFF OPEN: every check passes but two,
+the top's cell count and its static drop at the workload, and both stand in `signoff/pending` with
+their figures. RTL freeze is declared: the RTL has not changed since commit 85b778b, and coverage
+runs in CI. Both whole runs are of commit 6dafd0f, on the layouts of commit b0b8cb2 rebuilt by
+`make` from the same inputs, and excerpts of their reports are in `runs/signoff/`. The other figures
+below name their run in `runs/`, and come from the same layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +17.4 ps, hold +3.1 ps). Top: sign-off slack passes in all four modes at SS, TT and FF (setup 0 ps at a lockup latch that borrows, hold +14.1 ps), timed with the slice's Liberty views | signoff-slice-3, signoff-top-1 |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +17.4 ps, hold +3.1 ps). Top: sign-off slack passes in all four modes at SS, TT and FF (setup 0 ps at a lockup latch that borrows, hold +14.1 ps), timed with the slice's Liberty views | signoff-slice-5, signoff-top-3 |
 | Flat timing across the hierarchy | the same | passes in all four modes at SS and FF (setup 0 ps at a lockup latch that borrows, hold +15.5 ps) | `make flat-timing` |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
@@ -37,23 +38,17 @@ layouts of commit b0b8cb2 and name their run in `runs/`; excerpts of both sign-o
 | Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um, channels 10.0 um, spine 45.5 um | top-final-8 |
 | Slice utilization | 52% routed | 51.8% routed, in a 120.4 x 108.0 um slice | slice-route-4, `make check-routed` |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check on both routed levels; no router violation at either level | `make check-routed` |
-| DRC and LVS | no class of error beyond a stock block's | slice DRC and LVS pass; top LVS passes; top DRC not finished (95 of 292 windows checked, see below) | signoff-slice-3, signoff-top-1 |
-| Static IR drop | 0.6% slice, 1.8% top | sign-off at the workload: slice passes fed over its pins; top 4.05% VDD and 4.11% VSS at the node that carries a slice's whole current, 1.68% and 1.51% at the top's own cells, a miss. BIST load (own script): slice 0.74% VDD and 0.76% VSS fed at the top's M7 crossings, top 5.3% VDD and 4.2% VSS, misses | signoff-top-1, `make ir-drop-bist` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels. DRC checks the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458), and does not judge markers in rules that stock blocks break too | signoff-slice-5, signoff-top-3 |
+| Static IR drop | 0.6% slice, 1.8% top | sign-off at the workload: slice passes fed over its pins; top 4.05% VDD and 4.11% VSS at the node that carries a slice's whole current, 1.68% and 1.51% at the top's own cells, a miss. BIST load (own script): slice 0.74% VDD and 0.76% VSS fed at the top's M7 crossings, top 5.3% VDD and 4.2% VSS, misses | signoff-top-3, `make ir-drop-bist` |
 | SLVT share | at most 32% | 5.9% slice, 7.7% top | `make check-routed` |
-| Coverage | 90% of lines and branches | passes at both levels, in CI | signoff-slice-3, signoff-top-1 |
-| Mutants | 85% of all, 70% of control | pass at both levels | signoff-slice-3, signoff-top-1 |
-| Cells | slice 48,000 and top 42,000 (1.5 times the plan) | slice 25,008; top 60,295 (buffers and ties aside), a miss | signoff-slice-3, signoff-top-1 |
+| Coverage | 90% of lines and branches | passes at both levels, in CI | signoff-slice-5, signoff-top-3 |
+| Mutants | 85% of all, 70% of control | pass at both levels. Of the four survivors, one is now killed by a bench case, one is proved equal to the RTL in service (`make mutant-proof`), and two are argued equal by simulation only (`runs/mutants.rst`) | signoff-slice-5, signoff-top-3 |
+| Cells | slice 48,000 and top 42,000 (1.5 times the plan) | slice 25,008; top 60,295 (buffers and ties aside), a miss | signoff-slice-5, signoff-top-3 |
 
-The top's whole run (signoff-top-1) was ended by the machine's out-of-memory handler after 53
-minutes, while a CI run shared the machine. By then lock, design, structure, bench, placement,
-coverage, equivalence, grid, macros, gatesim, parasitics, electrical, corners, slack, power, LVS,
-the RTL comparison and mutants had passed, and size was open as listed. Crossings had failed on 1,340
-registers that the raw core reset reaches only through the slices' timing views, along each slice's
-scan-mode reset bypass. Commit 8b3a8d4 lists them with that reason, and the crossing check passes
-with it. The remaining groups then ran with `--only` (signoff-top-1b): routing passes, the drop at
-the workload misses as listed, and the clock, constraint and exception audits and DRC had not ended
-when the work stopped (DRC had checked 95 of the die's 292 windows in 70 minutes). The top is
-therefore not signed off, and a whole `make signoff` run, alone on the machine, is the next step.
+The top's earlier whole runs did not all end. The first (signoff-top-1) was ended by the machine's
+memory, and the next that ran to its end (signoff-top-2) failed only on the pending rows of groups
+that had not finished before. `runs/first_signoff.rst` describes each run, and the two that were
+stopped.
 
 The top's size is over its bound because of the per-source, per-slice enqueue queues that the second
 review of the plan called for. The second review's case 4 (test points between the link macros' read
@@ -87,8 +82,14 @@ Other targets:
 | `make early` | early sign-off of constraints and taps at both levels |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro order and orientation, chains, routing layers and SLVT share |
 | `make picture` | `doc/layout.png` from the routed top |
+| `make mutant-proof`, `make mutant-proof-bad` | the proof that the surviving hole-history mutant of the walk arbiter is equal to the RTL in service, and the same proof failing on a reset that is too short |
 
 Builds go to `build/`, which is not committed.
+
+The top's whole sign-off run needs about 45 GB of memory at its peak, when the command's main
+process holds 30 GB beside a proof of 12 GB. On a machine of 48 GB, give it swap space and run
+nothing beside it. Run the slice's sign-off to its end first, because the top takes each slice's
+power from that run, and a run empties its folder when it starts.
 
 ## Contents
 
@@ -103,6 +104,7 @@ Builds go to `build/`, which is not committed.
 | `tools/` | the tool layer: make include, synthesis script, hooks, versions |
 | `scripts/` | the floorplan and scan check, flat timing, the drop at the BIST load, the bump list for the top's power sources |
 | `tests/gate/` | the scan shift, netlist BIST and unknowns-after-reset simulations |
+| `tests/formal/` | the proof on a surviving mutant |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | the specification (`interface.rst`), the plan, port budgets, review table, TAP and BIST description, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
