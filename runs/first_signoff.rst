@@ -187,3 +187,11 @@ The other groups (lock, design, structure, bench, placement, crossings, equivale
 grid, gatesim, macros, parasitics, electrical, corners, the RTL comparison, the clock, constraint
 and exception audits, routing and goals) pass. The run wrote the top's figures to
 ``runs/signoff.csv``, and ``runs/signoff/ashland_qm.txt`` holds an excerpt of its report.
+
+The project's own scripts ran again on the rebuilt layouts at commit 6ac7e5a, with the figures of
+the first layouts: the floorplan and scan check passes at both levels (longest hop 36.2 um at the
+top, 13.4 um in the slice), flat timing passes in all four modes (setup 0 ps, hold +15.5 ps), scan
+shift passes on 8 and 64 chains, netlist BIST on all 64 macros, no control output is unknown after
+reset, and each of these fails on its bad input. The slice's drop at the BIST load misses again
+(0.74% on VDD and 0.76% on VSS), and because make stops there, the top's drop at the BIST load was
+not run again. Its figures (5.3% and 4.2%) come from the first layouts.

@@ -20,7 +20,9 @@ the top's cell count and its static drop at the workload, and both stand in `sig
 their figures. RTL freeze is declared: the RTL has not changed since commit 85b778b, and coverage
 runs in CI. Both whole runs are of commit 6dafd0f, on the layouts of commit b0b8cb2 rebuilt by
 `make` from the same inputs, and excerpts of their reports are in `runs/signoff/`. The other figures
-below name their run in `runs/`, and come from the same layouts.
+below name their run in `runs/`, and come from the same layouts. The project's own scripts ran
+again at commit 6ac7e5a with the same figures, except the top's drop at the BIST load, which did not
+run again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
