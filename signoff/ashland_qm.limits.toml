@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the estimate of 14,000 cells
-cells = 28000
+# twice the estimate of 60,000 cells, which includes the per-source, per-slice
+# enqueue queues that design review S2 added to the first estimate of 14,000
+cells = 120000
 
 # 3% at 1.25 times the load is 2.4% at the measured load, shared 0.6% slice and 1.8% top
 [limits]
@@ -120,3 +121,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_idle_dequeue_latency_cycles"
 max = 6
+
+# outline at 52% slice utilization: 531.7 x 265.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 141400

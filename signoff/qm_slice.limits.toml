@@ -25,3 +25,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 52% utilization: 120.4 x 108.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 13010
