@@ -430,10 +430,57 @@ handles.
 
 The loops begin and end at macro pins. In capture the read data is unknown and the read address ends
 at a macro pin with no scan flop to observe it, while BIST compares raw read data and so bypasses the
-lane select, the correction and the grant mux. Test points are therefore planned with the scan
-insertion: a scan-mode leg from a scanned register at each lane and half select, and scanned
-observation registers on the outputs of the collar muxes, both timed in capture. They are not built
-yet.
+lane select, the correction and the grant mux. Test points close this gap (finding S4 of the
+Ashland-QM design review). They are the one RTL change after the freeze.
+
+Test points
+-----------
+
+Each link memory wrapper gets a 16-bit scanned test register beside its macro:
+
+* **Observation.** In every cycle the register's low byte takes the outputs of the wrapper's collar
+  muxes, read enable and read address, that is the values at the macro's ``ren_in`` and
+  ``raddr_in``, and its high byte takes the low byte's last value. A capture pulse therefore stores
+  the end of each loop in scan flops.
+* **Control.** While ``scan_mode`` is high (shift and capture), the read data that the wrapper hands
+  to the logic is not the macro's but the test register's content, rotated by four bits more in
+  each 16-bit lane: lane *k* carries the register rotated left by 4\ *k*. The scan load then sets
+  the word that reaches the lane and half selects, and different lanes and different banks carry
+  different words, so that a wrong lane or half select changes the corrected pointer.
+* BIST compares the macro's own read data, which the scan-mode leg does not touch, and
+  ``scan_mode`` is low in ``func`` and ``bist``.
+
+In each loop the control leg sits between the macro's ``rdata_out`` and the lane select (half
+select in the packet-link loop), and the observation register hangs on the collar mux output beside
+``raddr_in``:
+
+===========  ====================================================================================================================================================================================================
+Loop         Path with the test points
+===========  ====================================================================================================================================================================================================
+cell walk    walk-copy ``rdata_out``, **scan-mode leg**, lane select, half select, SEC-DED correction, continue or next-packet select, engine grant mux, BIST collar mux, ``raddr_in`` and **observation register**
+allocation   the same on the allocation copy
+packet link  ``rdata_out``, **scan-mode leg**, half and bank select, SEC-DED correction, next read address and queue-state update, collar mux, ``raddr_in`` and **observation register**
+===========  ====================================================================================================================================================================================================
+
+In capture the loop runs from the test register through the scan-mode leg and the loop's logic to
+the observation register, and is timed at speed in ``capture``. It is shorter than the functional
+loop, which starts at the macro's read data (about 240 ps after the clock against a flop's 50 to
+60 ps). In ``func`` the scan-mode leg is a mux level in each loop, and the observation register is
+one more end point of the loop, with a flop's setup in place of the macro's 55 ps.
+
+The cost, per slice and for the block (estimate before synthesis; ASAP7 scan flop with its QN
+inverter about 0.34 um2, a two-input mux leg about 0.09 um2):
+
+========================================  ============  ============  =====================
+Item                                      Per macro     Per slice     Block (64 macros)
+========================================  ============  ============  =====================
+scanned flops                             16            128           1,024
+scan-mode legs on read data               64            512           4,096
+area                                      about 11 um2  about 90 um2  about 720 um2
+========================================  ============  ============  =====================
+
+The slice keeps its outline (120.42 x 108.00 um), so its routed utilization rises from 51.8% by about
+1.1 points; chains grow by 16 flops in each slice segment, the same in all slices.
 
 Memory BIST runs March C- on all 64 macros at once at 850 MHz. The collar muxes sit inside the loops
 and are timed there. Through the TAP you can start BIST, read done and one pass or fail bit for each
