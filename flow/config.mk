@@ -58,6 +58,9 @@ export MACRO_HALO = 1.08
 # floorplan, slice
 export SLICE_UTILIZATION = 0.52
 export SLICE_ROUTED_GROWTH = 1.05
+# The outline that the limits' die-area goal holds (routed utilization 51.8% at
+# run slice-route-4), kept fixed when the netlist grows after it
+export SLICE_CORE_SIZE = 118.26 105.84
 export MACRO_CHANNEL = 8.0
 export MACRO_MIN_GAP = 2.0
 export SLICE_PIN_LAYER = M5

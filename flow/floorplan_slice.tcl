@@ -66,6 +66,10 @@ if {$width < $row_width} {
 # Snap to sites and rows
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+# A fixed outline, once the top is built around it, overrides the estimate.
+if {[info exists ::env(SLICE_CORE_SIZE)] && $::env(SLICE_CORE_SIZE) ne ""} {
+  lassign $::env(SLICE_CORE_SIZE) width height
+}
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 puts [format "%s: slice core %.3f x %.3f um, die %.3f x %.3f um, planned routed utilization %.1f%%" \

@@ -1,7 +1,8 @@
-// Link memory wrapper with BIST collar
+// Link memory wrapper with BIST collar and scan test points
 module qm_link_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        ren,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -30,6 +31,9 @@ module qm_link_ram (
   logic [63:0] write_mask;
   logic [6:0]  check_address;
   logic        mismatch;
+  logic [63:0] macro_rdata;
+  logic [15:0] test_q;
+  logic [63:0] test_rdata;
 
   // Select the read leg with a single mux level, because raddr arrives late
   // from the walk and allocation loops.
@@ -67,8 +71,25 @@ module qm_link_ram (
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  (write_mask),
-    .rdata_out (rdata)
+    .rdata_out (macro_rdata)
   );
+
+  // Test register. Its low byte observes the collar mux outputs in every
+  // cycle, so that scan capture sees the end of the loop that reaches raddr;
+  // its high byte keeps the low byte's last value.
+  always_ff @(posedge clk) begin
+    test_q <= {test_q[7:0], macro_ren, macro_raddr};
+  end
+
+  // In scan mode the read data handed to the logic comes from the test
+  // register, rotated left by four more bits in each 16-bit lane, so the scan
+  // load sets what reaches the lane and half selects.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      test_rdata[16 * k +: 16] = (test_q << (4 * k)) | (test_q >> ((16 - 4 * k) % 16));
+  end
+
+  assign rdata = scan_mode ? test_rdata : macro_rdata;
 
   // hold the address under check
   always_ff @(posedge clk) begin
@@ -76,7 +97,7 @@ module qm_link_ram (
   end
 
   // compare with the background
-  assign mismatch = |(rdata ^ {64{bist_expect}});
+  assign mismatch = |(macro_rdata ^ {64{bist_expect}});
 
   // keep the first failure
   always_ff @(posedge clk) begin

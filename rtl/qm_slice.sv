@@ -534,7 +534,7 @@ module qm_slice
 
   // allocation copy of the cell links
   qm_link_ram u_ram_alloc0 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (alloc_ren), .raddr (alloc_raddr), .rdata (alloc_rdata[0]),
     .wen (cell_wen[0]), .waddr (cell_waddr[0]), .wdata (cell_wdata[0]), .wmask (cell_wmask[0]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -543,7 +543,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_alloc1 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (alloc_ren), .raddr (alloc_raddr), .rdata (alloc_rdata[1]),
     .wen (cell_wen[1]), .waddr (cell_waddr[1]), .wdata (cell_wdata[1]), .wmask (cell_wmask[1]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -553,7 +553,7 @@ module qm_slice
 
   // packet links
   qm_link_ram u_ram_pkt0 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[0]),
     .wen (packet_wen[0]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -562,7 +562,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_pkt1 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[1]),
     .wen (packet_wen[1]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -571,7 +571,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_pkt2 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[2]),
     .wen (packet_wen[2]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -580,7 +580,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_pkt3 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[3]),
     .wen (packet_wen[3]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -590,7 +590,7 @@ module qm_slice
 
   // walk copy of the cell links
   qm_link_ram u_ram_walk0 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (walk_ren), .raddr (walk_raddr), .rdata (walk_rdata[0]),
     .wen (cell_wen[0]), .waddr (cell_waddr[0]), .wdata (cell_wdata[0]), .wmask (cell_wmask[0]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -599,7 +599,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_walk1 (
-    .clk (core_clk), .rst_n (rst_n),
+    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
     .ren (walk_ren), .raddr (walk_raddr), .rdata (walk_rdata[1]),
     .wen (cell_wen[1]), .waddr (cell_waddr[1]), .wdata (cell_wdata[1]), .wmask (cell_wmask[1]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),

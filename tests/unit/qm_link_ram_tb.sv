@@ -84,6 +84,7 @@ module qm_link_ram_tb;
   qm_link_ram dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (1'b0),
     .ren            (ren),
     .raddr          (raddr),
     .rdata          (rdata),
