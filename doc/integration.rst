@@ -2,152 +2,341 @@
 Ashland-QM integration notes
 ============================
 
-Ashland-QM is delivered as a hard block: a top level with a GDS of its own and eight placed instances of
-one slice abstract. It sits between the ingress pipelines and buffer writer on its west edge and the
-egress and scheduler on its east edge, with the register ring, the test access port, scan, clocks and
-resets on its south edge. The Ashland-QM interface specifies all ports, and these notes give what
-the chip must do around the block.
+Ashland-QM is delivered as a hard block. The top level ``ashland_qm`` has a layout of its own that
+holds eight placed instances of one hardened slice ``qm_slice`` and the shared logic in the spine
+between the two slice rows. The Ashland-QM interface specifies every port and register. These
+notes give what the chip must provide around the block and what it receives.
+
+Figures that the final layout run can still change are marked with the run that they come from,
+as the repository's table of runs names it, so that you can update them from a later run.
+
+
+Outline and pins
+================
+
+The die is 531.7 x 265.8 um (run top-final-8), and each slice is 120.4 x 108.0 um (run
+slice-route-4). Signals use M1 to M7, and M8 and M9 carry only the supply. The block has 1,471
+signal pins:
+
+=====  =====  ===============================================================================
+Edge   Layer  Ports
+=====  =====  ===============================================================================
+west   M4     ``enq_``, ``alloc_``
+east   M4     ``deq_``, ``rel_``, ``sched_req_``, ``qstat_``
+south  M5     ``core_clk``, ``ring_clk``, ``tck``, the three resets, ``ring_``, ``tap_``, ``scan_``
+=====  =====  ===============================================================================
+
+``core_clk`` and ``core_rst_n`` sit at mid-width on the south edge.
 
 
 Clocks
 ======
 
-============  =========  ==================================================================================
-Pin           Frequency  Notes
-============  =========  ==================================================================================
-``core_clk``  850 MHz    enters at mid-width on the south edge and feeds the slices through a balanced tree
-``ring_clk``  100 MHz    register ring only
-``tck``       50 MHz     TAP only
-============  =========  ==================================================================================
+============  ==================  =======================================  ==========================
+Pin           Frequency           Domain                                   In ``shift``
+============  ==================  =======================================  ==========================
+``core_clk``  850 MHz (1.176 ns)  every data lane and every slice port     100 MHz, in phase
+``ring_clk``  100 MHz             ``ring_in_``, ``ring_out_``              100 MHz, in phase
+``tck``       50 MHz              ``tap_tms``, ``tap_tdi``, ``tap_tdo``    100 MHz, in phase
+============  ==================  =======================================  ==========================
 
-The three clocks are asynchronous to each other, and no phase relation is needed between them. The
-block's Liberty gives the insertion delay from the ``core_clk`` pin to its registers. Balance the
-chip's tree to that arrival so that the port budgets hold as specified. In shift mode the tester
-drives all clocks at 10 ns.
+The three clocks are asynchronous to each other in functional use and BIST, and every crossing
+inside the block is synchronized. In scan shift the tester drives all three at 10 ns and in phase.
+The constraints carry 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
+
+Every port budget counts from the mean arrival of the clock at the block's registers, and the ring
+and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 307 ps after
+the ``core_clk`` pin at SS on extracted wires (run top-final-5). Treat the block's clock pins as
+sinks with that insertion delay when you balance the chip's tree, so that the chip's registers on
+the block's lanes see the same edge as the block's registers.
 
 
 Resets
 ======
 
-``core_rst_n``, ``ring_rst_n`` and ``trst_n`` are active low and can be asserted at any time without
-a clock. Each is released through a synchronizer inside the block, so you can release it at any
-time too, as long as it was low for its minimum length with its clock running. The minimum lengths
-are given under Resets in the Ashland-QM interface.
+==============  ======  ===============================================  =============================================
+Pin             Domain  Minimum length                                   After the pin rises
+==============  ======  ===============================================  =============================================
+``core_rst_n``  core    16 ``core_clk`` cycles, with the clock running   every lane ready within 16 ``core_clk`` cycles
+``ring_rst_n``  ring    4 ``ring_clk`` cycles, with the clock running    the ring node out of reset after 2 edges
+``trst_n``      TAP     4 ``tck`` cycles, with the clock running         the TAP out of reset after 2 edges
+==============  ======  ===============================================  =============================================
 
-Each reset acts only on its domain, and any order is allowed. At power-up, assert all three,
-start the clocks, and release the ring and TAP resets before or together with the core reset. In
-scan mode the block's synchronizers pass the reset pins straight through, so the tester controls
-them directly.
+Each reset is active low. It acts at once when asserted, and is released through a two-flop
+synchronizer in its own domain, so you can assert and release it at any time. The registers behind
+the synchronizers reset synchronously, so the clock must run for the minimum length. Every ready and
+valid towards the lanes of a domain is low from the moment its reset is asserted until the domain
+has left reset.
 
-Pointers after a core reset
----------------------------
+Each reset acts only on its own domain, and any order is allowed. At power-up, assert all three,
+start the clocks, and release them together or the core reset last. In scan mode the synchronizers
+pass the reset pins straight through, so the tester controls the resets directly. Hold all three
+high during shift.
 
-A core reset frees all 1,024 cells of each slice and revokes all pointers that the block issued on
-``alloc_`` or ``deq_`` before it. The buffer writer and the egress must therefore be reset together
-with the block:
+What a core reset revokes
+-------------------------
+
+A core reset frees all 1,024 cells of every slice, empties every queue, and revokes every pointer
+that the block issued before it on ``alloc_`` or ``deq_``:
+
+* free pointers that the buffer writer took on ``alloc_`` and has not yet enqueued,
+* pointers already enqueued, whether their packets are queued, open or still in the crossbar,
+* pointers sent on ``deq_`` whose packets the egress has not yet released on ``rel_``.
+
+It also ends BIST mode and clears the BIST results. The register ring keeps a request that meets
+the reset and executes it afterwards, and the TAP is not affected.
+
+Because the block issues cells 0 to 1,023 again after the reset, a pointer kept across it is issued
+twice and corrupts the queues. Reset the buffer writer and the egress with the block:
 
 * Drive their resets from ``core_rst_n``, or from a reset that is asserted whenever it is.
-* Discard all pointers of the block that they hold before any of their readies or valids rise
-  again. Enqueue no revoked pointer, release none, and do not continue a packet that was open at the
-  reset.
-* Restart the scheduler's view of the queues, because all queues are empty after the reset.
-
-A pointer kept across a core reset is issued a second time and corrupts the queues.
+* Discard every pointer of the block that they hold before any of their readies or valids rise
+  again. Enqueue no revoked pointer, release none, and do not continue a packet that was open at
+  the reset.
+* Restart the scheduler's view of the queues, since all queues are empty.
 
 
 Scheduler
 =========
 
-Each slice takes at most one request per cycle on its ``sched_req_`` lane. The scheduler must send a
-request for port *p* of slice *s* only in a cycle in which ``qstat_port_ready``\ [8\ *s* + *p*] is
-high, and the request is taken when ``sched_req_ready`` of that slice is also high. While the bit
-stays high, the scheduler can send a request for that port in every cycle. ``sched_req_ready`` falls
-to give ports with a packet in progress their share of the lane, for a cycle at a time while few
-ports stream and for most of a packet while all eight do, and for longer after ``deq_ready`` was low, so keep the request or choose another in the next cycle. Under this
-rule no request waits behind another port.
+Each slice has one request lane. The scheduler must keep one rule per port:
 
-``qstat_nonempty`` and ``qstat_port_ready`` lag the requests that they reflect. A request that finds
-its queue empty is dropped and counted. The lag and the rule for a request that is sure to find a
-packet are given under Scheduler requests and queue status in the Ashland-QM interface. The
-scheduler's selection loop runs through ``sched_req_`` and ``qstat_``, and the block leaves it 65% of
-the period outside. The latency bound for the first cell of an idle port holds only while the
-egress keeps ``deq_ready`` high, as Dequeue in the Ashland-QM interface states.
+* Send a request for port *p* of slice *s* only in a cycle in which ``qstat_port_ready``\ [8\ *s*
+  + *p*] is high at the block pins.
 
+The request is taken at an edge at which ``sched_req_valid`` and ``sched_req_ready`` of the slice
+are both high. While the bit stays high you can send a request for that port in every cycle, which
+lets one queue stream single-cell packets at one per cycle. Outside reset and BIST, the bit is
+high in cycle *t* whenever no request for the port was accepted in cycles *t*\ -4 to *t*\ -1 and
+every packet claimed for it showed its last cell on ``deq_`` before cycle *t*. Under the rule no
+request waits behind a request for another port. A request that breaks it is not lost, but it waits in the slice, holds up
+the requests behind it, and voids the latency and starvation bounds of the interface.
 
-Register ring
-=============
-
-The block is one node on the register ring, with the node number set by the parameter ``NODE_ID``
-(0 by default). It executes requests for its node one at a time, passes all other flits in
-order, and holds the ring while it executes. A request that meets a core reset is executed and answered
-after the reset.
+``sched_req_ready`` also falls for single cycles to give ports with a packet in progress their
+slots, for most of a packet while all eight ports of a slice stream, and while a first packet waits
+after ``deq_ready`` was low. Keep the request or choose another in the next cycle.
+``qstat_nonempty`` and ``qstat_port_ready`` lag the requests that they reflect, and the interface,
+under Scheduler requests and queue status, gives the lag and the condition for a request that is
+sure to find a packet.
 
 
-Test access port
-================
+Port timing
+===========
 
-The block's TAP is an embedded IEEE 1149.1 controller that the chip's TAP chains in. It has a 4-bit
-instruction register and no boundary-scan register, so the chip's boundary scan does not pass
-through it. ``tap_tdo`` comes from a falling-edge register and has no output enable. Drive ``trst_n`` from the chip's test reset. The
-instructions, data registers and the BIST procedure are described in Ashland-QM TAP and BIST.
+Inputs are captured and outputs launched on the rising edge of their clock, except ``tap_tdo``,
+which is launched on the falling edge of ``tck``. The budget outside is the chip's share of the
+cycle, as the constraints set it, and the rest is the block's:
 
+==============================================================  =====  ============  ===========  ===========
+Ports                                                           Clock  Edge          Outside      Inside
+==============================================================  =====  ============  ===========  ===========
+``sched_req_`` in, ``sched_req_ready`` and ``qstat_`` out        core   rising        765 ps       411 ps
+``enq_`` in, ``enq_ready`` out                                   core   rising        647 ps       529 ps
+``alloc_`` out, ``alloc_ready`` in                               core   rising        529 ps       647 ps
+``deq_`` out, ``deq_ready`` in, ``rel_`` in, ``rel_ready`` out   core   rising        470 ps       706 ps
+``ring_in_``, ``ring_out_``                                      ring   rising        4 ns         6 ns
+``tap_tms``, ``tap_tdi`` in                                      tck    rising        8 ns         12 ns
+``tap_tdo`` out                                                  tck    falling       8 ns         2 ns
+every port but the resets, in ``shift``                          all    as above      4 ns         6 ns
+``scan_`` in ``func``, ``capture`` and ``bist``                  core   rising        100 ps       not sampled
+==============================================================  =====  ============  ===========  ===========
 
-Scan
-====
-
-=============  =====  ====================================================
-Pin            Width  Use
-=============  =====  ====================================================
-``scan_mode``  1      1 in shift and capture, 0 in functional use and BIST
-``scan_en``    1      1 to shift, 0 to capture
-``scan_in``    64     chain inputs
-``scan_out``   64     chain outputs
-=============  =====  ====================================================
-
-Chain *k* is one top segment followed by the segment of slice *k*/8 (chain *k* mod 8 of that slice),
-so all slices carry an equal share. Chain lengths are within 5% of the mean, and lockup latches
-sit at every change of clock domain and at every crossing between the top and a slice. The chains
-are stitched after placement, so ``scan_out`` is tied low in the RTL, and the chain definitions are
-part of the hand-off. Tie ``scan_mode`` and ``scan_en`` low in functional use. Shift runs at 100 MHz
-and capture at the functional clocks, with every clock pulsed in phase during shift.
-
-Each scan flop stores the complement of its scan input, so a chain with an odd number of flops
-delivers its input inverted. The TAP's ``tdo`` register captures on the falling edge of ``tck``, and
-a lockup latch that is open in the high phase stands ahead of it. Behind a rising-edge flop, as in
-the delivered chains, it takes that flop's new value half a cycle later and adds no shift cycle, so
-its chain shifts in one cycle fewer than it has flops. ``make scan-shift`` counts the cycles from
-the chain definition and the netlist.
-
-
-Hand-off views
-==============
-
-========================  ======================================================================
-View                      Content
-========================  ======================================================================
-GDS                       the top level with the slices merged in
-slice abstracts           LEF of ``qm_slice``
-LEF                       the top level as a hard block for the chip
-Liberty                   timing of the top level at the sign-off corners
-netlist                   Verilog of the top level and the slice
-SPEF                      parasitics of both levels
-SDC                       constraints for each mode (``func``, ``shift``, ``capture``, ``bist``)
-chain definitions         the 64 chains, their order and lengths
-TAP and BIST description  Ashland-QM TAP and BIST
-final netlist simulation  scan shift and BIST passing on every macro
-========================  ======================================================================
-
-The Makefile builds all views from a clean checkout. The macro has only a typical timing view, so
-timing derates it by 10%, and figures that depend on it are estimates.
+The scheduler closes its one-cycle selection loop through ``sched_req_`` and ``qstat_``, which is
+why those ports leave it 65% of the period. Hold is checked with nothing outside the block: an input
+may change right at the edge, and an output changes no earlier than the edge, so any hold margin
+that the chip's registers need comes from the chip's side. The constraints drive every input
+from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF, so keep the chip's drivers at least
+that strong and its loads no larger. The reset pins are asynchronous and carry no budget.
+Ashland-QM plan, Port budgets, derives the inside figures, and Ashland-QM slice port budgets shares
+each crossing between the top and the slices.
 
 
 Power
 =====
 
-Signals route on M1 to M7 in the top and on M1 to M6 in the slices. M8 and M9 carry power. The
-block's supply pins are its M9 straps, and it expects alternating VDD and VSS bumps at a 50 um pitch
-over its whole area. The static drop inside the block is held to 1.8% of the supply in the top and
-0.6% in the slices at the measured load, which keeps the total within 3% at 1.25 times the larger of
-full traffic and BIST on all macros. Drop outside the block, in the bumps and package, is not part of
-that figure. The 64 macros draw at least 4 mW each at 850 MHz (estimate), and BIST runs all of them
-at once.
+The supply comes from bumps on a 50 um grid over the whole block, which alternate VDD and VSS along
+both axes. The block's grid expects the first bump centre 25 um from its lower left corner in both
+directions, with VDD there and wherever column plus row is even. The die of run top-final-8 holds
+11 x 5 bumps, 28 VDD and 27 VSS. Place the chip's bumps on that grid.
+
+=========  ====================================================================================
+Layers     Supply structure
+=========  ====================================================================================
+M8, M9     the top's mesh, 2 um straps, four VDD and VSS pairs in each 50 um bump pitch, centred
+           on the bump rows and columns
+M7         the top's straps, crossing and landing on the slices' M6
+M5, M6     straps in the spine and in every slice, the slices' M6 straps being their supply pins
+M1, M2     rails along the rows
+M4         the link macros' supply bars, strapped from M5
+=========  ====================================================================================
+
+The block takes its supply on the M9 straps under the bump pads. It has no supply pins of its own
+in its layout, so the chip connects the bumps to the VDD and VSS straps of M9 directly.
+
+The static drop limit is 3% of the supply at 1.25 times the larger of two loads, full-rate traffic
+on every slice or BIST on all 64 macros. At the measured load that is 2.4%, shared between the
+levels because their drops add: 0.6% inside a slice, from its supply pins to its cells, and 1.8% in
+the top, from the bump pads to the slices' pins and the top's cells. The analysis takes each bump
+as an ideal source on the M9 straps under its pad. The drop in the package, the bumps and any chip
+metal above M9 is therefore not part of the 3%, and the chip must hold the supply at the pads.
+
+The block does not meet this limit yet:
+
+================  ================================================================  ===========================
+Load              Drop                                                              Run
+================  ================================================================  ===========================
+traffic, top      4.05% VDD and 4.11% VSS at the node that carries a slice's whole  signoff-top-3
+                  current, 1.68% VDD and 1.51% VSS at the top's own cells
+traffic, slice    within 0.6%, fed over its whole supply pins                       signoff-slice-5
+BIST, top         5.3% VDD and 4.2% VSS                                             ``make ir-drop-bist``, on
+                                                                                    layouts of commit b0b8cb2
+BIST, slice       0.74% VDD and 0.76% VSS, fed only where the top's M7 crosses      ``make ir-drop-bist``,
+                                                                                    commit 6ac7e5a
+================  ================================================================  ===========================
+
+The power at the traffic load is 411 mW for the whole block, of which each slice takes 47.9 mW
+(runs signoff-top-3 and signoff-slice-5). Each link macro draws at least 4 mW at 850 MHz by
+estimate, 256 mW for the 64 macros that BIST runs at once. The macro has only a typical timing and
+power view, so every power and drop figure here is an estimate.
+
+
+Test
+====
+
+Scan is full, with 64 chains. ``scan_out`` is tied low in the RTL, and the chains are stitched after
+placement, so only the netlist and the chain definitions describe them.
+
+=============  =====  ======================================================================
+Pin            Width  Use
+=============  =====  ======================================================================
+``scan_mode``  1      1 in shift and capture, 0 in functional use and BIST
+``scan_en``    1      1 to shift, 0 to capture, 0 in functional use and BIST
+``scan_in``    64     chain inputs, chain *k* on bit *k*
+``scan_out``   64     chain outputs, meaningful only in shift
+=============  =====  ======================================================================
+
+===========  ======================================  ============================================
+Mode         Clocks                                  Pins
+===========  ======================================  ============================================
+``func``     ``core_clk``, ``ring_clk``, ``tck``     ``scan_mode`` 0, ``scan_en`` 0
+``shift``    all three at 100 MHz, in phase          ``scan_mode`` 1, ``scan_en`` 1, resets high
+``capture``  as in ``func``, at speed                ``scan_mode`` 1, ``scan_en`` 0
+``bist``     as in ``func``                          ``scan_mode`` 0, ``scan_en`` 0
+===========  ======================================  ============================================
+
+The constraints time ``scan_en`` in ``shift`` and hold it at 0 elsewhere.
+
+Chains
+------
+
+Chain *k* is a top segment followed by chain *k* mod 8 of slice *k*/8, so every slice carries eight
+chains. Lengths are in flops:
+
+=============  ===========  ==========================================================
+Part           Flops        Run
+=============  ===========  ==========================================================
+top segment    224 or 225   top-final-8
+slice segment  675 or 676   slice-route-4
+whole chain    899 to 901   ``make scan-shift`` on both final netlists, commit 6ac7e5a
+=============  ===========  ==========================================================
+
+The test points below add 16 flops to every slice segment, so the chains grow to 915 to 917 flops
+at the next slice run. The chain definitions are written at placement to
+``build/LEVEL/place/LEVEL.chains``, one line per element with its chain, instance, input and
+output pin. A slice segment stands in the top's file as the slice instance with its ``scan_in``
+and ``scan_out`` bits.
+
+A lockup latch (``DLLx1_ASAP7_75t_R``) stands on each side of every slice segment and at each
+junction where a top segment changes clock. The TAP's ``tap_tdo`` register captures on the falling
+edge of ``tck`` and has a latch that is open in the high phase (``DHLx1_ASAP7_75t_R``) ahead of it.
+Behind a rising-edge flop it takes that flop's new value half a cycle later and adds no shift cycle,
+so its chain shifts in one cycle fewer than it has flops. Each scan flop stores the complement of
+its scan input, so a chain with an odd number of flops delivers its input inverted. The TAP
+controller's state and instruction registers are not in the chains. ``make scan-shift`` counts
+the cycles of every chain from its definition and the netlist.
+
+Test points at the link macros
+------------------------------
+
+The link macros are black boxes to ATPG, and each walk, allocation and packet-link loop begins and
+ends at macro pins. Each link memory wrapper therefore has a 16-bit test register in the chains,
+1,024 flops for the block:
+
+* In every cycle the register's low byte takes the read enable and read address at the macro's
+  ``ren_in`` and ``raddr_in``, after the BIST collar mux, and its high byte takes the low byte's
+  last value. A capture pulse stores the end of each loop.
+* While ``scan_mode`` is high, the read data that the wrapper hands to the logic is the test
+  register rotated left by 4\ *k* bits in each 16-bit lane *k*, not the macro's. The scan load
+  then sets the word that reaches the lane and half selects, and no unknown macro data reaches
+  the logic in capture.
+
+In capture each loop runs from a test register through the loop's logic to an observation register
+at speed. In BIST ``scan_mode`` is low, so the scan-mode leg passes the macro's own read data to
+the collar. The RTL has the test points from commit 8ad615d on, and the layouts of runs
+slice-route-4 and top-final-8 do not.
+
+TAP and BIST
+------------
+
+The block's TAP is an IEEE 1149.1 controller with a 4-bit instruction register, IDCODE, BYPASS and
+four BIST instructions, and no boundary-scan register. Chain it in like another TAP controller:
+share ``tck``, ``tap_tms`` and ``trst_n`` with the chip's TAP or give them from the chip's TAP
+selection logic, and place ``tap_tdi`` and ``tap_tdo`` in series on the chip's scan path. In
+BYPASS it adds one bit to a data scan and always four to an instruction scan. ``tap_tdo`` changes
+on the falling edge and has no output enable, so the chip enables or selects it where the chip's
+``TDO`` needs that. ``trst_n`` is synchronized on ``tck``, so ``tck`` must run for at least 4 cycles
+while it is low. Otherwise reset the TAP with five ``tck`` cycles of ``tap_tms`` high.
+
+March C- runs on all 64 macros at once at 850 MHz in about 0.9 us. It overwrites every link and
+takes the data lanes out of service until the next ``core_rst_n``, which revokes every pointer as
+described under `What a core reset revokes`_. Ashland-QM TAP and BIST gives the instruction codes,
+the registers, the macro numbering and the sequence that starts BIST and reads its results.
+
+
+Hand-off views
+==============
+
+``make views`` builds the views of both levels from a clean checkout into ``build/LEVEL/views/``,
+each with a ``SHA256SUMS`` file. The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V,
+25 C) and fast (FF, 0.77 V, 0 C).
+
+============================  ===========================  =============================================================
+View                          File                         Content
+============================  ===========================  =============================================================
+GDS, top                      ``ashland_qm.gds``           the top with the slice GDS merged in and the link macros left
+                                                           as empty cells named ``fakeregfile_128x64``
+GDS, slice                    ``qm_slice.gds``             the slice, link macros as empty cells
+slice abstract                ``qm_slice.lef``             pins, supply pins on M6 and blockages of the routed slice
+slice timing                  ``qm_slice_slow.lib``,       one view per corner, each written by a run of its own
+                              ``qm_slice_typical.lib``,    from the routed slice and its parasitics, with ports driven
+                              ``qm_slice_fast.lib``        ideally (``qm_slice.abstract.sdc``)
+netlists                      ``ashland_qm.v``,            the routed netlists, the top holding the slices as instances
+                              ``qm_slice.v``
+parasitics                    ``ashland_qm.spef``,         one extraction of each level, read at all three corners
+                              ``qm_slice.spef``
+constraints                   ``LEVEL.MODE.sdc``           one per mode (``func``, ``shift``, ``capture``, ``bist``),
+                                                           written for the final netlist
+chain definitions             ``LEVEL.chains``             the 64 top chains and 8 slice chains, in order, written to
+                                                           ``build/LEVEL/place/`` and not copied into the views folder
+============================  ===========================  =============================================================
+
+The kit has no layout of the link macro, so the chip must merge it into the empty cells at
+stream-out. The kit's macro has only a typical timing and power view, which timing derates by 10%
+at every corner, so all timing, power and drop figures that include the macros are estimates.
+There is no LEF or Liberty view of the top level. The chip integrates the block from its GDS,
+netlist, parasitics and constraints, or needs such views built first.
+
+Figures that depend on the layout
+---------------------------------
+
+These figures come from the layouts as they stand and must be updated from the final run:
+
+=========================  ===========================  =====================================================
+Figure                     Given under                  Run
+=========================  ===========================  =====================================================
+die and slice outline      `Outline and pins`_          top-final-8, slice-route-4
+clock insertion delay      `Clocks`_                    top-final-5
+bump count                 `Power`_                     top-final-8
+static drop and power      `Power`_                     signoff-top-3, signoff-slice-5, ``make ir-drop-bist``
+chain lengths              `Chains`_                    ``make scan-shift``, commit 6ac7e5a
+=========================  ===========================  =====================================================

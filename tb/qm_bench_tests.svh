@@ -1099,16 +1099,26 @@
     $display("[%0d] tap: IDCODE and BYPASS checked", board.cycle);
   endtask
 
-  // Poll BIST_STATUS until done
+  // TCK cycles in Run-Test/Idle that cover a whole run at 850 MHz
+  localparam int BIST_IDLE_TCK = 50;
+
+  // Start BIST under one BIST_START instruction, shifting 0 and then 1
+  task automatic start_bist();
+    logic [127:0] ignored;
+    logic [3:0] captured;
+    u_tap.scan_ir(IR_BIST_START, captured);
+    if (captured != 4'b0101)
+      board.fail($sformatf("TAP captured %04b in Capture-IR", captured));
+    u_tap.scan_dr(128'h0, 1, ignored);
+    u_tap.scan_dr(128'h1, 1, ignored);
+  endtask
+
+  // Wait out the run in Run-Test/Idle and read BIST_STATUS once
   task automatic wait_bist_done(output logic [127:0] data);
-    int polls;
-    polls = 0;
-    do begin
-      tap_read(IR_BIST_STATUS, 66, data);
-      polls++;
-    end while (!data[0] && polls < 20);
+    u_tap.idle(BIST_IDLE_TCK);
+    tap_read(IR_BIST_STATUS, 66, data);
     if (!data[0])
-      board.fail("bist: not done after 20 polls");
+      board.fail($sformatf("bist: not done after %0d TCK cycles in Run-Test/Idle", BIST_IDLE_TCK));
   endtask
 
   int bist_macros[4] = '{0, 13, 46, 63};
@@ -1132,17 +1142,21 @@
     $display("[%0d] bist: start through the TAP in mid-traffic", board.cycle);
     u_ingress.check_hold = 0;
     u_egress.check_hold = 0;
-    tap_write(IR_BIST_START, 1, 128'h1);
-    core_cycles(40);
-    if (enq_ready != 0 || rel_ready != 0 || sched_req_ready != 0 || alloc_valid != 0 || deq_valid != 0
-        || qstat_port_ready != 0)
-      board.fail("bist: a lane is in service during BIST");
-    u_ingress.running = 0;
-    u_ingress.clear_plans();
-    scheduler_all(0);
+    start_bist();
+    fork
+      wait_bist_done(data);
+      begin
+        core_cycles(40);
+        if (enq_ready != 0 || rel_ready != 0 || sched_req_ready != 0 || alloc_valid != 0 || deq_valid != 0
+            || qstat_port_ready != 0)
+          board.fail("bist: a lane is in service during BIST");
+        u_ingress.running = 0;
+        u_ingress.clear_plans();
+        scheduler_all(0);
+      end
+    join
 
     // Read the results
-    wait_bist_done(data);
     if (data[1] != march.failed || data[65:2] != {64{march.failed}})
       board.fail($sformatf("bist: fail bits %016h, any %0d, on good memories", data[65:2], data[1]));
     $display("[%0d] bist: done, any fail %0d", board.cycle, data[1]);
@@ -1224,7 +1238,7 @@
     qm_memory_defects_pkg::stuck_value[1] = 1'b0;
     qm_memory_defects_pkg::stuck_planted = '{1'b1, 1'b1};
     $display("[%0d] bist: third run with word 43 bit 37 stuck at 1 and word 100 bit 2 stuck at 0 in every macro", board.cycle);
-    tap_write(IR_BIST_START, 1, 128'h1);
+    start_bist();
     wait_bist_done(data);
     if (data[1] != march.failed || data[65:2] != {64{march.failed}})
       board.fail($sformatf("bist: fail bits %016h, any %0d, with stuck-at bits in every macro", data[65:2], data[1]));

@@ -28,6 +28,13 @@ module qm_tap_driver (
     step(0, 0, tdo);
   endtask
 
+  // Stay in Run-Test/Idle for a number of TCK cycles
+  task automatic idle(input int cycles);
+    logic tdo;
+    repeat (cycles)
+      step(0, 0, tdo);
+  endtask
+
   // Shift a register from Run-Test/Idle and return to it
   task automatic shift(input bit instruction, input logic [127:0] data_in, input int length,
                        output logic [127:0] data_out);
