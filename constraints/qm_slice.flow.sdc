@@ -11,6 +11,6 @@ source $constraints/qm_slice.ports.tcl
 
 # scan mode pin
 # Scan mode is static through any test, and the sign-off modes hold it by
-# case analysis. Here it only opens the reset bypass for timing, so its own
-# paths are left untimed.
+# case analysis. Here it opens the reset bypass and the link macros' test
+# points to timing, so its own paths are left untimed.
 set_false_path -from [get_ports scan_mode]

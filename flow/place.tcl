@@ -67,6 +67,17 @@ buffer_ports -inputs -outputs
 set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 set_dont_touch $port_nets
 puts "$::env(LEVEL): [llength $port_nets] port nets kept on their buffers"
+
+# Keep the top's port buffers at their pins
+# Setup repair may otherwise take a port buffer out and rebuffer the net far
+# inside the spine, which leaves the port net long and unbuffered (an input
+# at 367 ps slew in the top's tree stage). The slice's port buffers stay free
+# to be sized, because its request lane has only 80 ps.
+if {$::env(KIND) eq "top"} {
+  set port_buffers [get_cells -of_objects [get_pins -of_objects $port_nets]]
+  set_dont_touch $port_buffers
+  puts "$::env(LEVEL): [llength $port_buffers] port buffers kept"
+}
 repair_design
 global_connect
 

@@ -96,8 +96,9 @@ module qm_link_ram (
     check_address <= bist_addr;
   end
 
-  // compare with the background
-  assign mismatch = |(macro_rdata ^ {64{bist_expect}});
+  // Compare with the background after the scan-mode leg, so that BIST also
+  // covers the leg's read-data inputs and scan capture reaches the comparator.
+  assign mismatch = |(rdata ^ {64{bist_expect}});
 
   // keep the first failure
   always_ff @(posedge clk) begin
