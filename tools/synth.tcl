@@ -42,6 +42,20 @@ puts "$env(TOP): [llength $reset_syncs] reset synchronizers on [llength $scan_re
 set_dont_touch $reset_syncs
 set_dont_touch $scan_resets
 
+# Keep the link macros' scan-mode legs
+# Folded into the lane selects, a leg's macro-data input sat on a gate that
+# neither scan capture nor BIST reaches. Each wrapper's read data keeps a net
+# of its own, which the lane selects and the BIST comparator share.
+set test_legs [get_nets -quiet u_ram_*.rdata*]
+if {[llength $test_legs]} {
+  set link_rams [lsort -unique [lmap net $test_legs {lindex [split [get_full_name $net] .] 0}]]
+  if {[llength $test_legs] != 64 * [llength $link_rams]} {
+    error "[llength $test_legs] read-data nets found on [llength $link_rams] link memory wrappers"
+  }
+  puts "$env(TOP): [llength $test_legs] read-data nets of the scan-mode legs kept on [llength $link_rams] wrappers"
+  set_dont_touch $test_legs
+}
+
 # Build and report
 synthesize -stages $env(OUT_DIR)/stages
 report_results > $env(OUT_DIR)/results.rpt
