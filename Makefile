@@ -126,7 +126,7 @@ $(1)-early: $$(EARLY_INPUT_$(1))
 .PHONY: $(1)-check
 $(1)-check: build/$(1)/place/$(1).def
 	$$(call banner,$(1),floorplan check)
-	@$$(call layout,$(1),$$($(1)_ENV) STAGE=check DEF=$$(abspath $$(or $$(CHECK_DEF),$$<)) CHAINS=$$(abspath build/$(1)/place/$(1).chains) BLOCK_CHAINS="$$(foreach box,$$($(1)_BLACKBOXES),$$(abspath build/$$(box)/place/$$(box).chains))",scripts/check_floorplan.tcl,build/$(1)/check.log)
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=check PENDING=$$(abspath signoff/pending) DEF=$$(abspath $$(or $$(CHECK_DEF),$$<)) CHAINS=$$(abspath build/$(1)/place/$(1).chains) BLOCK_CHAINS="$$(foreach box,$$($(1)_BLACKBOXES),$$(abspath build/$$(box)/place/$$(box).chains))",scripts/check_floorplan.tcl,build/$(1)/check.log)
 endef
 
 # Early sign-off input
@@ -165,21 +165,40 @@ early: $(addsuffix -early,$(LEVELS))
 check-floorplan: qm_slice-check
 
 # Checks of every landing
-# Every check runs, and the target fails at the end if any of them failed.
+# The sign-off groups of each level and the flow run side by side, each
+# with its own log, and every log is shown when all have ended. Every
+# check runs, and the target fails at the end if any of them failed.
 # Coverage joins the checks from RTL freeze on.
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_TARGETS = ci-flow equivalence early check-floorplan
+CI_JOBS = $(addprefix ci-signoff-,$(LEVELS)) ci-targets
+.PHONY: ci ci-targets $(addprefix ci-signoff-,$(LEVELS))
 ci:
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  echo "== $$level sign-off $(CI_CHECKS) $$(date +%T)"; \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) --out build/ci/$$level || failed="$$failed $$level-sign-off"; \
+	@mkdir -p build/ci
+	@echo "== ci: $(CI_JOBS) side by side $$(date +%T)"
+	@jobs=""; \
+	for job in $(CI_JOBS); do \
+	  $(MAKE) --no-print-directory $$job > build/ci/$$job.log 2>&1 & jobs="$$jobs $$!:$$job"; \
 	done; \
+	failed=""; \
+	for entry in $$jobs; do \
+	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	done; \
+	for job in $(CI_JOBS); do echo "== log of $$job"; cat build/ci/$$job.log; done; \
+	if [ -n "$$failed" ]; then echo "== ci failed:$$failed $$(date +%T)"; exit 1; fi; \
+	echo "== ci passed $$(date +%T)"
+
+$(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
+	@echo "== $* sign-off $(CI_CHECKS) $$(date +%T)"
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out build/ci/$*
+
+ci-targets:
+	@failed=""; \
 	for target in $(CI_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "== ci failed:$$failed $$(date +%T)"; exit 1; fi; \
-	echo "== ci passed $$(date +%T)"
+	if [ -n "$$failed" ]; then echo "== ci targets failed:$$failed $$(date +%T)"; exit 1; fi; \
+	echo "== ci targets passed $$(date +%T)"
 
 clean-flow:
 	rm -rf $(addprefix build/,$(LEVELS))

@@ -75,6 +75,8 @@ SIGNOFF_BUILD += views build/ashland_qm/power/bumps.toml
 SIGNOFF_NAMES += $(LEVELS)
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS_ashland_qm = -D bump_sources=build/ashland_qm/power/bumps.toml
+# The runs go one at a time, so each takes more jobs than a flow stage.
+SIGNOFF_JOBS = 7
 
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
@@ -85,4 +87,4 @@ signoff:
 # Run one configuration
 signoff-run-%:
 	$(call banner,$*,sign-off)
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS_$*) -j $(THREADS) --out build/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS_$*) -j $(SIGNOFF_JOBS) --out build/signoff/$*

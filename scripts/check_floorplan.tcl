@@ -12,13 +12,36 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
+# Read the listed misses
+# A row LEVEL:floorplan:ITEM in the pending list keeps that item's miss from
+# failing the check. The miss is still printed, and a row whose item passes
+# fails the check, so that no row outlives its miss.
+set listed_misses {}
+if {[info exists ::env(PENDING)] && [file exists $::env(PENDING)]} {
+  set stream [open $::env(PENDING)]
+  foreach line [split [read $stream] \n] {
+    if {[regexp "^$level:floorplan:(\\S+)" $line -> name]} {
+      dict set listed_misses $name 0
+    }
+  }
+  close $stream
+}
+
 # Report one item
 proc item {name pass figure} {
-  global failures level
-  puts [format "%s: %-4s %-28s %s" $level [expr {$pass ? "ok" : "MISS"}] $name $figure]
-  if {!$pass} {
+  global failures level listed_misses
+  set key [string map {" " _} $name]
+  set listed [dict exists $listed_misses $key]
+  if {$pass} {
+    set verdict ok
+  } elseif {$listed} {
+    set verdict "MISS (listed)"
+    dict set listed_misses $key 1
+  } else {
+    set verdict MISS
     incr failures
   }
+  puts [format "%s: %-4s %-28s %s" $level $verdict $name $figure]
 }
 
 # Find an instance centre
@@ -493,8 +516,14 @@ if {![file exists $::env(CHAINS)]} {
 }
 
 # Report the verdict
+dict for {name missed} $listed_misses {
+  if {!$missed} {
+    puts "$level: pending row $level:floorplan:$name has no miss"
+    incr failures
+  }
+}
 if {$failures} {
   puts "$level: floorplan check failed, $failures items missed"
   exit 1
 }
-puts "$level: floorplan check passed"
+puts "$level: floorplan check passed, [llength [dict keys $listed_misses]] listed misses"

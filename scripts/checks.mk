@@ -13,7 +13,7 @@ check-routed: $(addsuffix -check-routed,$(LEVELS))
 define routed_check_rule
 $(1)-check-routed: $(call routed,$(1),def) build/$(1)/place/$(1).chains
 	$$(call banner,$(1),floorplan check of the routed layout)
-	@$$(call layout,$(1),$$($(1)_ENV) STAGE=check LAYOUT_STATE=routed DEF=$$(abspath $$<) \
+	@$$(call layout,$(1),$$($(1)_ENV) STAGE=check PENDING=$$(abspath signoff/pending) LAYOUT_STATE=routed DEF=$$(abspath $$<) \
 	  CHAINS=$$(abspath build/$(1)/place/$(1).chains) BLOCK_CHAINS="$$(foreach box,$$($(1)_BLACKBOXES),$$(abspath build/$$(box)/place/$$(box).chains))",scripts/check_floorplan.tcl,$(CHECKS_DIR)/$(1)/check_routed.log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_check_rule,$(level))))
