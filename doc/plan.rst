@@ -447,8 +447,12 @@ Each link memory wrapper gets a 16-bit scanned test register beside its macro:
   each 16-bit lane: lane *k* carries the register rotated left by 4\ *k*. The scan load then sets
   the word that reaches the lane and half selects, and different lanes and different banks carry
   different words, so that a wrong lane or half select changes the corrected pointer.
-* BIST compares the macro's own read data, which the scan-mode leg does not touch, and
-  ``scan_mode`` is low in ``func`` and ``bist``.
+* BIST compares the read data after the scan-mode leg. With ``scan_mode`` low in ``func`` and
+  ``bist`` this is the macro's own data, so BIST also covers the leg's macro-data input, and in
+  capture the comparator sees the test register's known word instead of the macro's unknown one.
+  Synthesis keeps each wrapper's read data as a net of its own, so the leg stays a cell that the
+  lane selects and the comparator share, and is not folded into the select gates, where its
+  macro-data input would be reached by neither scan nor BIST.
 
 In each loop the control leg sits between the macro's ``rdata_out`` and the lane select (half
 select in the packet-link loop), and the observation register hangs on the collar mux output beside
@@ -457,18 +461,18 @@ select in the packet-link loop), and the observation register hangs on the colla
 ===========  ====================================================================================================================================================================================================
 Loop         Path with the test points
 ===========  ====================================================================================================================================================================================================
-cell walk    walk-copy ``rdata_out``, **scan-mode leg**, lane select, half select, SEC-DED correction, continue or next-packet select, engine grant mux, BIST collar mux, ``raddr_in`` and **observation register**
+cell walk    walk-copy ``rdata_out``, **scan-mode leg**, lane select, bank select, SEC-DED correction, continue or next-packet select, engine grant mux, BIST collar mux, ``raddr_in`` and **observation register**
 allocation   the same on the allocation copy
 packet link  ``rdata_out``, **scan-mode leg**, half and bank select, SEC-DED correction, next read address and queue-state update, collar mux, ``raddr_in`` and **observation register**
 ===========  ====================================================================================================================================================================================================
 
 In capture the loop runs from the test register through the scan-mode leg and the loop's logic to
 the observation register, and is timed at speed in ``capture``. It is shorter than the functional
-loop, which starts at the macro's read data (about 240 ps after the clock against a flop's 50 to
-60 ps). In ``func`` the scan-mode leg is a mux level in each loop, and the observation register is
+loop, which starts at the macro's read data (about 240 ps after the clock against about 110 ps for
+the test register at the slow corner). In ``func`` the scan-mode leg is a mux level in each loop, and the observation register is
 one more end point of the loop, with a flop's setup in place of the macro's 55 ps.
 
-The cost, per slice and for the block (estimate before synthesis; ASAP7 scan flop with its QN
+The cost, per slice and for the block, estimated before synthesis (ASAP7 scan flop with its QN
 inverter about 0.34 um2, a two-input mux leg about 0.09 um2):
 
 ========================================  ============  ============  =====================
@@ -479,8 +483,16 @@ scan-mode legs on read data               64            512           4,096
 area                                      about 11 um2  about 90 um2  about 720 um2
 ========================================  ============  ============  =====================
 
-The slice keeps its outline (120.42 x 108.00 um), so its routed utilization rises from 51.8% by about
-1.1 points; chains grow by 16 flops in each slice segment, the same in all slices.
+Synthesis gives the slice 25,955 cells against 25,008 before (947 more, with the kept legs and the
+comparator behind them). The slice keeps its outline (120.42 x 108.00 um, the die-area goal), and
+its routed utilization rises from 51.8% to 52.6% (52.1% placed), a miss of the 52% target that
+stands in the pending list. 52% routed would need about 12,660 um2 of slice core. Each slice chain
+grows by 16 flops, the same in every slice, and no lockup latch is added, because every test
+register runs on the rising edge of ``core_clk``.
+
+Synthesis shares a collar mux between the banks of one loop where their inputs are equal, so some
+observation registers capture the same net. In ``func`` and ``bist`` the test registers clock in
+every cycle, which adds a small load (estimated at 0.1 to 0.3 mW per slice).
 
 Memory BIST runs March C- on all 64 macros at once at 850 MHz. The collar muxes sit inside the loops
 and are timed there. Through the TAP you can start BIST, read done and one pass or fail bit for each
@@ -504,6 +516,6 @@ RTL freeze
 The RTL has been frozen since commit 85b778b, the last change to ``rtl/``, which gave the reset
 synchronizer's scan bypass a gate of its own after the top's crossing check. Coverage (90% of lines
 and branches) runs in CI from commit b96b32b on. A later RTL change needs a reason from a
-sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The second
-review's case 4, the test points between the link macros' read data and read address, is such a
-change that is still open.
+sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The one such
+change so far is the second review's case 4, the test points around the link macros (commits
+8ad615d and e3848a6, recorded in ``runs/test_points.rst``).

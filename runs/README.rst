@@ -42,4 +42,8 @@ signoff-slice-4   281a8ea  qm_slice    sign-off       \+17.4    0         \+3.1 
 signoff-top-2     281a8ea  ashland_qm  sign-off       0         0         \+14.1  0         0    FAIL on seven stale rows     `First whole sign-off <first_signoff.rst>`_
 signoff-slice-5   6dafd0f  qm_slice    sign-off       \+17.4    0         \+3.1   0         0    SIGNOFF PASS                 `First whole sign-off <first_signoff.rst>`_
 signoff-top-3     6dafd0f  ashland_qm  sign-off       0         0         \+14.1  0         0    SIGNOFF OPEN, size and ir    `First whole sign-off <first_signoff.rst>`_
+top-cts-9         8ad615d  ashland_qm  clock tree     -46       -518      \+13    n/a       n/a  slew 367 ps at a spine port  `Closure <closure.rst>`_
+slice-route-5     507e173  qm_slice    routed repair  \+3.3     0         \+16.1  1 edge    0    52.6%, test points           `Test points <test_points.rst>`_
+top-final-9       e3848a6  ashland_qm  routed repair  0         0         \+13.5  2 edges   0    82.4%, port buffers kept     `Closure <closure.rst>`_
+signoff-slice-6   76c4682  qm_slice    sign-off       \+16.6    0         \+6.1   0         0    SIGNOFF PASS, test points    `Test points <test_points.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================
