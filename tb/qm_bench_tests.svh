@@ -892,7 +892,7 @@
   endtask
 
   // Fail a packet link, then link three packets behind the head that stayed and claim them back to back
-  task automatic refill_after_failed_link(int s, int port, int traffic_class);
+  task automatic refill_after_failed_link(int s, int port, int traffic_class, output int kept_head);
     logic [31:0] lost_before;
     logic [31:0] lost_after;
     qm_queue_model target_queue;
@@ -915,9 +915,11 @@
     u_scheduler.enabled[s] = 1'b1;
     wait_directed(s, "refill after a failed link");
     core_cycles(40);
-    if (target_queue.waiting[2].size() == 2)
+    kept_head = -1;
+    if (target_queue.waiting[2].size() == 2) begin
+      kept_head = target_queue.waiting[2][0].cells[0];
       board.mark_lost(target_queue.waiting[2][1]);
-    else
+    end else
       board.fail($sformatf("ecc: %0d packets of source 2 in the queue before the refill", target_queue.waiting[2].size()));
 
     // Link three more behind the head that stayed, then claim all four in a row
@@ -931,6 +933,67 @@
     reg_read(s, LOST_CELLS, lost_after);
     if (lost_after[31:16] != lost_before[31:16] + 16'd1)
       board.fail($sformatf("ecc: refill after a failed link counted %0d lost packets", lost_after[31:16] - lost_before[31:16]));
+  endtask
+
+  // Point another queue's link at the head that stayed, so that its second claim reads the link written there by the refill
+  task automatic read_link_of_kept_head(int s, int kept_head);
+    logic [31:0] value;
+    logic [29:0] mask;
+    int stand_in;
+    qm_plan third;
+    secded_result_t outcome;
+    scheduler_all(0);
+    u_scheduler.port_mask[s] = 8'h00;
+    $display("[%0d] ecc: slice %0d, a link aimed at cell %0d, the head kept after the failed link", board.cycle, s, kept_head);
+    if (kept_head < 0) begin
+      board.fail("ecc: no head was kept after the failed link");
+      return;
+    end
+
+    // Park two packets on port 1, and keep a pointer for the third
+    void'(plan_packet(4, s * PORTS_PER_SLICE + 1, 0, CELL_BYTES));
+    void'(plan_packet(4, s * PORTS_PER_SLICE + 1, 0, CELL_BYTES - 40));
+    wait_ingress_idle();
+    if (u_ingress.held[s].size() == 0) begin
+      board.fail($sformatf("ecc: the writer holds no pointer of slice %0d", s));
+      return;
+    end
+    stand_in = u_ingress.held[s][u_ingress.held[s].size() - 1];
+
+    // Turn the third packet's head into the kept head with a mask that is itself a codeword, so the link decodes cleanly
+    mask = packet_link_encode(0, 10'(stand_in ^ kept_head)) ^ packet_link_encode(0, 0);
+    outcome = packet_link_decode(packet_link_encode(14'(CELL_BYTES - 20), 10'(stand_in)) ^ mask);
+    if (outcome.corrected || outcome.uncorrectable || outcome.data[9:0] != 10'(kept_head))
+      board.fail($sformatf("ecc: mask %08h does not turn cell %0d into cell %0d", mask, stand_in, kept_head));
+    reg_write(s, ECC_INJECT_PKT, 32'(mask));
+    third = plan_packet(4, s * PORTS_PER_SLICE + 1, 0, CELL_BYTES - 20);
+    third.cells.push_back(stand_in);
+    void'(plan_packet(4, s * PORTS_PER_SLICE + 1, 0, CELL_BYTES - 60));
+    wait_ingress_idle();
+    reg_read(s, ECC_INJECT_PKT, value);
+    if (value[31])
+      board.fail("ecc: the aiming mask is still armed after the third packet");
+
+    // Claim two packets. The second claim reads the kept head's link, which the refill wrote, so nothing fails.
+    clear_slice_counters(s);
+    repeat (2)
+      push_request(s, 1, 0, 0);
+    u_scheduler.enabled[s] = 1'b1;
+    wait_directed(s, "link aimed at the kept head");
+    core_cycles(60);
+    expect_reg(s, ECC_PKT_CORR, 32'hFFFF, 0, "ecc: corrected links after the kept head's link was read");
+    expect_reg(s, ECC_PKT_UNCORR, 32'hFFFF, 0, "ecc: uncorrectable links after the kept head's link was read");
+    expect_reg(s, LOST_CELLS, 32'hFFFF_FFFF, 0, "ecc: lost packets after the kept head's link was read");
+    expect_reg(s, QUEUE_PACKETS + 8'(1 * CLASSES), 32'h7FF, 2, "ecc: packets behind the aimed link");
+
+    // Clear the queues that now share cells with a core reset
+    scheduler_all(0);
+    pulse_core_reset(16);
+    u_ingress.clear_plans();
+    check_back_in_service("ecc: core reset after the aimed link");
+    background_traffic(2);
+    drain("after the aimed link");
+    check_free_cells("ecc: after the aimed link");
   endtask
 
   // Hold the model's codes to the properties that the injections rely on
@@ -979,6 +1042,7 @@
   // SEC-DED injection through the ring
   task automatic test_ecc();
     logic [31:0] value;
+    int kept_head;
     core_cycles(64);
     u_ingress.running = 1;
 
@@ -999,7 +1063,7 @@
     inject_packet_link(30'h0800_0000, "packet link, one check bit");
     inject_packet_link(30'h0001_0001, "packet link, two data bits");
     sweep_link_under_claims();
-    refill_after_failed_link(3, 0, 0);
+    refill_after_failed_link(3, 0, 0, kept_head);
     expect_reg(6, STATUS, 32'hF, 32'h9, "ecc: slice status");
 
     // Write other registers, which leave LOST_CELLS alone, then clear it
@@ -1015,6 +1079,7 @@
     check_occupancy("ecc: charge of lost cells", 6 * PORTS_PER_SLICE + 6);
     check_occupancy("ecc: charge of lost packets", 6 * PORTS_PER_SLICE + 3);
     check_free_cells("ecc");
+    read_link_of_kept_head(3, kept_head);
   endtask
 
   // Read a TAP data register

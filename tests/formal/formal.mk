@@ -22,10 +22,14 @@ define hole_history_job
 	@cp $(FORMAL_DIR)/$(1)/original.sv $(FORMAL_DIR)/$(1)/mutant.sv $(FORMAL_DIR)/$(1)/$(1).sby $(FORMAL_DIR)/
 endef
 
+.PHONY: mutant-proof mutant-proof-bad
+mutant-proof: mutant-proof-hole-history mutant-proof-next-cell
+mutant-proof-bad: mutant-proof-hole-history-bad mutant-proof-next-cell-bad
+
 # The latency assertion is left out of both copies, because the miter's
 # inputs do not keep to the port rules that it relies on.
-.PHONY: mutant-proof mutant-proof-bad
-mutant-proof:
+.PHONY: mutant-proof-hole-history mutant-proof-hole-history-bad
+mutant-proof-hole-history:
 	$(call banner,hole history mutant,proof)
 	@rm -rf $(FORMAL_DIR)/hole_history $(FORMAL_DIR)/hole_history.*
 	$(call hole_history_job,hole_history,prove,16)
@@ -35,7 +39,7 @@ mutant-proof:
 
 # A reset of two cycles leaves the mutant's history uncleared, which the
 # bounded check must find.
-mutant-proof-bad:
+mutant-proof-hole-history-bad:
 	$(call banner,hole history mutant,on a reset too short)
 	@rm -rf $(FORMAL_DIR)/hole_history_short $(FORMAL_DIR)/hole_history_short.*
 	$(call hole_history_job,hole_history_short,bmc,2)
@@ -43,3 +47,54 @@ mutant-proof-bad:
 	  echo "== hole history mutant: passed with a reset of two cycles"; exit 1; fi
 	@grep -q 'DONE (FAIL' $(FORMAL_DIR)/hole_history_short.log || { echo "== hole history mutant: no FAIL in $(FORMAL_DIR)/hole_history_short.log"; exit 1; }
 	@echo "== hole history mutant: failed as expected with a reset of two cycles"
+
+# Mutant of the next-packet register: the pop term is dropped from the load
+# of a fetched next packet in one queue, so the register also loads in a pop.
+NEXT_CELL_RTL = rtl/qm_queue_state.sv
+NEXT_CELL_QUEUE = 11
+NEXT_CELL_FILES = $(abspath rtl/qm_pkg.sv rtl/qm_secded_pkt_dec.sv rtl/qm_secded_pkt_enc.sv tests/formal/next_cell_miter.sv)
+NEXT_CELL_ASSERTION_OFF = -e '/next_packet_known: assert/s/.*/      ;/'
+PROOF_TIME_LIMIT = 2700
+
+# $(1) run name, $(2) mode, $(3) depth, $(4) defines, $(5) sed edits of both copies
+define next_cell_job
+	@rm -rf $(FORMAL_DIR)/$(1) $(FORMAL_DIR)/$(1).*
+	@mkdir -p $(FORMAL_DIR)/$(1).src
+	@sed -e '' $(5) $(NEXT_CELL_RTL) > $(FORMAL_DIR)/$(1).src/original.sv
+	@sed -e 's/^module qm_queue_state$$/module qm_queue_state_mutant/' \
+	  -e 's/if (!pop_here\[q\] \(&& fetched_here\[q\] && !fetched_is_head_q\))/if (!((q == $(NEXT_CELL_QUEUE)) ? 1'"'"'b0 : pop_here[q]) \1)/' \
+	  $(5) $(NEXT_CELL_RTL) > $(FORMAL_DIR)/$(1).src/mutant.sv
+	@grep -q 'module qm_queue_state_mutant' $(FORMAL_DIR)/$(1).src/mutant.sv \
+	  && [ "$$(grep -c "(q == $(NEXT_CELL_QUEUE)) ? 1'b0 : pop_here\[q\]) && fetched_here" $(FORMAL_DIR)/$(1).src/mutant.sv)" = 1 ] \
+	  || { echo "== $(1): the mutation does not apply to $(NEXT_CELL_RTL)"; exit 1; }
+	@printf '%s\n' '[options]' 'mode $(2)' 'depth $(3)' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	  'read_slang -D FORMAL -D MUTANT_QUEUE=$(NEXT_CELL_QUEUE) $(4) --top next_cell_miter $(notdir $(NEXT_CELL_FILES)) original.sv mutant.sv' \
+	  'prep -top next_cell_miter' 'memory_map' 'opt -fast' '' '[files]' $(NEXT_CELL_FILES) original.sv mutant.sv \
+	  > $(FORMAL_DIR)/$(1).src/$(1).sby
+endef
+
+# Both copies keep the RTL's own next-packet assertion, which the proof
+# needs and proves with the rest.
+.PHONY: mutant-proof-next-cell mutant-proof-next-cell-bad
+mutant-proof-next-cell:
+	$(call banner,next cell mutant,proof)
+	$(call next_cell_job,next_cell,prove,4,,)
+	@cd $(FORMAL_DIR)/next_cell.src && timeout $(PROOF_TIME_LIMIT) sby -f -d ../next_cell next_cell.sby > ../next_cell.log 2>&1 \
+	  || { tail -5 $(FORMAL_DIR)/next_cell.log; echo "== next cell mutant: proof FAILED or timed out"; exit 1; }
+	@grep -q 'DONE (PASS' $(FORMAL_DIR)/next_cell.log || { echo "== next cell mutant: no PASS in $(FORMAL_DIR)/next_cell.log"; exit 1; }
+	@echo "== next cell mutant: equal to the RTL on every output, proved by induction"
+
+# Without the reset at power-up the count and next flags can start apart,
+# and the mutant then reads another packet link. The RTL's next-packet
+# assertion and the strengthening would fail first, so both are left out.
+mutant-proof-next-cell-bad:
+	$(call banner,next cell mutant,without a reset)
+	$(call next_cell_job,next_cell_unreset,bmc,16,-D NO_RESET=1 -D OUTPUTS_ONLY,$(NEXT_CELL_ASSERTION_OFF))
+	@! grep -q 'next_packet_known' $(FORMAL_DIR)/next_cell_unreset.src/original.sv \
+	  || { echo "== next cell mutant: the next-packet assertion is still in the copy"; exit 1; }
+	@if (cd $(FORMAL_DIR)/next_cell_unreset.src && timeout $(PROOF_TIME_LIMIT) sby -f -d ../next_cell_unreset next_cell_unreset.sby \
+	  > ../next_cell_unreset.log 2>&1); then echo "== next cell mutant: passed without a reset"; exit 1; fi
+	@grep -q 'DONE (FAIL' $(FORMAL_DIR)/next_cell_unreset.log || { echo "== next cell mutant: no FAIL in $(FORMAL_DIR)/next_cell_unreset.log"; exit 1; }
+	@grep -q 'failed assertion next_cell_miter.same_' $(FORMAL_DIR)/next_cell_unreset.log \
+	  || { echo "== next cell mutant: the failure is not at an output"; exit 1; }
+	@echo "== next cell mutant: failed as expected at an output without a reset"
