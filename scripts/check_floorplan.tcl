@@ -13,14 +13,14 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
 # Read the listed misses
-# A row LEVEL:floorplan:ITEM in the pending list keeps that item's miss from
+# A row floorplan:LEVEL:ITEM in the pending list keeps that item's miss from
 # failing the check. The miss is still printed, and a row whose item passes
 # fails the check, so that no row outlives its miss.
 set listed_misses {}
 if {[info exists ::env(PENDING)] && [file exists $::env(PENDING)]} {
   set stream [open $::env(PENDING)]
   foreach line [split [read $stream] \n] {
-    if {[regexp "^$level:floorplan:(\\S+)" $line -> name]} {
+    if {[regexp "^floorplan:$level:(\\S+)" $line -> name]} {
       dict set listed_misses $name 0
     }
   }
@@ -518,7 +518,7 @@ if {![file exists $::env(CHAINS)]} {
 # Report the verdict
 dict for {name missed} $listed_misses {
   if {!$missed} {
-    puts "$level: pending row $level:floorplan:$name has no miss"
+    puts "$level: pending row floorplan:$level:$name has no miss"
     incr failures
   }
 }
