@@ -170,7 +170,7 @@ check-floorplan: qm_slice-check
 # check runs, and the target fails at the end if any of them failed.
 # Coverage joins the checks from RTL freeze on.
 CI_CHECKS = lock,design,bench,mutants,coverage
-CI_TARGETS = ci-flow equivalence early check-floorplan
+CI_TARGETS = unit ci-flow equivalence early check-floorplan
 CI_JOBS = $(addprefix ci-signoff-,$(LEVELS)) ci-targets
 .PHONY: ci ci-targets $(addprefix ci-signoff-,$(LEVELS))
 ci:
@@ -220,3 +220,4 @@ include flow/views.mk
 
 include tests/gate/gate.mk
 include tests/formal/formal.mk
+include tests/unit/unit.mk

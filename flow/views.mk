@@ -52,8 +52,16 @@ build/$(1)/views/SHA256SUMS: $$($(1)_HANDOFF)
 	@echo "$(1): $$(words $$^) views in $$(@D)"
 endef
 
-# The slice hands its abstract on as well.
-qm_slice_OWN_VIEWS = $(SLICE_VIEWS)
+# Chain definitions of the final netlists
+build/chains/qm_slice.chains: build/qm_slice/final/qm_slice.v build/qm_slice/place/qm_slice.chains
+	@$(MAKE) --no-print-directory chains-qm_slice
+build/chains/ashland_qm.chains: build/ashland_qm/final/ashland_qm.v build/ashland_qm/place/ashland_qm.chains build/chains/qm_slice.chains
+	@$(MAKE) --no-print-directory chains-ashland_qm
+
+# The slice hands its abstract on as well. The top's chain definition is
+# the whole block's, as the tester sees it.
+qm_slice_OWN_VIEWS = $(SLICE_VIEWS) build/chains/qm_slice.chains
+ashland_qm_OWN_VIEWS = build/chains/ashland_qm.chains
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
 # Bump feed points of the top

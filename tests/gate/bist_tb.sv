@@ -39,6 +39,31 @@ module bist_tb;
 
   int errors = 0;
 
+  // Dump the activity of the March C- run
+  // The window opens at the slices' start pulse and closes once every slice
+  // is done, so that the TAP reads around it do not dilute the rates. The
+  // power analysis reads the file up to the closing time. Only the nets of
+  // the top and of each slice are dumped, because the cells' insides slow
+  // the run about fifty times and the analysis takes each pin from its net.
+  string activity_file;
+  realtime window_start;
+  initial begin
+    if ($value$plusargs("activity=%s", activity_file)) begin
+      @(posedge dut.u_slice0.bist_start);
+      window_start = $realtime;
+      $dumpfile(activity_file);
+      $dumpvars(1, dut);
+      $dumpvars(1, dut.u_slice0, dut.u_slice1, dut.u_slice2, dut.u_slice3, dut.u_slice4, dut.u_slice5, dut.u_slice6,
+                dut.u_slice7);
+      wait (dut.u_slice0.bist_done && dut.u_slice1.bist_done && dut.u_slice2.bist_done && dut.u_slice3.bist_done &&
+            dut.u_slice4.bist_done && dut.u_slice5.bist_done && dut.u_slice6.bist_done && dut.u_slice7.bist_done);
+      @(posedge core_clk);
+      $dumpflush;
+      $display("ashland_qm: bist: activity of %0.1f ns to %0.1f ns in %s", window_start, $realtime, activity_file);
+      $dumpoff;
+    end
+  end
+
   // Count and show one fault
   task automatic fail(string message);
     errors++;

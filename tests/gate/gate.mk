@@ -16,8 +16,16 @@ GATE_NETLISTS_qm_slice = $(GATE_NETLIST_qm_slice)
 GATE_NETLISTS_ashland_qm = $(GATE_NETLIST_qm_slice) $(GATE_NETLIST_ashland_qm)
 GATE_CHAINS_qm_slice ?= build/qm_slice/place/qm_slice.chains
 GATE_CHAINS_ashland_qm ?= build/ashland_qm/place/ashland_qm.chains
-GATE_BLOCK_CHAINS_qm_slice =
-GATE_BLOCK_CHAINS_ashland_qm = $(foreach slice,0 1 2 3 4 5 6 7,--block u_slice$(slice)=$(GATE_CHAINS_qm_slice))
+
+# chain definitions, written by make chains
+# The top's definition takes in the slice's for each slice segment.
+CHAINS_DIR ?= build/chains
+GATE_DEFINITION_qm_slice ?= $(CHAINS_DIR)/qm_slice.chains
+GATE_DEFINITION_ashland_qm ?= $(CHAINS_DIR)/ashland_qm.chains
+GATE_BLOCK_DEFINITIONS_qm_slice =
+GATE_BLOCK_DEFINITIONS_ashland_qm = $(GATE_DEFINITION_qm_slice)
+GATE_BLOCKS_qm_slice =
+GATE_BLOCKS_ashland_qm = $(foreach slice,0 1 2 3 4 5 6 7,--block u_slice$(slice)=$(GATE_DEFINITION_qm_slice))
 GATE_DEFINES_qm_slice =
 GATE_DEFINES_ashland_qm = TOP_LEVEL
 
@@ -61,6 +69,21 @@ done; \
 if [ -n "$$failed" ]; then echo "== $(2) failed:$$failed"; exit 1; fi
 endef
 
+# Chain definition of each level
+# Each definition is checked against its netlist as it is written, and the
+# simulations refuse one made from other files than those in place.
+CHAINS_TARGETS = $(addprefix chains-,$(GATE_LEVELS))
+.PHONY: chains $(CHAINS_TARGETS)
+chains:
+	@$(call each_target,$(CHAINS_TARGETS),chain definitions)
+$(CHAINS_TARGETS): chains-%:
+	$(call banner,$*,chain definition)
+	@$(call require,$(GATE_NETLIST_$*) $(GATE_CHAINS_$*) $(GATE_BLOCK_DEFINITIONS_$*),$* chain definition)
+	@$(call newer,$(GATE_NETLIST_$*),$(GATE_CHAINS_$*),$* chain definition)
+	@python3 scripts/chain_definitions.py --level $* --chains $(GATE_CHAINS_$*) --netlist $(GATE_NETLIST_$*) \
+	  --count $(SCAN_CHAINS_$*) $(GATE_BLOCKS_$*) --out $(GATE_DEFINITION_$*)
+	$(call banner,$*,chain definition written)
+
 # scan shift through every chain
 SCAN_SHIFT_TARGETS = $(addprefix scan-shift-,$(GATE_LEVELS))
 .PHONY: scan-shift $(SCAN_SHIFT_TARGETS)
@@ -68,26 +91,68 @@ scan-shift:
 	@$(call each_target,$(SCAN_SHIFT_TARGETS),scan shift)
 $(SCAN_SHIFT_TARGETS): scan-shift-%:
 	$(call banner,$*,scan shift)
-	@$(call require,$(GATE_NETLISTS_$*) $(GATE_CHAINS_$*) $(GATE_CHAINS_qm_slice),$* scan shift)
-	@$(call newer,$(GATE_NETLIST_qm_slice),$(GATE_CHAINS_qm_slice),$* scan shift)
-	@$(call newer,$(GATE_NETLIST_$*),$(GATE_CHAINS_$*),$* scan shift)
+	@$(call require,$(GATE_NETLISTS_$*) $(GATE_DEFINITION_$*),$* scan shift)
 	@$(call gate_files,$(GATE_DIR)/$@,$(GATE_NETLISTS_$*),tests/gate/scan_shift_tb.sv)
-	@python3 tests/gate/chain_lengths.py --chains $(GATE_CHAINS_$*) --count $(SCAN_CHAINS_$*) \
-	  $(GATE_BLOCK_CHAINS_$*) $(addprefix --netlist ,$(GATE_NETLISTS_$*)) --out $(GATE_DIR)/$@/chains.svh
+	@python3 tests/gate/chain_include.py --definition $(GATE_DEFINITION_$*) --count $(SCAN_CHAINS_$*) \
+	  --out $(GATE_DIR)/$@/chains.svh
 	@$(call gate_simulate,$*,$(GATE_DIR)/$@/files.f,scan_shift_tb,$(GATE_DIR)/$@ tests/gate,$(GATE_DEFINES_$*),$(GATE_DIR)/$@/simulation.log)
 	@$(call passed,$*: scan shift passed,$(GATE_DIR)/$@/simulation.log)
 	$(call banner,$*,scan shift passed)
 
 # BIST of all macros through the TAP
+# The run also dumps the activity of the March C- run for the IR drop check.
 BIST_DEFINES ?=
+BIST_ACTIVITY = $(GATE_DIR)/bist-netlist/march.vcd
 .PHONY: bist-netlist
 bist-netlist:
 	$(call banner,ashland_qm,netlist BIST)
 	@$(call require,$(GATE_NETLISTS_ashland_qm),ashland_qm netlist BIST)
 	@$(call gate_files,$(GATE_DIR)/$@,$(GATE_NETLISTS_ashland_qm),tb/qm_tap_driver.sv tests/gate/bist_tb.sv)
-	@$(call gate_simulate,ashland_qm,$(GATE_DIR)/$@/files.f,bist_tb,tests/gate,$(BIST_DEFINES),$(GATE_DIR)/$@/simulation.log)
+	@$(call run_simulation,ashland_qm,$(GATE_DIR)/$@/files.f,bist_tb,tests/gate,$(BIST_DEFINES),$(GATE_DIR)/$@/simulation.log,$(GATE_SIM_FLAGS) +activity=$(abspath $(BIST_ACTIVITY)))
 	@$(call passed,ashland_qm: bist passed on all 64 macros,$(GATE_DIR)/$@/simulation.log)
+	@$(call require,$(BIST_ACTIVITY),ashland_qm netlist BIST activity)
 	$(call banner,ashland_qm,netlist BIST passed)
+
+# Scan capture through the link loops of the slice
+# The fault-free netlist must capture what the loops' reference gives, and
+# its unload is kept. Each netlist copy with a planted stuck-at fault must
+# then unload something else in the pattern that targets the fault.
+CAPTURE_DIR = $(GATE_DIR)/scan-capture
+CAPTURE_UNLOAD ?= $(CAPTURE_DIR)/fault-free/unload.txt
+CAPTURE_FAULTS = lane_select packet_corrected_bit walk_grant
+CAPTURE_FAULT_lane_select = --loop walk --register 'u_walk_path.sent_cell_q[0]'
+CAPTURE_FAULT_packet_corrected_bit = --loop packet --corrected-bit 5
+CAPTURE_FAULT_walk_grant = --loop walk --register 'u_walk_arbiter.grant_q[5]'
+CAPTURE_VALUE_lane_select ?= 0
+CAPTURE_VALUE_packet_corrected_bit ?= 1
+CAPTURE_VALUE_walk_grant ?= 0
+CAPTURE_TARGETS = scan-capture-fault-free $(addprefix scan-capture-,$(CAPTURE_FAULTS))
+.PHONY: scan-capture $(CAPTURE_TARGETS)
+scan-capture:
+	@$(call each_target,$(CAPTURE_TARGETS),scan capture)
+scan-capture-fault-free:
+	$(call banner,qm_slice,scan capture)
+	@$(call require,$(GATE_NETLIST_qm_slice) $(GATE_DEFINITION_qm_slice),qm_slice scan capture)
+	@$(call gate_files,$(CAPTURE_DIR)/fault-free,$(GATE_NETLIST_qm_slice),tests/gate/scan_capture_tb.sv)
+	@python3 tests/gate/chain_include.py --definition $(GATE_DEFINITION_qm_slice) --count $(SCAN_CHAINS_qm_slice) \
+	  --out $(CAPTURE_DIR)/fault-free/chains.svh
+	@echo +unload_out=$(abspath $(CAPTURE_DIR)/fault-free/unload.txt) >> $(CAPTURE_DIR)/fault-free/files.f
+	@$(call gate_simulate,qm_slice,$(CAPTURE_DIR)/fault-free/files.f,scan_capture_tb,$(CAPTURE_DIR)/fault-free tests/gate,,$(CAPTURE_DIR)/fault-free/simulation.log)
+	@$(call passed,qm_slice: scan capture passed,$(CAPTURE_DIR)/fault-free/simulation.log)
+	$(call banner,qm_slice,scan capture passed)
+$(addprefix scan-capture-,$(CAPTURE_FAULTS)): scan-capture-%:
+	$(call banner,qm_slice,scan capture with fault $*)
+	@$(call require,$(GATE_NETLIST_qm_slice) $(GATE_DEFINITION_qm_slice) $(CAPTURE_UNLOAD),qm_slice scan capture with fault $*)
+	@mkdir -p $(CAPTURE_DIR)/faults
+	@python3 tests/gate/stuck_at.py $(addprefix --liberty ,$(CELL_LIBS)) $(CAPTURE_FAULT_$*) --value $(CAPTURE_VALUE_$*) \
+	  $(GATE_NETLIST_qm_slice) $(CAPTURE_DIR)/faults/$*.v | tee $(CAPTURE_DIR)/faults/$*.log | grep -v ' tied to '
+	@$(call gate_files,$(CAPTURE_DIR)/$*,$(CAPTURE_DIR)/faults/$*.v,tests/gate/scan_capture_tb.sv)
+	@python3 tests/gate/chain_include.py --definition $(GATE_DEFINITION_qm_slice) --count $(SCAN_CHAINS_qm_slice) \
+	  --out $(CAPTURE_DIR)/$*/chains.svh
+	@printf '%s\n' +unload_reference=$(abspath $(CAPTURE_UNLOAD)) +fault=$* >> $(CAPTURE_DIR)/$*/files.f
+	@$(call gate_simulate,qm_slice,$(CAPTURE_DIR)/$*/files.f,scan_capture_tb,$(CAPTURE_DIR)/$* tests/gate,,$(CAPTURE_DIR)/$*/simulation.log)
+	@$(call passed,qm_slice: fault $* changes,$(CAPTURE_DIR)/$*/simulation.log)
+	$(call banner,qm_slice,scan capture with fault $* passed)
 
 # control outputs after reset, on each netlist and on the RTL
 RESET_NETLIST_TARGETS = $(addprefix reset-unknowns-,$(GATE_LEVELS))
@@ -111,7 +176,7 @@ $(RESET_RTL_TARGETS): reset-unknowns-rtl-%:
 	$(call banner,$*,reset unknowns on the RTL passed)
 
 # project scripts of the sign-off run
-SIGNOFF_SCRIPTS += scan-shift bist-netlist reset-unknowns
+SIGNOFF_SCRIPTS += chains scan-shift bist-netlist reset-unknowns scan-capture
 
 # Checks on bad inputs
 # Each check runs on an input with one planted fault and must fail with a
@@ -138,6 +203,10 @@ gate-bad-inputs:
 	  $(GATE_NETLIST_$(level)) $(BAD_DIR)/$(level)_chain_cut.v;)
 	@$(call expect_failure,scan-shift-qm_slice GATE_DIR=$(BAD_DIR) GATE_NETLIST_qm_slice=$(BAD_DIR)/qm_slice_chain_cut.v,qm_slice: scan shift FAILED on 1 of 8 chains,$(BAD_DIR)/scan_shift_qm_slice.log)
 	@$(call expect_failure,scan-shift-ashland_qm GATE_DIR=$(BAD_DIR) GATE_NETLIST_ashland_qm=$(BAD_DIR)/ashland_qm_chain_cut.v,ashland_qm: scan shift FAILED on 1 of 64 chains,$(BAD_DIR)/scan_shift_ashland_qm.log)
+	@python3 tests/gate/bad_definition.py --swap 2 100 101 $(GATE_DEFINITION_qm_slice) $(BAD_DIR)/qm_slice_swapped.chains
+	@$(call expect_failure,scan-shift-qm_slice GATE_DIR=$(BAD_DIR) GATE_DEFINITION_qm_slice=$(BAD_DIR)/qm_slice_swapped.chains,qm_slice: chain 2 position 100 holds,$(BAD_DIR)/scan_shift_swapped.log)
+	@python3 tests/gate/bad_definition.py --drop-last 5 $(GATE_DEFINITION_qm_slice) $(BAD_DIR)/qm_slice_short.chains
+	@$(call expect_failure,scan-shift-qm_slice GATE_DIR=$(BAD_DIR) GATE_DEFINITION_qm_slice=$(BAD_DIR)/qm_slice_short.chains,qm_slice: chain 5 of ,$(BAD_DIR)/scan_shift_short.log)
 	@$(call expect_failure,bist-netlist GATE_DIR=$(BAD_DIR) BIST_DEFINES=PLANT_STUCK_WORD=37,first failing word 37,$(BAD_DIR)/bist_netlist.log)
 	@$(foreach level,$(GATE_LEVELS),python3 tests/gate/bad_netlist.py --unknown-output '$(BAD_OUTPUT_$(level))' \
 	  $(GATE_NETLIST_$(level)) $(BAD_DIR)/$(level)_unknown_output.v;)
@@ -146,4 +215,10 @@ gate-bad-inputs:
 	@sed "s/out_valid_q <= '0;/out_valid_q <= 'x;/" $(BAD_RTL_FILE) > $(BAD_DIR)/$(notdir $(BAD_RTL_FILE))
 	@grep -q "out_valid_q <= 'x;" $(BAD_DIR)/$(notdir $(BAD_RTL_FILE)) || { echo "== no reset of out_valid_q in $(BAD_RTL_FILE)"; exit 1; }
 	@$(call expect_failure,reset-unknowns-rtl-ashland_qm GATE_DIR=$(BAD_DIR) GATE_RTL_FILES="$(filter-out $(BAD_RTL_FILE),$(RTL_FILES)) $(BAD_DIR)/$(notdir $(BAD_RTL_FILE))",ashland_qm: deq_valid[0] unknown,$(BAD_DIR)/reset_unknowns_rtl_ashland_qm.log)
+	@python3 tests/gate/stuck_at.py $(addprefix --liberty ,$(CELL_LIBS)) $(CAPTURE_FAULT_walk_grant) --value 0 \
+	  $(GATE_NETLIST_qm_slice) $(BAD_DIR)/qm_slice_walk_grant.v > $(BAD_DIR)/stuck_at.log
+	@$(call expect_failure,scan-capture-fault-free GATE_DIR=$(BAD_DIR) GATE_NETLIST_qm_slice=$(BAD_DIR)/qm_slice_walk_grant.v,qm_slice: pattern walk_granted: u_ram_walk0 observes,$(BAD_DIR)/scan_capture_fault_free.log)
+	@$(MAKE) --no-print-directory scan-capture-fault-free GATE_DIR=$(BAD_DIR) > $(BAD_DIR)/scan_capture_reference.log 2>&1 \
+	  || { echo "== the fault-free scan capture failed, see $(BAD_DIR)/scan_capture_reference.log"; exit 1; }
+	@$(call expect_failure,scan-capture-lane_select GATE_DIR=$(BAD_DIR) CAPTURE_VALUE_lane_select=1,fault lane_select left the unload of its pattern walk_chained unchanged,$(BAD_DIR)/scan_capture_lane_select.log)
 	$(call banner,gate checks,failed on every bad input)

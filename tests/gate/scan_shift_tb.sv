@@ -43,7 +43,26 @@ module scan_shift_tb;
   bit pattern [CHAINS][CYCLES];
   int compared [CHAINS];
   int mismatches [CHAINS];
+  int element_mismatches [ELEMENTS];
+  int wrong_elements [CHAINS];
   int reported = 0;
+
+  // Compare every element with the chain definition
+  // An element holds the bit shifted in its number of shift cycles ago,
+  // complemented where the definition marks it inverted.
+  task automatic check_elements(int s);
+    logic value [ELEMENTS];
+    read_elements(value);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      automatic int c = ELEMENT_CHAIN[e];
+      automatic logic expected = pattern[c][s - ELEMENT_CYCLES[e]] ^ ELEMENT_INVERTED[e];
+      if (value[e] !== expected) begin
+        if (element_mismatches[e]++ == 0 && reported++ < REPORT_LIMIT)
+          $display("%s: chain %0d position %0d holds %b in shift cycle %0d, where the chain definition expects %b from %s",
+                   LEVEL, c, ELEMENT_POSITION[e], value[e], s, expected, ELEMENT_NAME[e]);
+      end
+    end
+  endtask
 
   initial begin
     int failed_chains;
@@ -67,17 +86,19 @@ module scan_shift_tb;
              shortest_chain(), longest_chain());
 
     // Shift and compare each chain once it is full
-    // Each flop stores the complement of its scan input, so a chain of an
-    // odd number of flops delivers its input inverted. A falling-edge flop
-    // behind a rising-edge one adds no shift cycle.
+    // Each flop stores its scan input and drives the complement, so a chain
+    // of an odd number of flops delivers its input inverted. A falling-edge
+    // flop behind a rising-edge one adds no shift cycle.
     for (int s = 0; s < CYCLES; s++) begin
       foreach (scan_in[c])
         scan_in[c] = pattern[c][s];
       #(PERIOD * 2 / 5);
+      if (s >= longest_chain())
+        check_elements(s);
       foreach (CHAIN_CYCLES[c]) begin
         automatic int length = CHAIN_CYCLES[c];
         if (s >= length && s < length + COMPARED_BITS) begin
-          automatic logic expected = pattern[c][s - length] ^ 1'(CHAIN_FLOPS[c] % 2);
+          automatic logic expected = pattern[c][s - length] ^ CHAIN_INVERTED[c];
           compared[c]++;
           if (scan_out[c] !== expected) begin
             mismatches[c]++;
@@ -94,17 +115,21 @@ module scan_shift_tb;
     end
 
     // Report each failing chain
+    foreach (element_mismatches[e])
+      if (element_mismatches[e] != 0)
+        wrong_elements[ELEMENT_CHAIN[e]]++;
     failed_chains = 0;
     foreach (CHAIN_FLOPS[c]) begin
-      if (mismatches[c] != 0 || compared[c] != COMPARED_BITS) begin
+      if (mismatches[c] != 0 || compared[c] != COMPARED_BITS || wrong_elements[c] != 0) begin
         failed_chains++;
-        $display("%s: chain %0d of %0d flops: %0d of %0d bits wrong", LEVEL, c, CHAIN_FLOPS[c],
-                 mismatches[c], compared[c]);
+        $display("%s: chain %0d of %0d flops: %0d of %0d bits wrong at scan_out, %0d elements disagree with the chain definition",
+                 LEVEL, c, CHAIN_FLOPS[c], mismatches[c], compared[c], wrong_elements[c]);
       end
     end
     if (failed_chains != 0)
       $fatal(1, "%s: scan shift FAILED on %0d of %0d chains", LEVEL, failed_chains, CHAINS);
-    $display("%s: scan shift passed on %0d chains, %0d bits compared on each", LEVEL, CHAINS, COMPARED_BITS);
+    $display("%s: scan shift passed on %0d chains, %0d bits compared on each, %0d elements matched the chain definition in each of %0d cycles",
+             LEVEL, CHAINS, COMPARED_BITS, ELEMENTS, CYCLES - longest_chain());
     $finish;
   end
 

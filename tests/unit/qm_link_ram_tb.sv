@@ -2,12 +2,14 @@
 module qm_link_ram_tb;
 
   localparam int RANDOM_CYCLES = 4000;
+  localparam int SCAN_CYCLES = 1000;
   localparam int BIST_CYCLES = 770;
   localparam int BIST_TIMEOUT = 2000;
   localparam int REPORT_LIMIT = 20;
 
   logic        clk;
   logic        rst_n = 1'b0;
+  logic        scan_mode = 1'b0;
 
   logic        ren = 1'b0;
   logic [6:0]  raddr = 7'd0;
@@ -51,6 +53,11 @@ module qm_link_ram_tb;
   int          defect_value = 0;
   bit          defect_pair_active = 1'b0;
 
+  bit          scan_check_active = 1'b0;
+  logic [15:0] test_model;
+  int          test_known = 0;
+  int          scan_reads_checked = 0;
+
   int passed = 0;
   int failed = 0;
 
@@ -84,7 +91,7 @@ module qm_link_ram_tb;
   qm_link_ram dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .ren            (ren),
     .raddr          (raddr),
     .rdata          (rdata),
@@ -116,6 +123,30 @@ module qm_link_ram_tb;
     end
   end
 
+  // Track the test register from the collar outputs
+  // The register shifts in the collar's read enable and address at every
+  // rising edge, so in scan mode lane k of the read data must be its last
+  // value rotated left by 4k bits, whichever leg the collar selects.
+  always @(posedge clk) begin
+    if (scan_check_active) begin
+      test_model <= {test_model[7:0], bist_mode ? collar_ren : ren, bist_mode ? collar_addr : raddr};
+      test_known <= test_known + 1;
+    end else begin
+      test_known <= 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (scan_check_active && scan_mode && test_known >= 2) begin
+      logic [63:0] expected;
+      for (int k = 0; k < 4; k++)
+        expected[16 * k +: 16] = (test_model << (4 * k)) | (test_model >> ((16 - 4 * k) % 16));
+      record(rdata === expected, $sformatf("scan mode: rdata %016h, expected %016h from test register %04h",
+                                           rdata, expected, test_model));
+      scan_reads_checked++;
+    end
+  end
+
   // count one check
   task automatic record(input bit good, input string what);
     if (good) begin
@@ -135,13 +166,15 @@ module qm_link_ram_tb;
   endtask
 
   // check last cycle's read, then present this cycle's access
+  // Outside scan mode the read data is the macro's.
   task automatic access(input logic read, input logic [6:0] read_address, input logic write,
                         input logic [6:0] write_address, input logic [63:0] data,
-                        input logic [63:0] mask);
-    if (rdata_known) begin
+                        input logic [63:0] mask, input logic scan = 1'b0);
+    if (rdata_known && !scan_mode) begin
       record(rdata === expected_rdata,
              $sformatf("rdata %016h, expected %016h", rdata, expected_rdata));
     end
+    scan_mode = scan;
     ren = read;
     raddr = read_address;
     wen = write;
@@ -172,7 +205,8 @@ module qm_link_ram_tb;
   endfunction
 
   // start BIST and wait for done
-  task automatic run_bist(input bit expect_fail, input int expect_address, input string label);
+  task automatic run_bist(input bit expect_fail, input int expect_address, input string label,
+                          input bit scan_toggle = 1'b0);
     int cycles;
     bist_mode = 1'b1;
     bist_start = 1'b1;
@@ -187,19 +221,25 @@ module qm_link_ram_tb;
       waddr = 7'($urandom());
       wdata = random_word();
       wmask = random_word();
+      if (scan_toggle) begin
+        scan_mode = 1'($urandom());
+      end
       next_cycle();
       cycles++;
     end
     ren = 1'b0;
     wen = 1'b0;
+    scan_mode = 1'b0;
     $display("%s: done after %0d cycles, fail %b, first failing address %0d",
              label, cycles, bist_fail, bist_fail_addr);
     record(cycles == BIST_CYCLES, $sformatf("%s: took %0d cycles, expected %0d", label, cycles,
                                             BIST_CYCLES));
     record(bist_fail === expect_fail, $sformatf("%s: fail flag %b", label, bist_fail));
-    record(bist_fail_addr === 7'(expect_address),
-           $sformatf("%s: first failing address %0d, expected %0d", label, bist_fail_addr,
-                     expect_address));
+    if (expect_address >= 0) begin
+      record(bist_fail_addr === 7'(expect_address),
+             $sformatf("%s: first failing address %0d, expected %0d", label, bist_fail_addr,
+                       expect_address));
+    end
 
     // hold the result while idle
     repeat (5) next_cycle();
@@ -274,11 +314,31 @@ module qm_link_ram_tb;
       end
     end
     idle();
+
+    // Scan mode takes the read data from the test register, and the macro's
+    // own data returns as soon as scan mode ends.
+    $display("scan mode: %0d random cycles, in scan mode two cycles in three", SCAN_CYCLES);
+    scan_check_active = 1'b1;
+    for (int n = 0; n < SCAN_CYCLES; n++) begin
+      access(1'($urandom()), 7'($urandom()), 1'($urandom()), 7'($urandom()), random_word(),
+             random_word(), ($urandom() % 3) != 0);
+    end
     idle();
+    idle();
+    $display("  %0d reads in scan mode checked against the test register", scan_reads_checked);
+    record(scan_reads_checked > SCAN_CYCLES / 2, "scan mode: too few reads checked");
     rdata_known = 1'b0;
 
     // good macro
     run_bist(1'b0, 0, "BIST on a good macro");
+
+    // The comparator takes the read data after the scan-mode leg, so BIST
+    // fails while scan mode hands it the test register.
+    scan_reads_checked = 0;
+    run_bist(1'b1, -1, "BIST with scan mode toggling", 1'b1);
+    $display("  %0d reads in scan mode checked against the test register during BIST", scan_reads_checked);
+    record(scan_reads_checked > BIST_CYCLES / 4, "scan mode: too few reads checked during BIST");
+    scan_check_active = 1'b0;
 
     // planted stuck bit
     defect_active = 1'b1;
