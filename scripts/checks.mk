@@ -55,28 +55,74 @@ flat-timing: $(FLAT_INPUTS)
 
 SIGNOFF_SCRIPTS += flat-timing
 
-# Static drop at the BIST load
-# The slice runs first, because the top charges each slice with the load
-# that the slice's own run found. The slice is fed where the top's M7
-# straps cross its M6 pins, and the top at its bump feed points.
+# Static drop at the larger of the BIST and workload loads
+# Both levels take the activity of the netlist BIST simulation, the top from
+# the whole design and the slice from one copy, and the workload's load from
+# the level's sign-off report. The top charges each slice with the BIST load
+# that a run of the slice's load alone found, so that it runs even while the
+# slice's own check fails. The slice is fed where the top's M7 straps cross
+# its M6 pins, and the top at its bump feed points.
 IR_DIR = $(CHECKS_DIR)/ir_drop_bist
+IR_LOAD_DIR = $(IR_DIR)/load
 IR_MACRO_MW = 4.0
-IR_ENV = STAGE=ir_drop OUT_DIR=$(abspath $(IR_DIR)) CELL_LIBS="$(CELL_LIBS_typical)" MACRO_MW=$(IR_MACRO_MW) MACRO_COUNT=8
-IR_ENV_qm_slice = SOURCES=pins FEED_PITCH=$(M7_STRAP_PITCH) FEED_WIDTH=$(M7_STRAP_WIDTH) BLOCK_POWER=
-IR_ENV_ashland_qm = SOURCES=$(abspath $(IR_DIR)/ashland_qm.bumps.toml) FEED_WIDTH=$(MESH_STRAP_WIDTH) \
-  BLOCK_POWER=$(abspath $(IR_DIR)/qm_slice.power) BLOCK_LIBS="$(abspath build/qm_slice/abstract/qm_slice_typical.lib)"
+IR_SIGNOFF_DIR = build/signoff
+IR_ENV = STAGE=ir_drop CELL_LIBS="$(CELL_LIBS_typical)" MACRO_MW=$(IR_MACRO_MW) MACRO_COUNT=8 \
+  ACTIVITY=$(abspath $(BIST_ACTIVITY)) UNANNOTATED_MAX=0 LOAD_FACTOR=1
+IR_ENV_qm_slice = ACTIVITY_SCOPE=bist_tb/dut/u_slice0 BLOCK_POWER= BLOCK_COUNT=0 MAP_BIN=0.54 \
+  SOURCES=pins FEED_PITCH=$(M7_STRAP_PITCH) FEED_WIDTH=$(M7_STRAP_WIDTH)
+IR_ENV_ashland_qm = ACTIVITY_SCOPE=bist_tb/dut BLOCK_POWER=$(abspath $(IR_LOAD_DIR)/qm_slice.power) BLOCK_COUNT=8 MAP_BIN= \
+  SOURCES=$(abspath $(IR_DIR)/ashland_qm.bumps.toml) FEED_WIDTH=$(MESH_STRAP_WIDTH) \
+  BLOCK_LIBS="$(abspath $(subst _slow.lib,_typical.lib,$(filter %.lib,$(ashland_qm_VIEWS))))"
+# $(1) level, $(2) output folder
+ir_settings = $($(1)_ENV) $(IR_ENV) $(IR_ENV_$(1)) LEVEL=$(1) OUT_DIR=$(abspath $(2)) \
+  DEF=$(abspath $(call routed,$(1),def)) SPEF=$(abspath $(call routed,$(1),spef)) SDC=$(abspath constraints/$(1).bist.sdc) \
+  LIMITS=$(abspath signoff/$(1).limits.toml) WORKLOAD_REPORT=$(abspath $(IR_SIGNOFF_DIR)/$(1)/report.json)
 
-.PHONY: ir-drop-bist $(addsuffix -ir-drop-bist,$(LEVELS))
+.PHONY: qm_slice-ir-load ir-drop-bist $(addsuffix -ir-drop-bist,$(LEVELS))
+qm_slice-ir-load: $(call routed,qm_slice,def) $(call routed,qm_slice,spef) bist-netlist
+	$(call banner,qm_slice,load for the top's drop checks)
+	@$(call layout,qm_slice,$(call ir_settings,qm_slice,$(IR_LOAD_DIR)),scripts/ir_drop_load.tcl,$(IR_LOAD_DIR)/qm_slice.log)
 ir-drop-bist: $(addsuffix -ir-drop-bist,$(LEVELS))
-ashland_qm-ir-drop-bist: qm_slice-ir-drop-bist
+ashland_qm-ir-drop-bist: qm_slice-ir-load
 define ir_rule
-$(1)-ir-drop-bist: $(call routed,$(1),def) $(call routed,$(1),spef) $$($(1)_VIEWS)
-	$$(call banner,$(1),IR drop at the BIST load)
+$(1)-ir-drop-bist: $(call routed,$(1),def) $(call routed,$(1),spef) $$($(1)_VIEWS) bist-netlist
+	$$(call banner,$(1),IR drop at the larger load)
 	@mkdir -p $(IR_DIR)
 	$(if $(filter ashland_qm,$(1)),@tclsh scripts/bump_sources.tcl $$< $(IR_DIR)/ashland_qm.bumps.toml > $(IR_DIR)/ashland_qm.bumps.log)
-	@$$(call layout,$(1),$$($(1)_ENV) $$(IR_ENV) $$(IR_ENV_$(1)) LEVEL=$(1) DEF=$$(abspath $$<) SPEF=$$(abspath $(call routed,$(1),spef)) \
-	  SDC=$$(abspath constraints/$(1).bist.sdc) LIMITS=$$(abspath signoff/$(1).limits.toml),scripts/ir_drop_bist.tcl,$(IR_DIR)/$(1).log)
+	@$$(call layout,$(1),$$(call ir_settings,$(1),$(IR_DIR)),scripts/ir_drop_bist.tcl,$(IR_DIR)/$(1).log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ir_rule,$(level))))
 
 SIGNOFF_SCRIPTS += ir-drop-bist
+
+# Static drop of the top with each slice's current at its feed points
+# Each slice is replaced, for the analysis only, by small stand-ins at the
+# points where the top's M7 straps land on its M6 pins, which share the
+# slice's current by the slice's own power map. The run also reports the
+# drop with each slice's whole current charged at one node, as sign-off
+# does. The bad input is the same run at three times the load, which must
+# end on the drop verdict.
+SPREAD_DIR = $(CHECKS_DIR)/ir_drop_spread
+SPREAD_ENV = STANDIN_LAYER=M6 VIA_LAYERS="M6 M7" BLOCK_MAP=$(abspath $(IR_LOAD_DIR)/qm_slice.power_map)
+SPREAD_LOAD_FACTOR = 1
+SPREAD_BAD_FACTOR = 3
+
+.PHONY: ir-drop-spread ir-drop-spread-bad
+ir-drop-spread: $(call routed,ashland_qm,def) $(call routed,ashland_qm,spef) $(ashland_qm_VIEWS) qm_slice-ir-load
+	$(call banner,ashland_qm,IR drop with the slices fed at their pins)
+	@mkdir -p $(SPREAD_DIR)
+	@tclsh scripts/bump_sources.tcl $< $(SPREAD_DIR)/ashland_qm.bumps.toml > $(SPREAD_DIR)/ashland_qm.bumps.log
+	@$(call layout,ashland_qm,$(call ir_settings,ashland_qm,$(SPREAD_DIR)) $(SPREAD_ENV) \
+	  SOURCES=$(abspath $(SPREAD_DIR)/ashland_qm.bumps.toml) LOAD_FACTOR=$(SPREAD_LOAD_FACTOR),scripts/ir_drop_spread.tcl,$(SPREAD_DIR)/ashland_qm.log)
+ir-drop-spread-bad: qm_slice-ir-load
+	$(call banner,ashland_qm,IR drop with the slices fed at their pins on a bad input)
+	@mkdir -p $(SPREAD_DIR)
+	@if $(MAKE) --no-print-directory -o qm_slice-ir-load -o bist-netlist ir-drop-spread SPREAD_DIR=$(SPREAD_DIR)/bad SPREAD_LOAD_FACTOR=$(SPREAD_BAD_FACTOR) \
+	  > $(SPREAD_DIR)/bad.log 2>&1; then echo "== passed on a load of $(SPREAD_BAD_FACTOR) times"; exit 1; fi
+	@grep -q '^ashland_qm: load multiplied by $(SPREAD_BAD_FACTOR) as a bad input' $(SPREAD_DIR)/bad/ashland_qm.log || \
+	  { echo "== failed without running at $(SPREAD_BAD_FACTOR) times the load, see $(SPREAD_DIR)/bad.log"; exit 1; }
+	@grep -q '^ashland_qm: static drop with the slices fed at their pins failed' $(SPREAD_DIR)/bad/ashland_qm.log || \
+	  { echo "== failed without a drop verdict, see $(SPREAD_DIR)/bad.log"; exit 1; }
+	@echo "== failed as expected at $(SPREAD_BAD_FACTOR) times the load"
+
+SIGNOFF_SCRIPTS += ir-drop-spread
