@@ -398,7 +398,7 @@ Power
 =====
 
 Each slice has M1 and M2 rails and M5 and M6 straps, and it reaches the macros' M4 supply pins. Its
-supply pins are on its highest supply layer. The top adds M7 where it needs it and an M8 and M9 mesh
+supply pins are on its highest supply layer. The top adds M7 over the whole die and an M8 and M9 mesh
 fed by alternating VDD and VSS bumps at a 50 um pitch over the whole die. Each bump is given to the
 analysis as feed points on the M9 straps under its pad rather than as one point.
 
@@ -411,9 +411,49 @@ its straps. The review of the plan estimated the top's drop at about 1.0% with a
 and bumps given as points across their pads, and at about 2.0% with one point per bump.
 
 Macro power is at least 4 mW per active macro at 850 MHz, that is at least 256 mW for 64 macros in
-BIST (estimate). The macro Liberty gives about 4.6 mW per macro with both clocks running, and the
-first power run shows whether the analysis must add to that. The traffic load comes from the
-workload run of the testbench, and a script of the project covers the BIST load.
+BIST (estimate). The macro Liberty gives about 4.7 mW per macro under BIST activity, which the
+drop scripts take. The traffic load comes from the workload run of the testbench. The BIST load
+comes from the netlist simulation of March C- on all 64 macros at 850 MHz, whose activity the drop
+scripts read:
+
+=============  ================  ==============  ==================  ==================
+Level          BIST, macros      BIST, logic     BIST, total         Workload
+=============  ================  ==============  ==================  ==================
+slice          8 x 4.70 mW       8.7 mW          46.3 mW             48.1 mW
+block          64 macros         22.1 mW (top)   392.4 mW            411.1 mW
+=============  ================  ==============  ==================  ==================
+
+The workload is the larger load at both levels, so both levels are held to their shares at the
+workload, and the BIST activity is scaled up to it where its distribution is used.
+
+Grid
+----
+
+Most of a slice's current enters at its macros, and in the flipped lower row the macros sit along
+the die's bottom edge, 25 um below the first bump row. With each slice's current drawn where its M6
+pins meet the top's M7 straps, the first grid (M7 every 10.8 um, M8 and M9 2 um wide, four pairs per
+bump pitch, centred on the bump rows) gave 9.8% at the slice pins. The grid is therefore:
+
+============================  ====================================================================
+Layer                         Straps
+============================  ====================================================================
+slice M5                      0.12 um, every 4.32 um over the rows and every 1.08 um over the macros
+slice M6 (supply pins)        0.288 um every 5.4 um
+top M7 over the slices        0.544 um pairs every 3.6 um, crossing every M6 pin
+top M7 elsewhere              0.544 um pairs every 10.8 um, leaving the spine's routes their tracks
+top M8                        2 um, 1 um apart, eight pairs per bump pitch
+top M9                        5 um, 1 um apart, four pairs per bump pitch
+============================  ====================================================================
+
+The M8 and M9 pairs keep to the bump grid, so every bump has a strap of its own net under its pad,
+and are shifted by whole pitches so that the first straps lie at the die's edges. M7 signals over
+the lower row use at most about 44 of the 169 tracks of a 10.8 um band, which leaves room at a
+strap every 3.6 um.
+
+A slice's drop is analyzed with the slice fed only where the top's M7 straps cross its pins. The
+top's drop is analyzed twice: by the sign-off command, which charges each slice's whole current at
+one node, and by a script of the project that stands each slice's current on the M6 to M7 vias over
+its pins, shared by the slice's own power map.
 
 
 Test

@@ -19,20 +19,26 @@ add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing $::en
   -pitch $::env(M6_STRAP_PITCH) -offset [expr {$::env(M6_STRAP_PITCH) / 4}] -snap_to_grid
 
 # Straps over the whole die
-# M7 lands on the slices' M6 pins. The M8 and M9 pairs are centred on the
-# bump rows and columns, so that every bump has a strap of its own net
-# under its pad, and MESH_PAIRS_PER_BUMP pairs share each bump pitch. The
-# straps are as wide as the kit allows, because the drop at the BIST load
-# falls with the metal on these two layers.
+# M7 lands on the slices' M6 pins, and over the slices it comes close enough
+# that a slice's drop stays within its share when it is fed only at these
+# crossings. The spine keeps wider M7 gaps for its long east-west routes.
+# The M8 and M9
+# pairs keep to the bump grid, so that every bump has a strap of its own net
+# under its pad, and are shifted by whole pitches to start at the die's
+# edges. Most of a slice's current enters at its macros, which in the
+# flipped lower row sit along the bottom edge, 25 um below the first bump
+# row. M9 is nearly a plane, and M8 as wide as the kit allows.
 set core_margin $::env(CORE_MARGIN)
-set mesh $::env(MESH_STRAP_WIDTH)
-set mesh_spacing [expr {2 * $mesh}]
-set mesh_pitch [expr {$::env(BUMP_PITCH) / $::env(MESH_PAIRS_PER_BUMP)}]
-set mesh_offset [expr {$::env(BUMP_OFFSET) - $core_margin - $mesh - $mesh_spacing / 2}]
+set m8_pitch [expr {$::env(BUMP_PITCH) / $::env(M8_PAIRS_PER_BUMP)}]
+set m8_offset [expr {fmod($::env(BUMP_OFFSET) - $core_margin - $::env(M8_STRAP_WIDTH) - $::env(M8_STRAP_SPACING) / 2, $m8_pitch)}]
+set m9_pitch [expr {$::env(BUMP_PITCH) / $::env(M9_PAIRS_PER_BUMP)}]
+set m9_offset [expr {fmod($::env(BUMP_OFFSET) - $core_margin - $::env(M9_STRAP_WIDTH) - $::env(M9_STRAP_SPACING) / 2, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing $::env(M7_STRAP_WIDTH) \
   -pitch $::env(M7_STRAP_PITCH) -offset [expr {$::env(M7_STRAP_PITCH) / 4}] -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width $mesh -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing $::env(M9_STRAP_SPACING) \
+  -pitch $m9_pitch -offset $m9_offset
 
 # Vias
 # The kit's deck wants the M6 to M7 and M8 to M9 cuts further apart than the
@@ -48,7 +54,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(M8_M9_CUT_PITCH)
 set halo $::env(TOP_SLICE_HALO)
 define_pdn_grid -name slices -macro -cells qm_slice -voltage_domains CORE \
   -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid slices -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing $::env(M7_STRAP_WIDTH) \
+  -pitch $::env(M7_SLICE_STRAP_PITCH) -offset [expr {$::env(M7_SLICE_STRAP_PITCH) / 4}] -snap_to_grid
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $::env(M6_M7_CUT_PITCH)
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # Build and check
 pdngen

@@ -68,16 +68,6 @@ set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs
 set_dont_touch $port_nets
 puts "$::env(LEVEL): [llength $port_nets] port nets kept on their buffers"
 
-# Keep the top's port buffers at their pins
-# Setup repair may otherwise take a port buffer out and rebuffer the net far
-# inside the spine, which leaves the port net long and unbuffered (an input
-# at 367 ps slew in the top's tree stage). The slice's port buffers stay free
-# to be sized, because its request lane has only 80 ps.
-if {$::env(KIND) eq "top"} {
-  set port_buffers [get_cells -of_objects [get_pins -of_objects $port_nets]]
-  set_dont_touch $port_buffers
-  puts "$::env(LEVEL): [llength $port_buffers] port buffers kept"
-}
 repair_design
 global_connect
 
@@ -157,6 +147,15 @@ puts "$level: $restored scan links restored after setup repair"
 # Only sizes change here, so the restored links stay as listed.
 estimate_parasitics -placement
 repair_timing -setup -sequence {size vt_swap}
+
+# Buffer the port nets that setup repair stretched
+# Setup repair can put a port's only buffer where the net's branches part,
+# far inside the spine, and then slew repair may not touch the port net,
+# which is kept (an input at 367 ps slew in the top's tree stage). The port
+# nets are opened to slew repair alone, and kept again.
+unset_dont_touch $port_nets
+repair_design
+set_dont_touch $port_nets
 detailed_placement
 check_placement -verbose
 

@@ -23,16 +23,53 @@ The port net itself is kept from repair, so nothing could buffer it again. The s
 views had moved the request lane's required times, which is why the earlier layouts did not show
 it.
 
-The fix (commit e3848a6) keeps the top's port buffers as well as their nets, so repair can neither
-remove nor move them. The slice's port buffers stay free to be sized, because the request lane has
-only 80 ps in the slice, and keeping them there took the flow's setup from \+0.9 ps to -1.3 ps on
-that lane.
+A first fix (commit e3848a6) also kept the top's port buffers from repair. It held in top-final-9,
+but the next layout (top-cts-10, on the new grid) stopped in the tree stage on the same kind of
+fault (``rebuffer585/A`` at 345 ps and ``rebuffer590/A`` at 343 ps, both the only loads of
+``sched_req_class`` ports 206 um away): setup repair at placement rebuffers a kept port net all
+the same, while slew repair respects the keep. The fix that replaced it opens the port nets to slew
+repair alone after setup repair, and keeps them again, at both levels.
 
-=============================  ===================  ===================
-Figure                         top-cts-9            top-final-9
-=============================  ===================  ===================
-slew over the limit            1 pin, 367 ps        none
-placement worst slack          -46 ps (tree stage)  -53 ps at placement
-routed setup, SS               not reached          0 ps (lockup latch)
-routed hold, FF, repaired      not reached          \+13.5 ps
-=============================  ===================  ===================
+=============================  ===================  ===================  ===================
+Figure                         top-cts-9            top-cts-10           top-final-11
+=============================  ===================  ===================  ===================
+slew over the limit            1 pin, 367 ps        2 pins, 345 ps       none
+placement worst slack          n/a                  -45 ps               -40 ps
+routed setup, SS               not reached          not reached          0 ps (lockup latch)
+routed hold, FF, repaired      not reached          not reached          \+13.2 ps
+=============================  ===================  ===================  ===================
+
+Static drop with each slice fed at its pins
+===========================================
+
+The sign-off command charges each slice's whole current at one node, and reported 4.05% (VDD) and
+4.11% (VSS) at ``u_slice7`` against 1.8% in signoff-top-3. The project's BIST-load script did the
+same, with the logic at a vectorless rate. Two new pieces of the project show the real picture:
+
+* The netlist BIST simulation now dumps the activity of March C- on all 64 macros, and the drop
+  scripts read it: 46.3 mW per slice and 392.4 mW for the block at BIST, against 48.1 mW and
+  411.1 mW at the workload, so the workload is the larger load at both levels.
+* ``make ir-drop-spread`` stands each slice's current on the M6 to M7 vias over its pins, shared by
+  the slice's power map. On the first grid it read 9.8% (VDD) and 8.2% (VSS) at the slice pins of
+  the lower row, where the macros sit along the die's bottom edge, 25 um below the first bump row,
+  with no M8 strap below 21 um, so the current climbed narrow M7 straps.
+
+Grid candidates were run through that check on copies of the databases:
+
+=======================================================  ===================  ============
+Top grid                                                 Slice pins VDD/VSS   Top cells
+=======================================================  ===================  ============
+first grid                                               9.78 / 8.21%         0.87%
+mesh shifted to the die's edges                          4.75 / 4.96%         0.81%
+and M8/M9 2 um, 1 um apart, 8 pairs per bump             1.91 / 2.31%         0.53%
+and M9 5 um at 4 pairs, M7 every 5.4 um                  1.52 / 1.79%         0.49%
+and M7 every 3.6 um (chosen)                             1.40 / 1.67%         0.48%
+=======================================================  ===================  ============
+
+With M7 every 3.6 um over the whole die (top-groute-10), the top's global route stopped at -33 ps
+against the flow's floor of -30 ps, on the request lanes to slices 0 and 4, which run the length of
+the spine (507 edges short of tracks after the first routes, 22 at the end). M7 now comes every
+3.6 um over the slices only, from the slices' own grid, and every 10.8 um elsewhere, which routed
+with 5 edges short and -11 ps at global route (top-final-11). The slice's macro M5 straps went from
+every 2.16 um to every 1.08 um, which took the slice, fed only at the M7 crossings, from 0.77% to
+0.44%.

@@ -65,13 +65,15 @@ SIGNOFF_SCRIPTS += flat-timing
 IR_DIR = $(CHECKS_DIR)/ir_drop_bist
 IR_LOAD_DIR = $(IR_DIR)/load
 IR_MACRO_MW = 4.0
+# feed points of 2 um under each bump, as sign-off takes them
+IR_BUMP_FEED = 2.0
 IR_SIGNOFF_DIR = build/signoff
 IR_ENV = STAGE=ir_drop CELL_LIBS="$(CELL_LIBS_typical)" MACRO_MW=$(IR_MACRO_MW) MACRO_COUNT=8 \
   ACTIVITY=$(abspath $(BIST_ACTIVITY)) UNANNOTATED_MAX=0 LOAD_FACTOR=1
 IR_ENV_qm_slice = ACTIVITY_SCOPE=bist_tb/dut/u_slice0 BLOCK_POWER= BLOCK_COUNT=0 MAP_BIN=0.54 \
-  SOURCES=pins FEED_PITCH=$(M7_STRAP_PITCH) FEED_WIDTH=$(M7_STRAP_WIDTH)
+  SOURCES=pins FEED_PITCH=$(M7_SLICE_STRAP_PITCH) FEED_WIDTH=$(M7_STRAP_WIDTH)
 IR_ENV_ashland_qm = ACTIVITY_SCOPE=bist_tb/dut BLOCK_POWER=$(abspath $(IR_LOAD_DIR)/qm_slice.power) BLOCK_COUNT=8 MAP_BIN= \
-  SOURCES=$(abspath $(IR_DIR)/ashland_qm.bumps.toml) FEED_WIDTH=$(MESH_STRAP_WIDTH) \
+  SOURCES=$(abspath $(IR_DIR)/ashland_qm.bumps.toml) FEED_WIDTH=$(IR_BUMP_FEED) \
   BLOCK_LIBS="$(abspath $(subst _slow.lib,_typical.lib,$(filter %.lib,$(ashland_qm_VIEWS))))"
 # $(1) level, $(2) output folder
 ir_settings = $($(1)_ENV) $(IR_ENV) $(IR_ENV_$(1)) LEVEL=$(1) OUT_DIR=$(abspath $(2)) \

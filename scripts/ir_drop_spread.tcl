@@ -141,6 +141,7 @@ proc nearest {values value} {
   return $best
 }
 set feeds {}
+set unfed {}
 set feed_count 0
 set feed_list [open $out_dir/$level.feeds.csv w]
 puts $feed_list "Instance,Slice,Net,X location,Y location,Power"
@@ -212,6 +213,7 @@ foreach inst $slices {
       incr feed_count
     }
     [$inst findITerm $net] disconnect
+    lappend unfed [list $inst $net]
   }
   set_pdnsim_inst_power -inst $name -power 0.0
   puts [format "%s: %s fed at %d VDD and %d VSS points" $level $name [dict size [dict get $crossings $name VDD]] \
@@ -239,6 +241,12 @@ foreach net {VDD VSS} {
       incr failed
     }
   }
+}
+
+# Give the slices their supply pins back
+foreach pair $unfed {
+  lassign $pair inst net
+  [$inst findITerm $net] connect [$block findNet $net]
 }
 
 # Report the verdict

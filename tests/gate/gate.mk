@@ -71,7 +71,9 @@ endef
 
 # Chain definition of each level
 # Each definition is checked against its netlist as it is written, and the
-# simulations refuse one made from other files than those in place.
+# simulations refuse one made from other files than those in place. File
+# dates say nothing here, since a stage that reruns with the same result
+# leaves the later stages alone.
 CHAINS_TARGETS = $(addprefix chains-,$(GATE_LEVELS))
 .PHONY: chains $(CHAINS_TARGETS)
 chains:
@@ -79,7 +81,6 @@ chains:
 $(CHAINS_TARGETS): chains-%:
 	$(call banner,$*,chain definition)
 	@$(call require,$(GATE_NETLIST_$*) $(GATE_CHAINS_$*) $(GATE_BLOCK_DEFINITIONS_$*),$* chain definition)
-	@$(call newer,$(GATE_NETLIST_$*),$(GATE_CHAINS_$*),$* chain definition)
 	@python3 scripts/chain_definitions.py --level $* --chains $(GATE_CHAINS_$*) --netlist $(GATE_NETLIST_$*) \
 	  --count $(SCAN_CHAINS_$*) $(GATE_BLOCKS_$*) --out $(GATE_DEFINITION_$*)
 	$(call banner,$*,chain definition written)
