@@ -53,17 +53,33 @@ slice 92   the hole history is    Equivalent in service. ``make mutant-proof`` p
            kept through reset     that a miter of the RTL and the mutant agrees on every output in
                                   service once the reset has lasted 16 cycles, the specification's
                                   minimum. ``make mutant-proof-bad`` fails with a reset of 2.
-top 94     ``tail_q`` of queue 0  Not killed. The tail differs only after an uncorrectable
-           in slice 3 is never    next-packet link truncates the queue, and then only the entry
-           loaded from            that the next link is written to changes. That entry is never
-           ``tail_now``           read before it is written again, so no port shows it.
-top 107    ``next_cell_q`` of     Not killed. The extra load lands only while ``next_valid_q`` is
-           queue 11 in slice 2    0, and every reader of the register is guarded by it.
+top 94     ``tail_q`` of queue 0  Argued equal at first (the entry that differs is never read
+           in slice 3 is never    before it is written again). See the fourth look: killed.
+           loaded from
+           ``tail_now``
+top 107    ``next_cell_q`` of     Argued equal at first (the extra load lands only while
+           queue 11 in slice 2    ``next_valid_q`` is 0). See the fourth look: proved equal.
            also loads in a pop
            cycle
 =========  =====================  ==============================================================
 
-The reasoning for 94 and 107 was checked by simulation only: a stronger copy of each mutation, in
-every queue of every slice, passes all bench tests, the ECC test's refill after a failed link
-included. Neither has a proof, so both stay listed here as survivors that the bench can't reach, and
-the sign-off command still prints them, with 92, as survivors.
+The reasoning for 94 and 107 was then checked by simulation only, which is no proof.
+
+The fourth look (commit 7047ec1) settled both:
+
+* Top 94 is killed. After a failed next-packet link the RTL sets the tail to the head that stayed,
+  and links the next packet into that head's entry. The mutant links it into the lost tail's entry,
+  so the head's entry keeps its bad codeword. The earlier argument holds for traffic, but the
+  injection register may hold any nonzero mask, and a mask that is itself a codeword decodes
+  cleanly and can aim another queue's link at that head. The ECC test now does so and reads the
+  entry: the sign-off netlist with mutant 94 fails with three errors (one uncorrectable packet link
+  counted, a lost cell, one packet short in the queue), and the RTL passes.
+* Top 107 is proved equal to the RTL. ``make mutant-proof`` now also proves by induction (depth 4,
+  7 minutes) that a miter of ``qm_queue_state`` and its mutant agrees on every output, the read
+  address compared while the read is enabled, as a macro ignores it otherwise. Its assumptions are
+  functional mode, the power-up reset, one-hot queue selects, fewer than 1,024 packets in a queue
+  when a link is made, and equal read data for both copies (their writes are proved equal). The
+  twin without a power-up reset fails at step 1 (``make mutant-proof-bad``).
+
+The sign-off command still prints slice 92 and top 107 as survivors, since it knows nothing of the
+proofs, and both are proved equal to the RTL.

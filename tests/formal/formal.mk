@@ -98,3 +98,6 @@ mutant-proof-next-cell-bad:
 	@grep -q 'failed assertion next_cell_miter.same_' $(FORMAL_DIR)/next_cell_unreset.log \
 	  || { echo "== next cell mutant: the failure is not at an output"; exit 1; }
 	@echo "== next cell mutant: failed as expected at an output without a reset"
+
+# the proofs behind the surviving mutants join the sign-off scripts
+SIGNOFF_SCRIPTS += mutant-proof

@@ -21,3 +21,5 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	  || { echo "== $* failed, see $(UNIT_DIR)/$*/simulation.log"; exit 1; }
 	@grep -E '^[0-9]+ passed' $(UNIT_DIR)/$*/simulation.log
 	$(call banner,$*,unit bench passed)
+
+SIGNOFF_SCRIPTS += unit
