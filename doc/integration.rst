@@ -14,8 +14,8 @@ as the repository's table of runs names it, so that you can update them from a l
 Outline and pins
 ================
 
-The die is 531.7 x 265.8 um (run top-final-8), and each slice is 120.4 x 108.0 um (run
-slice-route-4). Signals use M1 to M7, and M8 and M9 carry only the supply. The block has 1,471
+The die is 531.7 x 265.8 um (run top-final-11), and each slice is 120.4 x 108.0 um (run
+slice-route-6). Signals use M1 to M7, and M8 and M9 carry only the supply. The block has 1,471
 signal pins:
 
 =====  =====  ===============================================================================
@@ -45,8 +45,8 @@ inside the block is synchronized. In scan shift the tester drives all three at 1
 The constraints carry 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
 Every port budget counts from the mean arrival of the clock at the block's registers, and the ring
-and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 307 ps after
-the ``core_clk`` pin at SS on extracted wires (run top-final-5). Treat the block's clock pins as
+and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 336 ps after
+the ``core_clk`` pin at SS on extracted wires (run top-final-11). Treat the block's clock pins as
 sinks with that insertion delay when you balance the chip's tree, so that the chip's registers on
 the block's lanes see the same edge as the block's registers.
 
@@ -156,22 +156,30 @@ Power
 
 The supply comes from bumps on a 50 um grid over the whole block, which alternate VDD and VSS along
 both axes. The block's grid expects the first bump centre 25 um from its lower left corner in both
-directions, with VDD there and wherever column plus row is even. The die of run top-final-8 holds
+directions, with VDD there and wherever column plus row is even. The die of run top-final-11 holds
 11 x 5 bumps, 28 VDD and 27 VSS. Place the chip's bumps on that grid.
 
 =========  ====================================================================================
 Layers     Supply structure
 =========  ====================================================================================
-M8, M9     the top's mesh, 2 um straps, four VDD and VSS pairs in each 50 um bump pitch, centred
-           on the bump rows and columns
-M7         the top's straps, crossing and landing on the slices' M6
-M5, M6     straps in the spine and in every slice, the slices' M6 straps being their supply pins
+M9         the top's straps, 5 um wide and 1 um apart, four VDD and VSS pairs in each 50 um
+           bump pitch
+M8         the top's straps, 2 um wide and 1 um apart, eight pairs in each bump pitch
+M7         the top's 0.544 um strap pairs, every 3.6 um over the slices, where they land on the
+           slices' M6, and every 10.8 um elsewhere
+M6         0.288 um straps every 5.4 um in the spine and in every slice, the slices' straps being
+           their supply pins
+M5         0.12 um straps every 4.32 um over the rows and every 1.08 um over the link macros
 M1, M2     rails along the rows
 M4         the link macros' supply bars, strapped from M5
 =========  ====================================================================================
 
-The block takes its supply on the M9 straps under the bump pads. It has no supply pins of its own
-in its layout, so the chip connects the bumps to the VDD and VSS straps of M9 directly.
+The M8 and M9 pairs keep to the bump grid, so every bump has straps of its own net under its pad,
+and they are shifted by whole pitches so that the first straps lie at the die's edges. The block
+takes its supply on the M9 straps under the bump pads. Each pad covers two M9 straps of its net,
+except for the two VSS bumps of the east column, whose pads reach past the die's edge and cover
+one. The block has no supply pins of its own in its layout, so the chip connects the bumps to the
+VDD and VSS straps of M9 directly.
 
 The static drop limit is 3% of the supply at 1.25 times the larger of two loads, full-rate traffic
 on every slice or BIST on all 64 macros. At the measured load that is 2.4%, shared between the
@@ -180,25 +188,41 @@ the top, from the bump pads to the slices' pins and the top's cells. The analysi
 as an ideal source on the M9 straps under its pad. The drop in the package, the bumps and any chip
 metal above M9 is therefore not part of the 3%, and the chip must hold the supply at the pads.
 
-The block does not meet this limit yet:
+The traffic load is the larger one at both levels:
 
-================  ================================================================  ===========================
-Load              Drop                                                              Run
-================  ================================================================  ===========================
-traffic, top      4.05% VDD and 4.11% VSS at the node that carries a slice's whole  signoff-top-3
-                  current, 1.68% VDD and 1.51% VSS at the top's own cells
-traffic, slice    within 0.6%, fed over its whole supply pins                       signoff-slice-5
-BIST, top         5.3% VDD and 4.2% VSS                                             ``make ir-drop-bist``, on
-                                                                                    layouts of commit b0b8cb2
-BIST, slice       0.74% VDD and 0.76% VSS, fed only where the top's M7 crosses      ``make ir-drop-bist``,
-                                                                                    commit 6ac7e5a
-================  ================================================================  ===========================
+=========  ==========  ===========  ==================================================================
+Load       Slice       Block        Run
+=========  ==========  ===========  ==================================================================
+traffic    48.1 mW     411.1 mW     signoff-slice-6, signoff-top-3
+BIST       46.3 mW     392.4 mW     ``make ir-drop-bist`` on slice-route-6 and top-final-11, with the
+                                    activity of the netlist simulation of March C-
+=========  ==========  ===========  ==================================================================
 
-The power at the traffic load is 411 mW for the whole block, of which each slice takes 47.9 mW
-(runs signoff-top-3 and signoff-slice-5). Each link macro draws at least 4 mW at 850 MHz by
-estimate, 256 mW for the 64 macros that BIST runs at once. The macro has only a typical timing and
-power view, so every power and drop figure here is an estimate.
+The traffic figures are those of the last whole sign-off runs, which were made on earlier layouts
+(the slice of slice-route-5, and a top whose slices had no test points yet). The drop analyses of
+the current layouts take them as their load. Each link macro draws at least 4 mW at 850 MHz by
+estimate, 256 mW for the 64 macros that BIST runs at once, and the macro's Liberty gives 4.70 mW
+per macro under BIST. The drop is analyzed at the traffic load, and both levels are within their
+shares there:
 
+===================================  ==============  ==============  ================================
+Analysis                             VDD             VSS             Run
+===================================  ==============  ==============  ================================
+top, sign-off                        0.45%           0.46%           signoff-top-4
+top, each slice fed at its pins,     1.41%           1.69%           ``make ir-drop-spread`` on
+at the slice pins                                                    top-final-11
+top, the same, at the top's cells    0.59%           0.63%           ``make ir-drop-spread`` on
+                                                                     top-final-11
+slice, sign-off, fed over its        0.36%           0.30%           signoff-slice-6, on the layout
+whole supply pins                                                    of slice-route-5
+slice, fed only where the top's M7   0.44%           0.33%           ``make ir-drop-bist`` on
+crosses its pins                                                     slice-route-6
+===================================  ==============  ==============  ================================
+
+The sign-off command finds the top's worst drop at its own cells in the middle of the spine. Added
+at a slice's cells, the top's drop at the slice pins and the slice's own drop come to at most 1.85%
+on VDD and 2.03% on VSS, that is 2.31% and 2.53% at 1.25 times the load. The macro has only a
+typical timing and power view, so every power and drop figure here is an estimate.
 
 Test
 ====
@@ -230,30 +254,40 @@ Chains
 ------
 
 Chain *k* is a top segment followed by chain *k* mod 8 of slice *k*/8, so every slice carries eight
-chains. Lengths are in flops:
+chains. In the layouts of runs top-final-11 and slice-route-6 the chains hold:
 
-=============  ===========  ==========================================================
-Part           Flops        Run
-=============  ===========  ==========================================================
-top segment    224 or 225   top-final-8
-slice segment  675 or 676   slice-route-4
-whole chain    899 to 901   ``make scan-shift`` on both final netlists, commit 6ac7e5a
-=============  ===========  ==========================================================
+=============  ==========
+Part           Flops
+=============  ==========
+top segment    224 or 225
+slice segment  691 or 692
+whole chain    915 to 917
+=============  ==========
 
-The test points below add 16 flops to every slice segment, so the chains grow to 915 to 917 flops
-at the next slice run. The chain definitions are written at placement to
-``build/LEVEL/place/LEVEL.chains``, one line per element with its chain, instance, input and
-output pin. A slice segment stands in the top's file as the slice instance with its ``scan_in``
-and ``scan_out`` bits.
+The test registers add 16 flops to every slice segment. A chain shifts in as many cycles as it has
+flops, except chain 56, which holds the TAP's ``tap_tdo`` register and shifts in 914 cycles.
 
-A lockup latch (``DLLx1_ASAP7_75t_R``) stands on each side of every slice segment and at each
-junction where a top segment changes clock. The TAP's ``tap_tdo`` register captures on the falling
-edge of ``tck`` and has a latch that is open in the high phase (``DHLx1_ASAP7_75t_R``) ahead of it.
-Behind a rising-edge flop it takes that flop's new value half a cycle later and adds no shift cycle,
-so its chain shifts in one cycle fewer than it has flops. Each scan flop stores the complement of
-its scan input, so a chain with an odd number of flops delivers its input inverted. The TAP
-controller's state and instruction registers are not in the chains. ``make scan-shift`` counts
-the cycles of every chain from its definition and the netlist.
+The chain definitions are hand-off views. ``make chains`` writes them after each layout, from the
+chain files of scan stitching and the final netlists, and ``make views`` copies each into its
+level's views:
+
+* ``qm_slice.chains``, the slice's 8 chains at its own scan pins,
+* ``ashland_qm.chains``, the block's 64 chains as the tester sees them, from ``scan_in`` to
+  ``scan_out`` with every slice segment and lockup latch in its place.
+
+Each element of a chain stands on a line of its own in shift order, with its cell, clock, edge,
+shift cycles, inversion and instance. Gate-level checks, Chain definitions, describes the format.
+``make scan-shift`` shifts through every chain of both levels and checks each element against its
+definition.
+
+The block's chains hold 135 lockup latches. One stands on each side of every slice segment and at
+each junction where a top segment changes clock, a ``DLLx1_ASAP7_75t_R`` or, where timing repair
+sized it up, a ``DLLx2_ASAP7_75t_R``. The TAP's ``tap_tdo`` register captures on the falling edge of
+``tck`` and has a latch that is open in the high phase (``DHLx1_ASAP7_75t_R``) ahead of it. Behind
+a rising-edge flop it takes that flop's new value half a cycle later and adds no shift cycle, so
+its chain shifts in one cycle fewer than it has flops. Each scan flop stores the complement of its
+scan input, so a chain with an odd number of flops delivers its input inverted. The TAP
+controller's state and instruction registers are not in the chains.
 
 Test points at the link macros
 ------------------------------
@@ -272,8 +306,8 @@ ends at macro pins. Each link memory wrapper therefore has a 16-bit test registe
 
 In capture each loop runs from a test register through the loop's logic to an observation register
 at speed. In BIST ``scan_mode`` is low, so the scan-mode leg passes the macro's own read data to
-the collar. The RTL has the test points from commit 8ad615d on, and the layouts of runs
-slice-route-4 and top-final-8 do not.
+the collar, which compares the read data behind the leg. The RTL has the test points from commit
+8ad615d on, and the layouts of runs slice-route-6 and top-final-11 contain them.
 
 TAP and BIST
 ------------
@@ -312,31 +346,36 @@ slice timing                  ``qm_slice_slow.lib``,       one view per corner, 
                               ``qm_slice_fast.lib``        ideally (``qm_slice.abstract.sdc``)
 netlists                      ``ashland_qm.v``,            the routed netlists, the top holding the slices as instances
                               ``qm_slice.v``
-parasitics                    ``ashland_qm.spef``,         one extraction of each level, read at all three corners
+parasitics                    ``ashland_qm.spef``,         one SPEF of each level, used at every corner
                               ``qm_slice.spef``
 constraints                   ``LEVEL.MODE.sdc``           one per mode (``func``, ``shift``, ``capture``, ``bist``),
                                                            written for the final netlist
-chain definitions             ``LEVEL.chains``             the 64 top chains and 8 slice chains, in order, written to
-                                                           ``build/LEVEL/place/`` and not copied into the views folder
+chain definitions             ``ashland_qm.chains``,       the block's 64 chains and the slice's 8, element by element,
+                              ``qm_slice.chains``          written by ``make chains`` (see `Chains`_)
 ============================  ===========================  =============================================================
 
 The kit has no layout of the link macro, so the chip must merge it into the empty cells at
 stream-out. The kit's macro has only a typical timing and power view, which timing derates by 10%
 at every corner, so all timing, power and drop figures that include the macros are estimates.
-There is no LEF or Liberty view of the top level. The chip integrates the block from its GDS,
-netlist, parasitics and constraints, or needs such views built first.
+The kit gives one set of extraction rules, so the views hold one SPEF per level, and that SPEF serves
+every corner. There is no SPEF per corner. The top has no LEF or Liberty view of its own, and only
+the slice has an abstract. The chip integrates the block from its GDS, netlist, parasitics and
+constraints, or needs such views built first.
 
 Figures that depend on the layout
 ---------------------------------
 
-These figures come from the layouts as they stand and must be updated from the final run:
+These figures depend on the layout, and each comes from the run named here:
 
-=========================  ===========================  =====================================================
-Figure                     Given under                  Run
-=========================  ===========================  =====================================================
-die and slice outline      `Outline and pins`_          top-final-8, slice-route-4
-clock insertion delay      `Clocks`_                    top-final-5
-bump count                 `Power`_                     top-final-8
-static drop and power      `Power`_                     signoff-top-3, signoff-slice-5, ``make ir-drop-bist``
-chain lengths              `Chains`_                    ``make scan-shift``, commit 6ac7e5a
-=========================  ===========================  =====================================================
+================================  ========================  ==============================================================
+Figure                            Given under               Run
+================================  ========================  ==============================================================
+die and slice outline             `Outline and pins`_       top-final-11, slice-route-6
+clock insertion delay             `Clocks`_                 top-final-11
+bump count and supply straps      `Power`_                  top-final-11, slice-route-6
+power at the traffic load         `Power`_                  signoff-slice-6, signoff-top-3
+power at BIST                     `Power`_                  ``make ir-drop-bist`` on slice-route-6 and top-final-11
+static drop                       `Power`_                  signoff-top-4, signoff-slice-6, ``make ir-drop-spread`` and
+                                                            ``make ir-drop-bist`` on top-final-11 and slice-route-6
+chain lengths and lockup latches  `Chains`_                 ``make chains`` on top-final-11 and slice-route-6
+================================  ========================  ==============================================================

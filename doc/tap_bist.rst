@@ -186,7 +186,9 @@ scan of step 5. If you run ``core_clk`` or ``tck`` slower, wait at least 775 ``c
 plus 3 ``tck`` periods. Where your tester can loop, you can instead repeat steps 5 and 6 until done
 reads 1.
 
-The testbench follows this sequence and reads done once, after the 50 cycles of step 4.
+The testbench follows this sequence and reads done once, after the 50 cycles of step 4. The
+netlist simulation of the layouts of runs slice-route-6 and top-final-11 (``make bist-netlist``)
+polls BIST_STATUS instead, reads BIST_ADDR of all 64 macros and passes on every macro.
 
 Reading the results
 -------------------
@@ -227,9 +229,11 @@ the read. A macro fails when any read differs from its background, and its first
 the word of the first such read in March order, which is not always the lowest failing word. A
 stuck-at-1 bit is found in element 2 and a stuck-at-0 bit in element 3.
 
-The collar compares the read data ahead of the lane select and the SEC-DED correction, so BIST
-does not cover those. The scan-mode leg of the test points passes the macro's data unchanged while
-``scan_mode`` is low, so it does not change what BIST sees. The collar's muxes on the read address
+The collar compares the read data behind the scan-mode leg of the test points and ahead of the lane
+select and the SEC-DED correction, so BIST does not cover the select and the correction. While
+``scan_mode`` is low the leg passes the macro's data unchanged, so BIST sees the macro's own data
+and also covers the leg's macro-data input. The layouts of runs slice-route-6 and top-final-11
+contain the leg and the comparator behind it. The collar's muxes on the read address
 and enable sit inside the link loops and are timed there at 850 MHz, and the ``bist`` mode
 constrains the whole run at speed.
 
