@@ -82,7 +82,7 @@ export TOP_SLICE_HALO = 1.08
 # Rails follow the cells. M5 straps come every 90 tracks over the rows and
 # every 22.5 over the macros, which draw most of the slice current through
 # their M4 bars. M6 runs every 20 rows and forms the slice's supply pins.
-# At the top, M7 crosses the slices' M6 every 3.6 um, and the M8 and M9
+# At the top, M7 crosses the slices' M6 every 2.268 um, and the M8 and M9
 # mesh follows the 50 um bump grid.
 export RAIL_WIDTH = 0.018
 export M5_STRAP_WIDTH = 0.12
@@ -94,14 +94,14 @@ export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 5.4
 export M7_STRAP_WIDTH = 0.544
 export M7_STRAP_PITCH = 10.8
-export M7_SLICE_STRAP_PITCH = 3.6
+export M7_SLICE_STRAP_PITCH = 2.268
 export M6_M7_CUT_PITCH = 0.078
 export M8_STRAP_WIDTH = 2.0
 export M8_STRAP_SPACING = 1.0
 export M8_PAIRS_PER_BUMP = 8
-export M9_STRAP_WIDTH = 5.0
+export M9_STRAP_WIDTH = 2.0
 export M9_STRAP_SPACING = 1.0
-export M9_PAIRS_PER_BUMP = 4
+export M9_PAIRS_PER_BUMP = 8
 export M8_M9_CUT_PITCH = 0.114
 export BUMP_PITCH = 50.0
 export BUMP_OFFSET = 25.0

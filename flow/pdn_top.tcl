@@ -22,12 +22,12 @@ add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing $::en
 # M7 lands on the slices' M6 pins, and over the slices it comes close enough
 # that a slice's drop stays within its share when it is fed only at these
 # crossings. The spine keeps wider M7 gaps for its long east-west routes.
-# The M8 and M9
-# pairs keep to the bump grid, so that every bump has a strap of its own net
-# under its pad, and are shifted by whole pitches to start at the die's
-# edges. Most of a slice's current enters at its macros, which in the
-# flipped lower row sit along the bottom edge, 25 um below the first bump
-# row. M9 is nearly a plane, and M8 as wide as the kit allows.
+# The M8 and M9 pairs keep to the bump grid, so that every bump has a strap
+# of its own net under its pad, and are shifted by whole pitches to start at
+# the die's edges. Most of a slice's current enters at its macros, which sit
+# along the die's top and bottom edges, beyond the outer bump rows. Both
+# layers carry straps of the kit's widest 2 um at the least spacing of such
+# straps, 1 um.
 set core_margin $::env(CORE_MARGIN)
 set m8_pitch [expr {$::env(BUMP_PITCH) / $::env(M8_PAIRS_PER_BUMP)}]
 set m8_offset [expr {fmod($::env(BUMP_OFFSET) - $core_margin - $::env(M8_STRAP_WIDTH) - $::env(M8_STRAP_SPACING) / 2, $m8_pitch)}]

@@ -68,6 +68,17 @@ set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs
 set_dont_touch $port_nets
 puts "$::env(LEVEL): [llength $port_nets] port nets kept on their buffers"
 
+# Keep the reset synchronizers' scan bypass
+# Setup repair once remapped the west synchronizer's bypass gate into the
+# logic that it resets, after which the raw reset seemed to reach the
+# ingress registers in functional mode. The bypass nets stay as synthesized.
+set scan_resets [get_nets -quiet {u_reset_sync.scan_reset_n u_*_reset.scan_reset_n}]
+if {![llength $scan_resets]} {
+  error "no scan bypass net of a reset synchronizer in $::env(LEVEL)"
+}
+set_dont_touch $scan_resets
+puts "$::env(LEVEL): [llength $scan_resets] scan reset nets kept"
+
 repair_design
 global_connect
 
