@@ -162,10 +162,10 @@ directions, with VDD there and wherever column plus row is even. The die of run 
 =========  ====================================================================================
 Layers     Supply structure
 =========  ====================================================================================
-M9         the top's straps, 5 um wide and 1 um apart, four VDD and VSS pairs in each 50 um
+M9         the top's straps, 2 um wide and 1 um apart, eight VDD and VSS pairs in each 50 um
            bump pitch
 M8         the top's straps, 2 um wide and 1 um apart, eight pairs in each bump pitch
-M7         the top's 0.544 um strap pairs, every 3.6 um over the slices, where they land on the
+M7         the top's 0.544 um strap pairs, every 2.268 um over the slices, where they land on the
            slices' M6, and every 10.8 um elsewhere
 M6         0.288 um straps every 5.4 um in the spine and in every slice, the slices' straps being
            their supply pins

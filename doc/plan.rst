@@ -439,16 +439,17 @@ Layer                         Straps
 ============================  ====================================================================
 slice M5                      0.12 um, every 4.32 um over the rows and every 1.08 um over the macros
 slice M6 (supply pins)        0.288 um every 5.4 um
-top M7 over the slices        0.544 um pairs every 3.6 um, crossing every M6 pin
+top M7 over the slices        0.544 um pairs every 2.268 um, crossing every M6 pin
 top M7 elsewhere              0.544 um pairs every 10.8 um, leaving the spine's routes their tracks
 top M8                        2 um, 1 um apart, eight pairs per bump pitch
-top M9                        5 um, 1 um apart, four pairs per bump pitch
+top M9                        2 um, 1 um apart, eight pairs per bump pitch
 ============================  ====================================================================
 
 The M8 and M9 pairs keep to the bump grid, so every bump has a strap of its own net under its pad,
-and are shifted by whole pitches so that the first straps lie at the die's edges. M7 signals over
-the lower row use at most about 44 of the 169 tracks of a 10.8 um band, which leaves room at a
-strap every 3.6 um.
+and are shifted by whole pitches so that the first straps lie at the die's edges. 2 um is the
+kit's widest strap on both layers, and 1 um the least spacing of such straps. M7 signals over the
+lower row use at most about 44 of the 169 tracks of a 10.8 um band, which leaves about 70 free at
+a strap pair every 2.268 um, the least pitch of such pairs.
 
 A slice's drop is analyzed with the slice fed only where the top's M7 straps cross its pins. The
 top's drop is analyzed twice: by the sign-off command, which charges each slice's whole current at

@@ -46,4 +46,11 @@ top-cts-9         8ad615d  ashland_qm  clock tree     -46       -518      \+13  
 slice-route-5     507e173  qm_slice    routed repair  \+3.3     0         \+16.1  1 edge    0    52.6%, test points           `Test points <test_points.rst>`_
 top-final-9       e3848a6  ashland_qm  routed repair  0         0         \+13.5  2 edges   0    82.4%, port buffers kept     `Closure <closure.rst>`_
 signoff-slice-6   76c4682  qm_slice    sign-off       \+16.6    0         \+6.1   0         0    SIGNOFF PASS, test points    `Test points <test_points.rst>`_
+top-groute-10     trial    ashland_qm  global route   -33       -114      \+18    22 edges  n/a  M7 every 3.6 um everywhere    `Closure <closure.rst>`_
+top-cts-10        trial    ashland_qm  clock tree     -54       -890      \+14    n/a       n/a  slew 345 ps at spine ports   `Closure <closure.rst>`_
+slice-route-6     7202bc8  qm_slice    routed repair  \+3.1     0         \+16.1  1 edge    0    52.6%, macro M5 at 1.08 um   `Closure <closure.rst>`_
+top-final-11      7202bc8  ashland_qm  routed repair  0         0         \+13.2  5 edges   0    82.3%, new grid              `Closure <closure.rst>`_
+drc-top-11        7202bc8  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       83   FAIL, M9 wider than 2 um      `Closure <closure.rst>`_
+top-final-12      trial    ashland_qm  routed repair  0         0         \+14.2  4 edges   0    M9 2 um, M7 2.7 um            `Closure <closure.rst>`_
+top-final-13      809e02f  ashland_qm  routed repair  0         0         \+9.8   8 edges   0    M7 2.268 um over the slices  `Closure <closure.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

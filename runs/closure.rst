@@ -63,8 +63,17 @@ first grid                                               9.78 / 8.21%         0.
 mesh shifted to the die's edges                          4.75 / 4.96%         0.81%
 and M8/M9 2 um, 1 um apart, 8 pairs per bump             1.91 / 2.31%         0.53%
 and M9 5 um at 4 pairs, M7 every 5.4 um                  1.52 / 1.79%         0.49%
-and M7 every 3.6 um (chosen)                             1.40 / 1.67%         0.48%
+and M7 every 3.6 um (built as top-final-11)              1.40 / 1.67%         0.48%
+M8 and M9 both 2 um, 1 um apart, 8 pairs, M7 every 3.6   1.55 / 1.87%         0.48%
+the same with M7 every 2.7 um over the slices            1.44 / 1.73%         0.47%
 =======================================================  ===================  ============
+
+These figures come from grids merged into a copy of the routed top. Built by the flow with M7 every
+2.7 um over the slices only (top-final-12), the grid read 1.47% (VDD) and 1.83% (VSS) at the slice
+pins, a miss, and with M7 pairs every 2.268 um over the slices, the least pitch that the grid
+generator takes for them (top-final-13), 1.40% and 1.74%.
+
+The two last rows follow the DRC run below: the kit allows M9 straps of at most 2 um.
 
 With M7 every 3.6 um over the whole die (top-groute-10), the top's global route stopped at -33 ps
 against the flow's floor of -30 ps, on the request lanes to slices 0 and 4, which run the length of
@@ -73,3 +82,36 @@ the spine (507 edges short of tracks after the first routes, 22 at the end). M7 
 with 5 edges short and -11 ps at global route (top-final-11). The slice's macro M5 straps went from
 every 2.16 um to every 1.08 um, which took the slice, fed only at the M7 crossings, from 0.77% to
 0.44%.
+
+
+M9 straps wider than the kit allows
+===================================
+
+The DRC group on top-final-11 (run drc-top-11, 34 minutes on 292 of the 1,458 windows) failed on
+one rule that stock blocks do not break:
+
+::
+
+    fail rule/M9.W.5 83 of 'Max. width of M9 : 2000nm' at (257.00, 131.88) in ashland_qm, ...
+
+The 5 um M9 straps had been chosen from the drop analysis alone, on a wrong reading of the deck.
+M9 now has 2 um straps, 1 um apart (the least spacing of straps 1 um or wider), eight pairs per bump
+pitch, like M8, and M7 comes every 2.268 um over the slices to make up for the lost M9 metal (see
+the table above). The slice, fed at these crossings, reads 0.44% (VDD) and 0.33% (VSS).
+
+A reset synchronizer's bypass remapped
+======================================
+
+The crossing check of the release run on top-final-11 failed on the raw core reset:
+
+::
+
+    fail reset/core_rst_n: core_rst_n to u_ingress.main_valid_q[0]: stage 1 of 2
+    (u_ingress.main_valid_q[0]) must feed one flip-flop of its own clock and nothing else, ...
+
+Setup repair at placement had remapped the west reset synchronizer's scan bypass gate into the
+logic behind it (``remap15086`` to ``remap15088`` in place of the net
+``u_west_reset.scan_reset_n``), so that the raw ``core_rst_n`` seemed to reach the ingress
+registers' data inputs in functional mode, and the check took those registers for a synchronizer.
+Synthesis already keeps these nets for the same reason; placement now keeps them too (five nets at
+the top, two in the slice), and setup repair can no longer remap around them.
