@@ -152,11 +152,12 @@ A second reading of the plan found five more cases, again by reading alone.
        address reaches a macro pin with no scan flop observing it, and BIST bypasses the lane select,
        correction and grant mux. A stuck bit in the corrector passes both scan and BIST.
      - serious
-     - Test points are planned with the scan insertion and are not built yet: a scan-mode leg from a
-       scanned register at each lane and half select, and scanned observation registers on the
-       collar mux outputs, both timed in capture.
-     - Not covered while the test points are not built. The scan shift simulation and capture
-       timing of the present netlist pass.
+     - Test points around the link macros: a 16-bit scanned test register per macro whose low byte
+       observes the collar mux outputs and which, in scan mode, stands in for the read data ahead
+       of the lane and half selects. BIST compares after the scan-mode leg.
+     - ``make scan-capture``: the final slice netlist captures what a reference of the loops
+       expects, and stuck-at faults on a corrector output bit, a lane select and a walk grant each
+       change the unload. The link memory unit bench checks the test register in scan mode.
    * - S5
      - The egress holds cells 5 to 7 when ``core_rst_n`` pulses. The slice restarts with all 1,024
        cells free, the egress then releases head 5 tail 7, and the cells are issued twice.
@@ -167,3 +168,84 @@ A second reading of the plan found five more cases, again by reading alone.
      - ``resets``: core resets in mid-traffic and across register requests. After each, the
        reference model expects cells 0 to 1,023 in order, and every run fails on a pointer issued
        while it is held.
+
+
+Test-point review
+=================
+
+The test points of case S4 were given, with the requirements and the plan, to a reviewer who had no
+part in them, to break them with concrete cases in the loops at SS in ``func`` and ``capture``,
+scan shift and chain balance, BIST, and area against the slice outline. The reviewer timed the
+netlists before and after the change and read the RTL, and ran no simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The packet-link loop's setup slack at SS fell from \+171.5 ps to \+52.6 ps (about 13 ps from
+       the leg, the rest from resynthesis), so with the typical-only macro it tolerates a read 22%
+       slower than the derated one instead of 71%.
+     - moderate
+     - None in the design. The loops keep the 10% derate on the macro's typical figures, and the
+       margin is stated with the integration notes' estimates.
+     - The sign-off slack group in all modes and corners (signoff-slice-7).
+   * - T2
+     - Synthesis folded the scan-mode leg into the lane-select gates. Their macro-data inputs were
+       then reached by neither scan (the leg is closed in scan mode) nor BIST (it compared at the
+       macro pins): ``rdata_out[2]`` of walk bank 0 stuck at 0 corrupts every lane-0 link with that
+       bit set, and SEC-DED hides it as corrected.
+     - moderate
+     - BIST compares after the leg, and synthesis keeps each wrapper's read data as a net of its
+       own, so the leg is one cell shared by the selects and the comparator.
+     - ``make bist-netlist`` (March C- through the leg) and the synthesis log's count of kept nets
+       (512 per slice).
+   * - T3
+     - The BIST comparator took unknown macro data in capture, so its fail flags captured unknowns
+       and a comparator stuck at no mismatch passed BIST on good memory.
+     - moderate
+     - The same as T2: in capture the comparator sees the test register's word.
+     - ``make scan-capture`` unloads no unknown bit (27,650 bits).
+   * - T4
+     - Nothing ran with ``scan_mode`` high, so the rotation, the observation and the fault effect
+       were untested.
+     - moderate
+     - A capture simulation with planted faults and a scan-mode unit test.
+     - ``make scan-capture``, ``make unit``.
+   * - T5
+     - The fixed outline leaves about 28 um2 of placed room, and the plan's rise of 1.1 points was
+       wrong (0.4 measured before T2's fix).
+     - minor
+     - The plan gives the measured cost. With T2's fix the slice routes at 52.6%, a miss of 52%
+       that stands in the pending list.
+     - ``make check-floorplan`` and ``make check-routed`` (listed miss).
+   * - T6
+     - Synthesis shares a collar mux between the banks of a loop, so 40 of the 64 observation flops
+       of a slice capture a net that another also captures.
+     - minor
+     - None. The plan states it. The capture simulation's observed values hold for every bank.
+     - ``make scan-capture``.
+   * - T7
+     - The test registers clock in every cycle in ``func`` and ``bist``, about 0.1 to 0.3 mW per
+       slice, which adds to the drop.
+     - minor
+     - None. The drop checks take the slice's power with the registers in it.
+     - ``make ir-drop-bist``, ``make ir-drop-spread``, the sign-off drop.
+   * - T8
+     - The records and the flow constraints' comment on ``scan_mode`` were stale, and the plan
+       gave the test register 50 to 60 ps from the clock where it takes 110 ps at SS.
+     - minor
+     - Records, comment and plan corrected.
+     - ``runs/test_points.rst``.
+   * - T9
+     - No fault found in capture setup (\+181 to \+266 ps from the test register to the read
+       address), capture hold (at least \+47.5 ps at FF), chains (691 or 692 flops in every slice
+       chain, no lockup latch added), BIST function or equivalence.
+     - none
+     - None.
+     - ``make scan-shift``, the sign-off equivalence and slack groups.
