@@ -14,8 +14,8 @@ as the repository's table of runs names it, so that you can update them from a l
 Outline and pins
 ================
 
-The die is 531.7 x 265.8 um (run top-final-11), and each slice is 120.4 x 108.0 um (run
-slice-route-6). Signals use M1 to M7, and M8 and M9 carry only the supply. The block has 1,471
+The die is 531.7 x 265.8 um (run top-final-13), and each slice is 120.4 x 108.0 um (run
+slice-route-7). Signals use M1 to M7, and M8 and M9 carry only the supply. The block has 1,471
 signal pins:
 
 =====  =====  ===============================================================================
@@ -45,8 +45,8 @@ inside the block is synchronized. In scan shift the tester drives all three at 1
 The constraints carry 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
 Every port budget counts from the mean arrival of the clock at the block's registers, and the ring
-and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 336 ps after
-the ``core_clk`` pin at SS on extracted wires (run top-final-11). Treat the block's clock pins as
+and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 335 ps after
+the ``core_clk`` pin at SS on extracted wires (run top-final-13). Treat the block's clock pins as
 sinks with that insertion delay when you balance the chip's tree, so that the chip's registers on
 the block's lanes see the same edge as the block's registers.
 
@@ -156,7 +156,7 @@ Power
 
 The supply comes from bumps on a 50 um grid over the whole block, which alternate VDD and VSS along
 both axes. The block's grid expects the first bump centre 25 um from its lower left corner in both
-directions, with VDD there and wherever column plus row is even. The die of run top-final-11 holds
+directions, with VDD there and wherever column plus row is even. The die of run top-final-13 holds
 11 x 5 bumps, 28 VDD and 27 VSS. Place the chip's bumps on that grid.
 
 =========  ====================================================================================
@@ -176,9 +176,8 @@ M4         the link macros' supply bars, strapped from M5
 
 The M8 and M9 pairs keep to the bump grid, so every bump has straps of its own net under its pad,
 and they are shifted by whole pitches so that the first straps lie at the die's edges. The block
-takes its supply on the M9 straps under the bump pads. Each pad covers two M9 straps of its net,
-except for the two VSS bumps of the east column, whose pads reach past the die's edge and cover
-one. The block has no supply pins of its own in its layout, so the chip connects the bumps to the
+takes its supply on the M9 straps under the bump pads. Each pad covers four M9 straps of its net,
+and fewer for the two VSS bumps of the east column, whose pads reach past the die's edge. The block has no supply pins of its own in its layout, so the chip connects the bumps to the
 VDD and VSS straps of M9 directly.
 
 The static drop limit is 3% of the supply at 1.25 times the larger of two loads, full-rate traffic
@@ -193,14 +192,13 @@ The traffic load is the larger one at both levels:
 =========  ==========  ===========  ==================================================================
 Load       Slice       Block        Run
 =========  ==========  ===========  ==================================================================
-traffic    48.1 mW     411.1 mW     signoff-slice-6, signoff-top-3
-BIST       46.3 mW     392.4 mW     ``make ir-drop-bist`` on slice-route-6 and top-final-11, with the
+traffic    48.1 mW     413.2 mW     signoff-slice-7, signoff-top-4
+BIST       46.3 mW     392.2 mW     ``make ir-drop-bist`` on slice-route-7 and top-final-13, with the
                                     activity of the netlist simulation of March C-
 =========  ==========  ===========  ==================================================================
 
-The traffic figures are those of the last whole sign-off runs, which were made on earlier layouts
-(the slice of slice-route-5, and a top whose slices had no test points yet). The drop analyses of
-the current layouts take them as their load. Each link macro draws at least 4 mW at 850 MHz by
+The traffic figures come from the release's whole sign-off runs on the current layouts. Each link
+macro draws at least 4 mW at 850 MHz by
 estimate, 256 mW for the 64 macros that BIST runs at once, and the macro's Liberty gives 4.70 mW
 per macro under BIST. The drop is analyzed at the traffic load, and both levels are within their
 shares there:
@@ -208,20 +206,20 @@ shares there:
 ===================================  ==============  ==============  ================================
 Analysis                             VDD             VSS             Run
 ===================================  ==============  ==============  ================================
-top, sign-off                        0.45%           0.46%           signoff-top-4
-top, each slice fed at its pins,     1.41%           1.69%           ``make ir-drop-spread`` on
-at the slice pins                                                    top-final-11
-top, the same, at the top's cells    0.59%           0.63%           ``make ir-drop-spread`` on
-                                                                     top-final-11
-slice, sign-off, fed over its        0.36%           0.30%           signoff-slice-6, on the layout
-whole supply pins                                                    of slice-route-5
+top, sign-off                        1.41%           1.69%           signoff-top-4
+top, each slice fed at its pins,     1.40%           1.75%           ``make ir-drop-spread`` on
+at the slice pins                                                    top-final-13
+top, the same, at the top's cells    0.56%           0.53%           ``make ir-drop-spread`` on
+                                                                     top-final-13
+slice, sign-off, fed over its        0.36%           0.30%           signoff-slice-7
+whole supply pins
 slice, fed only where the top's M7   0.44%           0.33%           ``make ir-drop-bist`` on
-crosses its pins                                                     slice-route-6
+crosses its pins                                                     slice-route-7
 ===================================  ==============  ==============  ================================
 
-The sign-off command finds the top's worst drop at its own cells in the middle of the spine. Added
-at a slice's cells, the top's drop at the slice pins and the slice's own drop come to at most 1.85%
-on VDD and 2.03% on VSS, that is 2.31% and 2.53% at 1.25 times the load. The macro has only a
+The sign-off command finds the top's worst drop at the node where it charges slice 1's current. Added
+at a slice's cells, the top's drop at the slice pins and the slice's own drop come to at most 1.84%
+on VDD and 2.08% on VSS, that is 2.30% and 2.60% at 1.25 times the load. The macro has only a
 typical timing and power view, so every power and drop figure here is an estimate.
 
 Test
@@ -254,7 +252,7 @@ Chains
 ------
 
 Chain *k* is a top segment followed by chain *k* mod 8 of slice *k*/8, so every slice carries eight
-chains. In the layouts of runs top-final-11 and slice-route-6 the chains hold:
+chains. In the layouts of runs top-final-13 and slice-route-7 the chains hold:
 
 =============  ==========
 Part           Flops
@@ -307,7 +305,7 @@ ends at macro pins. Each link memory wrapper therefore has a 16-bit test registe
 In capture each loop runs from a test register through the loop's logic to an observation register
 at speed. In BIST ``scan_mode`` is low, so the scan-mode leg passes the macro's own read data to
 the collar, which compares the read data behind the leg. The RTL has the test points from commit
-8ad615d on, and the layouts of runs slice-route-6 and top-final-11 contain them.
+8ad615d on, and the layouts of runs slice-route-7 and top-final-13 contain them.
 
 TAP and BIST
 ------------
@@ -370,12 +368,12 @@ These figures depend on the layout, and each comes from the run named here:
 ================================  ========================  ==============================================================
 Figure                            Given under               Run
 ================================  ========================  ==============================================================
-die and slice outline             `Outline and pins`_       top-final-11, slice-route-6
-clock insertion delay             `Clocks`_                 top-final-11
-bump count and supply straps      `Power`_                  top-final-11, slice-route-6
+die and slice outline             `Outline and pins`_       top-final-13, slice-route-7
+clock insertion delay             `Clocks`_                 top-final-13
+bump count and supply straps      `Power`_                  top-final-13, slice-route-7
 power at the traffic load         `Power`_                  signoff-slice-6, signoff-top-3
-power at BIST                     `Power`_                  ``make ir-drop-bist`` on slice-route-6 and top-final-11
+power at BIST                     `Power`_                  ``make ir-drop-bist`` on slice-route-7 and top-final-13
 static drop                       `Power`_                  signoff-top-4, signoff-slice-6, ``make ir-drop-spread`` and
-                                                            ``make ir-drop-bist`` on top-final-11 and slice-route-6
-chain lengths and lockup latches  `Chains`_                 ``make chains`` on top-final-11 and slice-route-6
+                                                            ``make ir-drop-bist`` on top-final-13 and slice-route-7
+chain lengths and lockup latches  `Chains`_                 ``make chains`` on top-final-13 and slice-route-7
 ================================  ========================  ==============================================================

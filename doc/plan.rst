@@ -45,15 +45,16 @@ the queues between each ingress source and each slice, which finding S2 of the A
 review added. They hold 8,192 of the top's 14,360 flops, and each entry of depth costs about 2,048
 flops (64 queues of a 32-bit record); every flop of the kit's QN-only scan flops also takes an
 inverter. The top's first synthesis, with ``VOQ_DEPTH`` 4, had 43,171 cells, and the top synthesized
-for sign-off, with scan and its repair, has about 60,300. The planned size is corrected to that
+for sign-off, with scan and its repair, has about 60,000. The planned size is corrected to that
 figure, not relaxed. The locked limits plan each level at twice its estimate (120,000 cells for the
 top, 48,000 for a slice), and the sign-off command's size check passes a level at up to 1.5 times
 that planned figure (180,000 cells for the top and 72,000 for a slice, buffers and ties aside).
 
-The whole block as placed has 8 x 27,228 slice cells and 72,989 top cells, 290,813 in all, buffers,
-taps and ties included (runs signoff-slice-5 and signoff-top-3); without buffers and ties the levels
-hold 8 x 24,983 + 60,295 = 260,159 cells. That is 1.26 times the requirements' estimate of about
-206,000 cells, and the difference is the top's enqueue queues.
+The whole block as placed has 8 x 28,120 slice cells and 72,344 top cells, 297,304 in all, buffers,
+taps and ties included (runs signoff-slice-7 and signoff-top-4); without buffers and ties the levels
+hold 8 x 25,913 + 59,761 = 267,065 cells. That is 1.30 times the requirements' estimate of about
+206,000 cells. Most of the difference is the top's enqueue queues, and about 7,500 cells are the
+test points around the link macros.
 
 
 Slice

@@ -53,4 +53,10 @@ top-final-11      7202bc8  ashland_qm  routed repair  0         0         \+13.2
 drc-top-11        7202bc8  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       83   FAIL, M9 wider than 2 um      `Closure <closure.rst>`_
 top-final-12      trial    ashland_qm  routed repair  0         0         \+14.2  4 edges   0    M9 2 um, M7 2.7 um            `Closure <closure.rst>`_
 top-final-13      809e02f  ashland_qm  routed repair  0         0         \+9.8   8 edges   0    M7 2.268 um over the slices  `Closure <closure.rst>`_
+slice-route-7     809e02f  qm_slice    routed repair  \+3.1     0         \+16.1  1 edge    0    52.6%, reset nets kept       `Closure <closure.rst>`_
+signoff-slice-7   f111140  qm_slice    sign-off       \+17.3    0         \+5.5   0         0    SIGNOFF PASS, release        `Release 1.0 <release_1_0.rst>`_
+signoff-top-4     f111140  ashland_qm  sign-off       0         0         \+5.2   0         0    FAIL on the record only      `Release 1.0 <release_1_0.rst>`_
+record-top-13     f111140  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       n/a  wire length recorded         `Release 1.0 <release_1_0.rst>`_
+drc-seed2         809e02f  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass with --seed 2       `Release 1.0 <release_1_0.rst>`_
+flat-release      f111140  ashland_qm  flat timing    -0.8      -1.6      \+7.7   n/a       n/a  capture miss, 8 unannotated  `Closure <closure.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

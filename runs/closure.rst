@@ -115,3 +115,29 @@ logic behind it (``remap15086`` to ``remap15088`` in place of the net
 registers' data inputs in functional mode, and the check took those registers for a synchronizer.
 Synthesis already keeps these nets for the same reason; placement now keeps them too (five nets at
 the top, two in the slice), and setup repair can no longer remap around them.
+
+Flat timing on the final layouts
+================================
+
+The flat timing of the top with every slice copy (``make flat-timing``, on top-final-13 and
+slice-route-7, the layouts of the release) fails in two ways, both listed in ``signoff/pending``:
+
+::
+
+    ashland_qm: capture slow setup, worst slack -0.8 ps, total negative slack -1.6 ps, 2 violating endpoints
+    Found 8 unannotated drivers.
+     u_slice0/_33679_/Y
+     ...
+
+* In ``capture`` at SS, two paths from ``core_rst_n`` through the scan-mode reset bypass reach
+  ``u_slice3/u_queue_state.count_q[7][9]`` and ``[7][10]`` 0.8 ps after the port's one-period
+  budget, through the counter's AO33 chain inside the slice. The top's own timing against the
+  slice's Liberty views passes in every mode and corner, and so does the slice's, each against its
+  own share of the budget; only the sum misses. ``func``, ``shift`` and ``bist`` pass flat at SS
+  and FF (setup 0 ps at a lockup latch that borrows, hold \+7.7 ps).
+* In every slice one inverter (``_33679_``) drives a net whose only load setup repair removed in
+  the tree or routing stage, so the net has no wire and no parasitics, and the check counts it as
+  an unannotated driver. The inverter drives nothing.
+
+Neither was fixed before the release: each fix changes the slice's layout, and with it both whole
+sign-off runs (about 80 minutes).

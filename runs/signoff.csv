@@ -19,7 +19,7 @@ ashland_qm,power_mw,411.115
 ashland_qm,setup_slack_ns,0
 ashland_qm,synth_cells,60377
 ashland_qm,timed_endpoints,136830
-ashland_qm,wire_length_um,883381
+ashland_qm,wire_length_um,947427
 qm_slice,bench_chain_dequeue_cells_per_cycle,1
 qm_slice,bench_cycles,9605
 qm_slice,bench_dequeue_cells_per_cycle,1

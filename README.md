@@ -6,56 +6,77 @@ chip's packet buffer. Eight identical hardened slices (`qm_slice`, eight ports, 
 each, with eight 128x64 link memories) sit in two rows along a spine that holds the shared logic of the top
 level (`ashland_qm`): the ingress queues and enqueue crossbar, admission, the return paths, the register
 ring node, an IEEE 1149.1 TAP and the memory BIST controller. The target is ASAP7 at 850 MHz with full
-scan and at-speed March C- BIST.
+scan, lockup latches, test points around the link memories and at-speed March C- BIST.
 
 ![Routed top level: eight slices in two rows, the top logic in the spine, the M8 and M9 supply mesh](doc/layout.png)
 
-The picture is the routed top of commit b0b8cb2 (`make picture`).
+The picture is the routed top of commit 809e02f (`make picture`).
 
 ## Status
 
-The design is **not signed off**. The slice passes the whole sign-off command (SIGNOFF PASS, run
-signoff-slice-5). The top's whole run (signoff-top-3) ends SIGNOFF OPEN: every check passes but two,
-the top's cell count and its static drop at the workload, and both stand in `signoff/pending` with
-their figures. RTL freeze is declared: the RTL has not changed since commit 85b778b, and coverage
-runs in CI. Both whole runs are of commit 6dafd0f, on the layouts of commit b0b8cb2 rebuilt by
-`make` from the same inputs, and excerpts of their reports are in `runs/signoff/`. The other figures
-below name their run in `runs/`, and come from the same layouts. The project's own scripts ran
-again at commit 6ac7e5a with the same figures, except the top's drop at the BIST load, which did not
-run again.
+Release 1.0 is the commit that carries this README, tagged `v1.0`. Its figures come from one
+`make signoff` on a clean checkout of commit f111140 (runs signoff-slice-7 and signoff-top-4,
+`runs/release_1_0.rst`), and the commits after f111140 change only documents, records and the pending list, so the
+release builds the same layouts. The layouts are slice-route-7 and top-final-13.
+
+The sign-off command gives **SIGNOFF PASS** at the slice (28 checks passed). At the top the run
+passed 28 checks and **failed one, the record**: its routed wire length, 947,427 um, lies beyond 2%
+of the 883,381 um that `runs/signoff.csv` held from the layouts before the new supply grid. Every
+check of the design itself passed at the top. The figure was renewed after the run by the command's
+own `--only routing --record` on the same layouts (run record-top-13), so the next whole run can pass
+the record, but no whole top run at this commit has ended in SIGNOFF PASS, and the block is **not
+signed off**. Three misses of the project's own measure also stand in `signoff/pending`:
+
+* The slice's routed utilization is 52.6% against 52%. The test points around the link macros
+  (review case S4) added about 0.8 points, and the outline is kept at the die-area goal of
+  13,010 um2; 52% would need about 12,660 um2 of slice core.
+* Flat timing across the hierarchy misses in `capture` at SS by 0.8 ps, on two paths from
+  `core_rst_n` through the scan-mode reset bypass into slice 3. The levels' own timing passes.
+* The flat timing also counts 8 drivers without parasitics: in each slice one inverter drives
+  nothing, left behind by setup repair.
+
+Every other project script passes on the release layouts: scan shift through all 64 chains, scan
+capture with the planted faults, netlist BIST on all 64 macros, unknowns after reset, the drop
+scripts, the floorplan and scan check (with the listed utilization miss), the mutant proofs and the
+unit benches. The RTL changed once after the freeze, for the test points (`runs/test_points.rst`).
+`runs/closure.rst` records each class of violation met on the way, and `runs/README.rst` has the
+table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +17.4 ps, hold +3.1 ps). Top: sign-off slack passes in all four modes at SS, TT and FF (setup 0 ps at a lockup latch that borrows, hold +14.1 ps), timed with the slice's Liberty views | signoff-slice-5, signoff-top-3 |
-| Flat timing across the hierarchy | the same | passes in all four modes at SS and FF (setup 0 ps at a lockup latch that borrows, hold +15.5 ps) | `make flat-timing` |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +17.3 ps, hold +5.5 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +5.2 ps), timed with the slice's Liberty views | signoff-slice-7, signoff-top-4 |
+| Flat timing across the hierarchy | the same | func, shift and bist pass at SS and FF (setup 0 ps at a lockup latch that borrows, hold +7.7 ps); capture misses at SS by 0.8 ps (2 endpoints), and 8 load-less drivers have no parasitics, a miss | `make flat-timing` in the release run |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
 | Port with a packet in progress | a cell at least once in 8 cycles | longest wait 8 cycles | bench starvation |
 | Random destinations, per slice | at least 0.92 cells per cycle | 0.938 | bench random_dest |
-| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 899 to 901 flops; shift simulation passes on every chain of both final netlists | `make scan-shift` |
-| Scan hop outside crossings | at most 40 um | 36.2 um top, 13.4 um slice | `make check-routed` |
-| BIST | March C- on all 64 macros through the TAP | passes on the top's final netlist, and finds a planted stuck bit in every macro | `make bist-netlist` |
+| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 915 to 917 flops (0.1% from the mean), 691 or 692 in every slice segment, 135 lockup latches; the shift simulation passes on every chain of both final netlists against the chain definitions | `make scan-shift`, `make check-routed` |
+| Scan capture through the link loops | test points reach the corrector, lane select and grant mux | the final slice netlist captures what the loops' reference expects; stuck-at faults on a corrector output bit, a lane select and a walk grant change 17, 11 and 18 unload bits | `make scan-capture` |
+| Scan hop outside crossings | at most 40 um | 30.9 um top, 17.9 um slice | `make check-routed` |
+| BIST | March C- on all 64 macros through the TAP | passes on the final netlists, and finds a planted stuck bit | `make bist-netlist` |
 | Unknown control outputs after reset | none | none, on the RTL and the final netlists of both levels | `make reset-unknowns` |
-| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um, channels 10.0 um, spine 45.5 um | top-final-8 |
-| Slice utilization | 52% routed | 51.8% routed, in a 120.4 x 108.0 um slice | slice-route-4, `make check-routed` |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held by the floorplan check on both routed levels; no router violation at either level | `make check-routed` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels. DRC checks the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458), and does not judge markers in rules that stock blocks break too | signoff-slice-5, signoff-top-3 |
-| Static IR drop | 0.6% slice, 1.8% top | sign-off at the workload: slice passes fed over its pins; top 4.05% VDD and 4.11% VSS at the node that carries a slice's whole current, 1.68% and 1.51% at the top's own cells, a miss. BIST load (own script): slice 0.74% VDD and 0.76% VSS fed at the top's M7 crossings, top 5.3% VDD and 4.2% VSS, misses | signoff-top-3, `make ir-drop-bist` |
-| SLVT share | at most 32% | 5.9% slice, 7.7% top | `make check-routed` |
-| Coverage | 90% of lines and branches | passes at both levels, in CI | signoff-slice-5, signoff-top-3 |
-| Mutants | 85% of all, 70% of control | pass at both levels. Of the four survivors, one is now killed by a bench case, one is proved equal to the RTL in service (`make mutant-proof`), and two are argued equal by simulation only (`runs/mutants.rst`) | signoff-slice-5, signoff-top-3 |
-| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside | slice 24,983; top 60,295. The top's planned size was corrected from 28,000 to 120,000 (twice the corrected estimate of 60,000, which counts the enqueue queues of the second review's case 2); the whole block holds 260,159 such cells (290,813 placed) against the requirements' 206,000, see the plan's Levels | signoff-slice-5, signoff-top-3 |
+| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um | signoff-top-4 |
+| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 108.00 um (13,005 um2); 52.6% routed, 52.1% placed, a listed miss | signoff-slice-7, `make check-routed` |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held on both routed levels; no router violation at either level | `make check-routed` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 2`, on 36 and 292 others; markers in rules that stock blocks break too are not judged | signoff-slice-7, signoff-top-4, drc-seed2 runs |
+| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the workload is the larger (48.1 mW per slice, 413.2 mW for the block; BIST 46.3 and 392.4 mW). Sign-off: slice 0.36% VDD and 0.30% VSS, top 1.41% VDD and 1.69% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.44% and 0.33%. Top with each slice's current on its pins: 1.40% and 1.75% at the slice pins, 0.56% and 0.53% at its own cells | signoff-slice-7, signoff-top-4, `make ir-drop-bist`, `make ir-drop-spread` |
+| SLVT share | at most 32% | 5.4% slice, 9.1% top | `make check-routed` |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-7, signoff-top-4 |
+| Mutants | 85% of all, 70% of control | slice 100% and 95%; top 100% and 95%. Of the survivors, slice 92 and top 107 are proved equal to the RTL in service (`make mutant-proof`), and top 94 is now killed (`runs/mutants.rst`) | signoff-slice-7, signoff-top-4 |
+| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside | slice 25,913, top 59,761. The top's plan was corrected from 28,000 to 120,000 (twice the corrected estimate of 60,000, with the enqueue queues of review case S2); the whole block holds 267,065 such cells (297,304 placed) against the requirements' 206,000, see the plan's Levels | signoff-slice-7, signoff-top-4 |
 
-The top's earlier whole runs did not all end. The first (signoff-top-1) was ended by the machine's
-memory, and the next that ran to its end (signoff-top-2) failed only on the pending rows of groups
-that had not finished before. `runs/first_signoff.rst` describes each run, and the two that were
-stopped.
+## Release 1.0
 
-The top's size is over its bound because of the per-source, per-slice enqueue queues that the second
-review of the plan called for. The second review's case 4 (test points between the link macros' read
-data and read address) is not built, and is the one RTL change that is known to follow the freeze.
-Each of these stands in `signoff/pending`.
+Release 1.0 is handed to chip integration from the commit tagged `v1.0`. The hand-off views (`make views`:
+the slice's LEF and its Liberty at SS, TT and FF, each written in a session of its own, the GDS of
+the slice and of the top merged with it, with the link macros as black boxes, the netlists, one SPEF
+per level, the SDC of each mode and the chain definitions), the TAP and BIST description
+(`doc/tap_bist.rst`) and the integration notes (`doc/integration.rst`) come from that commit. The
+release record (`runs/release_1_0.rst`) lists the runs, verdicts and scripts, and what was not run.
+
+The block is released **without being closed**: the three misses above stand, and the sign-off
+command's `--release` run was not made, because something is open.
 
 ## Build and test
 
@@ -65,33 +86,39 @@ under `$FLOW_HOME`. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the slice through
-placement (synthesis, floorplan, power grid, scan swap, placement and chain stitching), the equivalence
-check of the placed slice against the RTL, the early constraint checks at both levels (the top's needs
-the routed slice's abstract, so CI also routes the slice), and the floorplan and scan check. It takes
-about 40 minutes on 15 cores.
+It runs, side by side, the sign-off command's lock, design, bench, mutant and coverage checks at each
+level, and the flow's own checks: the unit benches, the slice through placement (synthesis,
+floorplan, power grid, scan swap, placement and chain stitching), the equivalence check of the placed
+slice against the RTL, the early constraint checks at both levels (the top's needs the routed slice's
+abstract, so CI also routes the slice) and the floorplan and scan check. A clean run took 16 minutes
+on 15 cores (clean clone of commit a2ac6b7, beside the release run; the top's mutants are the longest job at 17 minutes).
 
 Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make LEVEL-place`, `make LEVEL-route`, `make LEVEL-final` | one level (`qm_slice` or `ashland_qm`) through placement, routing, or the routed repair at every corner; each stage reruns only when its inputs change |
-| `make gds`, `make views` | the GDS of both levels, and the hand-off views in `build/LEVEL/views/` |
-| `make signoff` | both levels through their views, the whole sign-off command at each level, and the scripts below |
-| `make scan-shift`, `make bist-netlist`, `make reset-unknowns` | scan shift through every chain, BIST through the TAP, and unknown control outputs after reset, on the final netlists |
-| `make flat-timing`, `make ir-drop-bist`, `make check-routed` | flat timing across the hierarchy, the drop at the BIST load, and the floorplan and scan check of the routed levels |
+| `make LEVEL-place`, `make LEVEL-route`, `make LEVEL-final` | one level (`qm_slice` or `ashland_qm`) through placement, routing, or the routed repair at every corner; each stage reruns only when the content of its inputs changes |
+| `make gds`, `make views` | the GDS of both levels, and the hand-off views in `build/LEVEL/views/` (see the integration notes) |
+| `make signoff` | both levels through their views, the whole sign-off command at each level, and every script below that the sign-off scripts list |
+| `make chains` | the chain definition of each level in `build/chains/`; the top's is the whole block as the tester sees it |
+| `make scan-shift`, `make scan-capture` | scan shift through every chain, checked against the chain definitions, and scan capture through the link loops of the slice with planted stuck-at faults |
+| `make bist-netlist`, `make reset-unknowns` | BIST through the TAP on all 64 macros, with the activity of the March C- run, and unknown control outputs after reset, on the final netlists |
+| `make flat-timing` | flat timing across the hierarchy in all four modes at SS and FF |
+| `make ir-drop-bist`, `make ir-drop-spread` | the static drop at the larger of the BIST and workload loads, each slice fed where the top's M7 crosses its pins, and the top with each slice's current spread over those crossings |
+| `make check-floorplan`, `make check-routed` | utilization, keep-outs, pin sides, macro order and orientation, chains, routing layers and SLVT share, placed and routed |
+| `make unit` | the unit benches of the SEC-DED codes and the link memory wrapper |
 | `make equivalence` | the placed slice netlist against the RTL |
 | `make early` | early sign-off of constraints and taps at both levels |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro order and orientation, chains, routing layers and SLVT share |
+| `make mutant-proof` | the proofs that the surviving mutants slice 92 and top 107 are equal to the RTL in service |
+| `make gate-bad-inputs`, `make ir-drop-spread-bad`, `make mutant-proof-bad` | the project's checks on planted bad inputs, each of which must fail |
 | `make picture` | `doc/layout.png` from the routed top |
-| `make mutant-proof`, `make mutant-proof-bad` | the proof that the surviving hole-history mutant of the walk arbiter is equal to the RTL in service, and the same proof failing on a reset that is too short |
 
 Builds go to `build/`, which is not committed.
 
-The top's whole sign-off run needs about 45 GB of memory at its peak, when the command's main
-process holds 30 GB beside a proof of 12 GB. On a machine of 48 GB, give it swap space and run
-nothing beside it. Run the slice's sign-off to its end first, because the top takes each slice's
-power from that run, and a run empties its folder when it starts.
+The top's whole sign-off run needs about 45 GB of memory at its peak. On a machine of 48 GB, give it
+swap space and run nothing large beside it. Run the slice's sign-off to its end first, because the
+top takes each slice's power from that run, and a run empties its folder when it starts. `make
+signoff` keeps that order.
 
 ## Contents
 
@@ -102,11 +129,11 @@ power from that run, and a run empties its folder when it starts.
 | `tb/`, `model/` | the self-checking top-level testbench and its reference model |
 | `tests/unit/` | unit benches of the SEC-DED codes and the link memory wrapper |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) and for the flow |
-| `flow/` | floorplan, power grid, scan, placement, stitching, clock tree, routing, routed repair, abstract and GDS scripts, one per stage |
+| `flow/` | floorplan, power grid, scan, placement, stitching, clock tree, routing, routed repair, abstract, views and GDS scripts, one per stage |
 | `tools/` | the tool layer: make include, synthesis script, hooks, versions |
-| `scripts/` | the floorplan and scan check, flat timing, the drop at the BIST load, the bump list for the top's power sources |
-| `tests/gate/` | the scan shift, netlist BIST and unknowns-after-reset simulations |
-| `tests/formal/` | the proof on a surviving mutant |
+| `scripts/` | the floorplan and scan check, flat timing, the drop scripts, the chain definitions, the bump list for the top's power sources |
+| `tests/gate/` | the scan shift, scan capture, netlist BIST and unknowns-after-reset simulations |
+| `tests/formal/` | the proofs on surviving mutants |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | the specification (`interface.rst`), the plan, port budgets, review table, TAP and BIST description, integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the release record |
