@@ -84,7 +84,7 @@ build/$(1)/scan/$(1).odb: build/$(1)/scan/inputs.sha
 
 # placement
 build/$(1)/place/inputs.sha: build/$(1)/scan/$(1).odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/place.tcl flow/stitch_$$($(1)_KIND).tcl flow/read_kit.tcl flow/config.mk)
+	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/place.tcl flow/dead_logic.tcl flow/scan_links.tcl flow/stitch_$$($(1)_KIND).tcl flow/read_kit.tcl flow/config.mk)
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha
 	$$(call banner,$(1),placement)
 	@$$(call layout,$(1),$$($(1)_ENV) STAGE=place OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/scan/$(1).odb),flow/place.tcl,$$(@D)/place.log)
@@ -92,14 +92,14 @@ build/$(1)/place/$(1).def build/$(1)/place/$(1).v build/$(1)/place/$(1).chains: 
 
 # clock tree
 build/$(1)/cts/inputs.sha: build/$(1)/place/$(1).odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/cts.tcl flow/read_kit.tcl flow/config.mk)
+	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/cts.tcl flow/dead_logic.tcl flow/scan_links.tcl flow/read_kit.tcl flow/config.mk)
 build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.sha
 	$$(call banner,$(1),clock tree)
 	@$$(call layout,$(1),$$($(1)_ENV) STAGE=cts OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/place/$(1).odb),flow/cts.tcl,$$(@D)/cts.log)
 
 # routing
 build/$(1)/route/inputs.sha: build/$(1)/cts/$(1).odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/route.tcl flow/read_kit.tcl flow/config.mk)
+	$$(call stamp,$$< $$($(1)_SDC) $$(CONSTRAINTS) flow/route.tcl flow/dead_logic.tcl flow/scan_links.tcl flow/read_kit.tcl flow/config.mk)
 build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 	$$(call banner,$(1),routing)
 	@$$(call layout,$(1),$$($(1)_ENV) STAGE=route OUT_DIR=$$(abspath $$(@D)) IN_DB=$$(abspath build/$(1)/cts/$(1).odb),flow/route.tcl,$$(@D)/route.log)

@@ -39,7 +39,17 @@ if {$timing_mode eq "shift"} {
 }
 
 # reset
-# The reset pin is asynchronous. Bound it to one clock period.
+# The reset pin is asynchronous, bounded to one clock period from the top's
+# reset pin. In scan mode the slice's reset bypass carries it straight into
+# the synchronous resets of the registers, so those paths share the period
+# with the top, whose distribution to the farthest slice takes up to
+# reset_outside. The slice's timing view states the bound as a setup check
+# against its clock pin, less the slice's own clock latency, so the top's
+# check against that view cannot hold the top's share: the slice leaves it
+# free here. Paths to outputs keep the outputs' budgets.
+set reset_outside 280
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency [expr {$core_period - $reset_outside}] \
+  -from [get_ports core_rst_n] -to [all_registers]
 # Its release is timed by the reset synchronizer, so the pin has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -1,6 +1,8 @@
 # Placement
 
 source $::env(FLOW_DIR)/read_kit.tcl
+source $::env(FLOW_DIR)/dead_logic.tcl
+source $::env(FLOW_DIR)/scan_links.tcl
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -28,32 +30,7 @@ set left_nets {}
 source $::env(FLOW_DIR)/stitch_$::env(KIND).tcl
 
 # Drop dead scan output drivers
-# A scan output was tied low in the netlist, and a scan link that setup
-# repair moved leaves its inverters behind. Whatever drove such a net alone
-# goes.
-proc drop_dead_drivers {names} {
-  set block [ord::get_db_block]
-  while {[llength $names]} {
-    set net [$block findNet [lindex $names 0]]
-    set names [lrange $names 1 end]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set source [lindex [$net getITerms] 0]
-    set driver [$source getInst]
-    if {![$source isOutputSignal] || [[$driver getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend names [[$iterm getNet] getName]
-        $iterm disconnect
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-}
+# A scan output was tied low in the netlist: whatever drove it alone goes.
 drop_dead_drivers $left_nets
 
 # Repair slew, load and fanout
@@ -90,68 +67,7 @@ estimate_parasitics -placement
 repair_timing -setup
 
 # Restore the scan links
-# Setup repair treats a scan input or output as any other load and can leave
-# it behind an inverter pair or rebuilt logic. Each such link goes back onto
-# the net of the chain element ahead of it, as the chain file lists it.
-proc link_source {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver {}
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq {}} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return [list pin [$inst getName] [[$driver getMTerm] getName]]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return {}
-}
-set restored 0
-set left_nets {}
-set previous {}
-set channel [open $::env(OUT_DIR)/$level.chains]
-while {[gets $channel line] >= 0} {
-  lassign $line chain name input output
-  if {[dict exists $previous $chain]} {
-    lassign [dict get $previous $chain] ahead ahead_output
-    set source [[[$block findInst $ahead] findITerm $ahead_output] getNet]
-    set want [list pin $ahead $ahead_output]
-  } else {
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set want [list port "scan_in\[$chain\]"]
-  }
-  set iterm [[$block findInst $name] findITerm $input]
-  if {[link_source [$iterm getNet]] ne $want} {
-    lappend left_nets [[$iterm getNet] getName]
-    $iterm disconnect
-    $iterm connect $source
-    incr restored
-  }
-  dict set previous $chain [list $name $output]
-}
-close $channel
-dict for {chain last} $previous {
-  lassign $last name output
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  if {[link_source [$port getNet]] ne [list pin $name $output]} {
-    lappend left_nets [[$port getNet] getName]
-    $port disconnect
-    $port connect [[[$block findInst $name] findITerm $output] getNet]
-    incr restored
-  }
-}
-drop_dead_drivers $left_nets
+set restored [restore_scan_links $level $::env(OUT_DIR)/$level.chains]
 puts "$level: $restored scan links restored after setup repair"
 
 # Resize after the restore
@@ -167,6 +83,7 @@ repair_timing -setup -sequence {size vt_swap}
 unset_dont_touch $port_nets
 repair_design
 set_dont_touch $port_nets
+drop_dead_logic $level
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,8 @@
 # Routing
 
 source $::env(FLOW_DIR)/read_kit.tcl
+source $::env(FLOW_DIR)/dead_logic.tcl
+source $::env(FLOW_DIR)/scan_links.tcl
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -62,7 +64,25 @@ puts [format "%s: global route, worst slack %.0f ps, total negative slack %.0f p
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Restore the scan links
+# The chain file goes on with the database, to the next stage.
+set chain_file [file dirname $::env(IN_DB)]/$level.chains
+file copy -force $chain_file $::env(OUT_DIR)/$level.chains
+set restored [restore_scan_links $level $chain_file]
+puts "$level: $restored scan links restored after setup repair"
+# A restored link loses the buffers that setup repair had put on its long
+# wire, so slew repair buffers it again; buffers may stand in a link.
+if {$restored} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size vt_swap}
+  if {[restore_scan_links $level $chain_file]} {
+    error "slew or setup repair moved a scan link again"
+  }
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+drop_dead_logic $level
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -110,12 +110,12 @@ proc hop {a b} {
   expr {abs([lindex $a 3] - [lindex $b 3]) + abs([lindex $a 4] - [lindex $b 4])}
 }
 
-# Order a small group by nearest neighbour
+# Order a small group as a closed tour
 # The groups of the other clocks sit in a few places of the spine, where
-# the loop's turn between its halves could make a long hop. The greedy tour
-# leaves a few long jumps back to stragglers, which reversing the stretch
-# between two crossing hops removes.
-proc nearest_order {members} {
+# the loop's turn between its halves could make a long hop. A greedy tour,
+# closed back to its start, leaves a few long jumps back to stragglers,
+# which reversing the stretch between two crossing hops removes.
+proc closed_tour {members} {
   set members [lsort -real -index 3 $members]
   set order [list [lindex $members 0]]
   set members [lrange $members 1 end]
@@ -140,11 +140,14 @@ proc nearest_order {members} {
   while {$improved} {
     set improved 0
     for {set i 0} {$i < $count - 2} {incr i} {
-      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
         set a [lindex $order $i]
         set b [lindex $order [expr {$i + 1}]]
         set c [lindex $order $j]
-        set d [lindex $order [expr {$j + 1}]]
+        set d [lindex $order [expr {($j + 1) % $count}]]
+        if {$i == 0 && $j == $count - 1} {
+          continue
+        }
         if {[hop $a $c] + [hop $b $d] < [hop $a $b] + [hop $c $d] - 1} {
           set order [concat [lrange $order 0 $i] [lreverse [lrange $order [expr {$i + 1}] $j]] [lrange $order [expr {$j + 1}] end]]
           set improved 1
@@ -155,17 +158,43 @@ proc nearest_order {members} {
   return $order
 }
 
+# Open a closed tour at its shortest hops
+# A tour opened at a short hop has its two ends close together, so both
+# junctions into the core loop can be short. The few shortest hops are the
+# candidates, each tour read forward and reversed.
+proc open_tours {tour {cuts 8}} {
+  set count [llength $tour]
+  if {$count < 2} {
+    return [list $tour]
+  }
+  set hops {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend hops [list $i [hop [lindex $tour $i] [lindex $tour [expr {($i + 1) % $count}]]]]
+  }
+  set paths {}
+  foreach cut [lrange [lsort -real -index 1 $hops] 0 [expr {$cuts - 1}]] {
+    set at [expr {[lindex $cut 0] + 1}]
+    set path [concat [lrange $tour $at end] [lrange $tour 0 [expr {$at - 1}]]]
+    lappend paths $path [lreverse $path]
+  }
+  return $paths
+}
+
 # Splice in the other clocks
-# Each group goes in, forward or reversed, between the two neighbouring
-# core flops where it adds the least wire, so both junctions are short. A
-# lockup latch stands at each junction, and no synchronizer's first stage
-# may feed one, so neither side of a junction is a first stage.
+# Each group goes in between the two neighbouring core flops where the
+# longer of its two junctions is shortest, and then where it adds the least
+# wire. A lockup latch stands at each junction, and no synchronizer's first
+# stage may feed one, so neither side of a junction is a first stage.
 set order [dict get $groups [lindex $clocks 0]]
 foreach clock [lrange $clocks 1 end] {
-  set members [nearest_order [dict get $groups $clock]]
-  set reversed [lreverse $members]
+  set candidates {}
+  foreach path [open_tours [closed_tour [dict get $groups $clock]]] {
+    if {![string match {*first_stage*} [[lindex $path end 0] getName]]} {
+      lappend candidates $path
+    }
+  }
   set best {}
-  set best_cost Inf
+  set best_cost [list Inf Inf]
   for {set at 0} {$at < [llength $order] - 1} {incr at} {
     set here [lindex $order $at]
     set next [lindex $order [expr {$at + 1}]]
@@ -173,16 +202,19 @@ foreach clock [lrange $clocks 1 end] {
       continue
     }
     set base [hop $here $next]
-    foreach candidate [list $members $reversed] {
-      if {[string match {*first_stage*} [[lindex $candidate end 0] getName]]} {
-        continue
-      }
-      set cost [expr {[hop $here [lindex $candidate 0]] + [hop [lindex $candidate end] $next] - $base}]
-      if {$cost < $best_cost} {
+    foreach candidate $candidates {
+      set into [hop $here [lindex $candidate 0]]
+      set out [hop [lindex $candidate end] $next]
+      set cost [list [expr {max($into, $out)}] [expr {$into + $out - $base}]]
+      if {[lindex $cost 0] < [lindex $best_cost 0] ||
+          ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
         set best_cost $cost
         set best [list $at $candidate]
       }
     }
+  }
+  if {$best eq {}} {
+    error "no place in the core loop for the scan flops on $clock"
   }
   lassign $best at members
   set order [concat [lrange $order 0 $at] $members [lrange $order [expr {$at + 1}] end]]

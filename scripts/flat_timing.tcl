@@ -120,6 +120,24 @@ puts [format "%s: %s %s %s, worst slack %.1f ps, total negative slack %.1f ps, %
   $mode $corner $check $wns $tns $violations [expr {[clock seconds] - $start}]]
 puts "$level: paths in $report"
 
+# Report the core reset's bound
+# The slice leaves the top a share of the core reset's one period, which
+# only the flat netlist times end to end, so its worst path into the
+# registers is reported on its own.
+if {$side eq "max" && [llength [get_ports -quiet core_rst_n]]} {
+  set reset_path ""
+  foreach path [find_timing_paths -from [get_ports core_rst_n] -to [all_registers] -path_delay max] {
+    if {$reset_path eq "" || [get_property $path slack] < [get_property $reset_path slack]} {
+      set reset_path $path
+    }
+  }
+  if {$reset_path eq ""} {
+    error "$level: no timed path from core_rst_n to a register"
+  }
+  puts [format "%s: %s %s core reset to registers, worst slack %.1f ps at %s" $level $mode $corner \
+    [get_property $reset_path slack] [get_full_name [get_property $reset_path endpoint]]]
+}
+
 # Report the verdict
 if {$violations > 0} {
   lappend problems "$violations $check violations"
