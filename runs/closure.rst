@@ -141,3 +141,82 @@ slice-route-7, the layouts of the release) fails in two ways, both listed in ``s
 
 Neither was fixed before the release: each fix changes the slice's layout, and with it both whole
 sign-off runs (about 80 minutes).
+
+The core reset's share of the period
+====================================
+
+Cause. The slice bounded ``core_rst_n`` by one period from its own pin, and so did the top from
+the top's pin. In scan mode the slice's reset bypass carries the reset into the synchronous resets
+of its registers, so the flat path is the top's distribution plus the slice's path, against one
+period. The slice's timing view states the slice's bound as a setup check against its clock pin
+(826 ps at SS, falling), less the slice's own clock latency, and the top's bound leaves latency out,
+so the top's check against the view was about one slice clock latency more lenient than the flat
+path. Flat timing (``make flat-timing``), which times the whole path, was the only check that saw
+it.
+
+Fix. The slice now leaves the top 280 ps of the period (``reset_outside`` in the slice's port
+constraints): paths from ``core_rst_n`` to the slice's registers are bounded by 896 ps, and paths
+to its outputs keep the outputs' budgets. The top's distribution to the farthest slice took 234 ps
+(with the input's 21 ps) on the release layouts. Synthesis and repair shortened the slice's longest
+reset path from 918 ps to 704 ps against the new bound. The flat timing script now also prints the
+worst path from ``core_rst_n`` to a register in each mode.
+
+Dead drivers. Setup repair in the clock tree stage took the last load off one inverter in the slice
+(``_33679_`` on the release layouts, ``_34032_`` on the new ones), and the router gave its net no
+wire. Every stage that repairs (placement, the clock tree and the global route) now drops each
+combinational cell whose outputs drive nothing, and then what that leaves driving nothing
+(``flow/dead_logic.tcl``); the clock tree stage dropped one cell.
+
+======================================  ======================  ======================
+Figure                                  release (flat-release)  slice-route-9, top-final-15
+======================================  ======================  ======================
+capture, SS, worst setup slack          -0.8 ps (2 endpoints)   0 ps, no violation
+core reset to a register, capture, SS   -0.8 ps (u_slice3)      \+186.5 ps (a top register)
+slice alone, core reset to a register   \+235 ps at 1,176 ps    \+169.9 ps at 896 ps
+drivers without parasitics              8                       0
+worst hold, FF, any mode                \+7.7 ps                \+12.5 ps
+======================================  ======================  ======================
+
+The setup slack of 0 ps is a lockup latch that borrows, as before; the flat figures are from
+``make flat-timing`` on slice-route-9 and top-final-15.
+
+Scan links moved after placement
+================================
+
+The first layouts with the new reset share (slice-route-8 and top-final-14, not committed) passed
+flat timing, but the top's floorplan and scan check failed:
+
+::
+
+    ashland_qm: MISS chain links   2 links not as listed {30: scan_lockup_30_68/D from pin
+      rebuffer16802 Y} {31: u_alloc_path.g_lane\[7\].u_fifo.entry_q\[0\]\[7\]$_DFFE_PP_/SI from pin
+      rebuffer16420 Y inverted}
+    ashland_qm: MISS chain hops    longest 53.3 um (u_ring_node.skid_q\[50\]$_DFFE_PP_ to
+      u_ingress.queue_entry_q\[7\]\[7\]\[1\]\[9\]$_DFFE_PP_), limit 40 um
+
+Cause. Placement put back the scan links that its setup repair had moved, but setup repair at the
+global route moved two more, one behind an inverter, and nothing put those back. Placement's
+restore also stopped on a scan output whose port net is kept on its buffer. The long hop was the
+junction between the ring clock's 199 scan flops and the core loop: the ring group was ordered as
+an open greedy tour from its westmost flop, so its two ends lay far apart, and no place in the core
+loop was near both.
+
+Fix. The restore is now one procedure (``flow/scan_links.tcl``) that placement, the clock tree stage
+and the global route each run after setup repair. A restored link goes onto the output of the
+previous element, or of the port's buffer, with buffers allowed in between; slew repair then
+buffers the restored wires again, sizing recovers setup, and a second pass must find nothing to
+restore. The stitcher orders each other-clock group as a closed tour, opens it at one of its
+shortest hops, and splices it where the longer of its two junctions is shortest.
+
+=====================================  ======================  ======================
+Figure                                 top-final-14            top-final-15
+=====================================  ======================  ======================
+links not as listed, top               2                       0
+links restored (place, tree, route)    0, not run, not run     0, 0, 10
+links restored in the slice            16, not run, not run    16, 25, 0
+longest hop, top                       53.3 um                 32.9 um
+longest hop, slice                     17.6 um                 17.6 um
+=====================================  ======================  ======================
+
+The slice's 25 links restored in the clock tree stage had been behind inverter pairs, which the
+floorplan and scan check accepts; they now run straight or through buffers.
