@@ -81,7 +81,7 @@ every port                              ``shift``                              4
 ``scan_en``                             ``func``, ``capture``, ``bist``        held low by case analysis, and free in the flow's constraints
 ``scan_mode``                           every mode                             held by case analysis, low in ``func`` and ``bist``, high otherwise
 ``bist_mode``                           ``func``, ``bist``                     held by case analysis, low and high
-``core_rst_n``                          every mode                             asynchronous, bounded to one clock period, no hold check
+``core_rst_n``                          every mode                             asynchronous, bounded to one clock period from the top's pin, no hold check; the slice keeps 896 ps of it to its registers
 ======================================  =====================================  ==================================================================
 
 
@@ -95,6 +95,14 @@ than 1,146 ps. Gate the ready and valid outputs with registers only, such as the
 and a registered copy of ``bist_mode``. In scan mode the reset synchronizer passes the raw
 ``core_rst_n``, which then reaches those outputs through the gate, and its own bound covers that
 path.
+
+The core reset's bound of one period counts from the top's pin, and in scan mode the reset bypass
+carries the reset on into the synchronous resets of the slice's registers. The slice leaves the top
+280 ps of the period for the reset's distribution, and bounds its own paths from ``core_rst_n`` to
+its registers by 896 ps. The slice's timing view states that bound against the slice's clock pin,
+less the slice's clock latency, so the top's timing against the view cannot hold the top's share;
+flat timing across the hierarchy checks the sum (the run record Closure, section The core reset's share of
+the period).
 
 The estimates come before any layout, and the macro figures behind them rest on a typical-only
 view. Flat timing across the hierarchy checks the split once both levels are routed. If one side

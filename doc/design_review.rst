@@ -133,8 +133,8 @@ A second reading of the plan found five more cases, again by reading alone.
        where eight 200G ports need 0.92.
      - serious
      - A queue for each source and slice pair ahead of the slice arbiters, its depth set by a cycle
-       model with random destinations. Its area takes the top past its planned size, which the plan
-       records as an open miss.
+       model with random destinations. Its area took the top past its first planned size; the
+       plan's Levels give the corrected size of 120,000 cells, which the size check passes.
      - ``random_dest``: ``random_enqueue_cells_per_cycle``.
    * - S3
      - All eight ports share one request lane with one ready bit and an in-order skid. A request for
@@ -194,7 +194,7 @@ netlists before and after the change and read the RTL, and ran no simulation.
      - moderate
      - None in the design. The loops keep the 10% derate on the macro's typical figures, and the
        margin is stated with the integration notes' estimates.
-     - The sign-off slack group in all modes and corners (signoff-slice-7).
+     - The sign-off slack group in all modes and corners (signoff-slice-9).
    * - T2
      - Synthesis folded the scan-mode leg into the lane-select gates. Their macro-data inputs were
        then reached by neither scan (the leg is closed in scan mode) nor BIST (it compared at the

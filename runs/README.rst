@@ -59,4 +59,14 @@ signoff-top-4     f111140  ashland_qm  sign-off       0         0         \+5.2 
 record-top-13     f111140  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       n/a  wire length recorded         `Release 1.0 <release_1_0.rst>`_
 drc-seed2         809e02f  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass with --seed 2       `Release 1.0 <release_1_0.rst>`_
 flat-release      f111140  ashland_qm  flat timing    -0.8      -1.6      \+7.7   n/a       n/a  capture miss, 8 unannotated  `Closure <closure.rst>`_
+slice-route-8     trial    qm_slice    routed repair  \+5.0     0         \+15.9  not kept  0    52.6%, reset share 896 ps    `Closure <closure.rst>`_
+top-final-14      trial    ashland_qm  routed repair  0         0         \+13.6  not kept  0    2 links moved, hop 53.3 um   `Closure <closure.rst>`_
+slice-route-9     9671d01  qm_slice    routed repair  \+5.6     0         \+15.4  4 edges   0    52.6%, links restored        `Closure <closure.rst>`_
+top-final-15      9671d01  ashland_qm  routed repair  0         0         \+12.5  11 edges  0    82.4%, hop 32.9 um           `Closure <closure.rst>`_
+flat-15           9671d01  ashland_qm  flat timing    0         0         \+12.5  n/a       n/a  all modes pass, annotated    `Closure <closure.rst>`_
+signoff-slice-8   9671d01  qm_slice    sign-off       \+18.8    0         \+3.5   0         0    SIGNOFF PASS, recorded       `Closure <closure.rst>`_
+record-top-15     9671d01  ashland_qm  sign-off part  0         0         \+11.7  0         n/a  ten groups recorded          `Closure <closure.rst>`_
+signoff-slice-9   33ba59a  qm_slice    sign-off       \+18.8    0         \+3.5   0         0    SIGNOFF PASS, release        `Release 1.0.1 <release_1_0_1.rst>`_
+signoff-top-5     33ba59a  ashland_qm  sign-off       0         0         \+11.7  0         0    SIGNOFF PASS, release        `Release 1.0.1 <release_1_0_1.rst>`_
+drc-seed3         9671d01  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass with --seed 3       `Release 1.0.1 <release_1_0_1.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

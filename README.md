@@ -10,73 +10,82 @@ scan, lockup latches, test points around the link memories and at-speed March C-
 
 ![Routed top level: eight slices in two rows, the top logic in the spine, the M8 and M9 supply mesh](doc/layout.png)
 
-The picture is the routed top of commit 809e02f (`make picture`).
+The picture is the routed top of commit 9671d01, layout top-final-15 (`make picture`).
 
 ## Status
 
-Release 1.0 is the commit that carries this README, tagged `v1.0`. Its figures come from one
-`make signoff` on a clean checkout of commit f111140 (runs signoff-slice-7 and signoff-top-4,
-`runs/release_1_0.rst`), and the commits after f111140 change only documents, records and the pending list, so the
-release builds the same layouts. The layouts are slice-route-7 and top-final-13.
+Release 1.0.1 is the commit that carries this README, tagged `v1.0.1`. Its figures come from one
+`make signoff` on a clean checkout of commit 33ba59a (runs signoff-slice-9 and signoff-top-5,
+`runs/release_1_0_1.rst`). The commits after 33ba59a change only documents, records and the
+picture, so the release builds the same layouts, slice-route-9 and top-final-15 (laid out at commit
+9671d01; the final DEFs of the release run and of the working build have the same checksums).
 
-The sign-off command gives **SIGNOFF PASS** at the slice (28 checks passed). At the top the run
-passed 28 checks and **failed one, the record**: its routed wire length, 947,427 um, lies beyond 2%
-of the 883,381 um that `runs/signoff.csv` held from the layouts before the new supply grid. Every
-check of the design itself passed at the top. The figure was renewed after the run by the command's
-own `--only routing --record` on the same layouts (run record-top-13), so the next whole run can pass
-the record, but no whole top run at this commit has ended in SIGNOFF PASS, and the block is **not
-signed off**. Three misses of the project's own measure also stand in `signoff/pending`:
+The sign-off command gives **SIGNOFF PASS** at both levels: 28 checks passed at the slice and 29
+at the top, the top's record and levels included. Every script of the project's own that
+`make signoff` runs passes as well: scan shift through all 64 chains against the chain definitions,
+scan capture with the planted faults, netlist BIST on all 64 macros, unknowns after reset, flat
+timing in all four modes at SS and FF, the drop scripts at the larger of the BIST and workload
+loads, the floorplan and scan check (with the listed miss below), the mutant proofs and the unit
+benches.
 
-* The slice's routed utilization is 52.6% against 52%. The test points around the link macros
-  (review case S4) added about 0.8 points, and the outline is kept at the die-area goal of
-  13,010 um2; 52% would need about 12,660 um2 of slice core.
-* Flat timing across the hierarchy misses in `capture` at SS by 0.8 ps, on two paths from
-  `core_rst_n` through the scan-mode reset bypass into slice 3. The levels' own timing passes.
-* The flat timing also counts 8 drivers without parasitics: in each slice one inverter drives
-  nothing, left behind by setup repair.
+One miss of the project's own measure stands in `signoff/pending`: the slice's routed utilization
+is 52.6% against 52%. The test points around the link macros (review case S4) added about 0.8
+points, and the outline is kept at the die-area goal of 13,010 um2; 52% would need about
+12,660 um2 of slice core. The floorplan and scan check reads it as a listed miss.
 
-Every other project script passes on the release layouts: scan shift through all 64 chains, scan
-capture with the planted faults, netlist BIST on all 64 macros, unknowns after reset, the drop
-scripts, the floorplan and scan check (with the listed utilization miss), the mutant proofs and the
-unit benches. The RTL changed once after the freeze, for the test points (`runs/test_points.rst`).
+Also open, or checked only in part:
+
+* The sign-off command's `--release` run was not made (see below).
+* The DRC deck ran on a fifth of each die's windows in each run, two fifths over the two seeds, and
+  the kit has no LVS deck: the command traced the GDS's metal and vias to the cells' pins.
+* The link macro has only a typical timing and power view, so every macro delay, power and drop
+  figure is an estimate (the integration notes list them).
+
+Since release 1.0 (commit 9741f52, tagged `v1.0`, not signed off), flat timing across the hierarchy
+is closed: the slice now leaves the top 280 ps of the core reset's period, every repairing stage
+drops the cells that drive nothing, and the scan links that repair moves are put back after every
+repair (`runs/closure.rst`). The top's record passes on figures renewed for these layouts.
+
+The RTL changed once after the freeze, for the test points (`runs/test_points.rst`).
 `runs/closure.rst` records each class of violation met on the way, and `runs/README.rst` has the
 table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +17.3 ps, hold +5.5 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +5.2 ps), timed with the slice's Liberty views | signoff-slice-7, signoff-top-4 |
-| Flat timing across the hierarchy | the same | func, shift and bist pass at SS and FF (setup 0 ps at a lockup latch that borrows, hold +7.7 ps); capture misses at SS by 0.8 ps (2 endpoints), and 8 load-less drivers have no parasitics, a miss | `make flat-timing` in the release run |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +18.8 ps, hold +3.5 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +11.7 ps), timed with the slice's Liberty views | signoff-slice-9, signoff-top-5 |
+| Flat timing across the hierarchy | the same | passes in all four modes at SS and FF: setup 0 ps at a lockup latch that borrows, hold +12.5 ps, every driver annotated; the core reset reaches the registers with +186.5 ps in `capture` | `make flat-timing` in the release run |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
 | Port with a packet in progress | a cell at least once in 8 cycles | longest wait 8 cycles | bench starvation |
 | Random destinations, per slice | at least 0.92 cells per cycle | 0.938 | bench random_dest |
-| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 915 to 917 flops (0.1% from the mean), 691 or 692 in every slice segment, 135 lockup latches; the shift simulation passes on every chain of both final netlists against the chain definitions | `make scan-shift`, `make check-routed` |
+| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 915 to 917 flops (0.1% from the mean), 691 or 692 in every slice segment, 136 lockup latches; the shift simulation passes on every chain of both final netlists against the chain definitions | `make scan-shift`, `make check-routed` |
 | Scan capture through the link loops | test points reach the corrector, lane select and grant mux | the final slice netlist captures what the loops' reference expects; stuck-at faults on a corrector output bit, a lane select and a walk grant change 17, 11 and 18 unload bits | `make scan-capture` |
-| Scan hop outside crossings | at most 40 um | 30.9 um top, 17.9 um slice | `make check-routed` |
+| Scan hop outside crossings | at most 40 um | 32.9 um top, 17.6 um slice | `make check-routed` |
 | BIST | March C- on all 64 macros through the TAP | passes on the final netlists, and finds a planted stuck bit | `make bist-netlist` |
 | Unknown control outputs after reset | none | none, on the RTL and the final netlists of both levels | `make reset-unknowns` |
-| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um | signoff-top-4 |
-| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 108.00 um (13,005 um2); 52.6% routed, 52.1% placed, a listed miss | signoff-slice-7, `make check-routed` |
+| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um | signoff-top-5 |
+| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 108.00 um (13,005 um2); 52.6% routed, 52.2% placed, a listed miss | signoff-slice-9, `make check-routed` |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held on both routed levels; no router violation at either level | `make check-routed` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 2`, on 36 and 292 others; markers in rules that stock blocks break too are not judged | signoff-slice-7, signoff-top-4, drc-seed2 runs |
-| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the workload is the larger (48.1 mW per slice, 413.2 mW for the block; BIST 46.3 and 392.4 mW). Sign-off: slice 0.36% VDD and 0.30% VSS, top 1.41% VDD and 1.69% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.44% and 0.33%. Top with each slice's current on its pins: 1.40% and 1.75% at the slice pins, 0.56% and 0.53% at its own cells | signoff-slice-7, signoff-top-4, `make ir-drop-bist`, `make ir-drop-spread` |
-| SLVT share | at most 32% | 5.4% slice, 9.1% top | `make check-routed` |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-7, signoff-top-4 |
-| Mutants | 85% of all, 70% of control | slice 100% and 95%; top 100% and 95%. Of the survivors, slice 92 and top 107 are proved equal to the RTL in service (`make mutant-proof`), and top 94 is now killed (`runs/mutants.rst`) | signoff-slice-7, signoff-top-4 |
-| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside | slice 25,913, top 59,761. The top's plan was corrected from 28,000 to 120,000 (twice the corrected estimate of 60,000, with the enqueue queues of review case S2); the whole block holds 267,065 such cells (297,304 placed) against the requirements' 206,000, see the plan's Levels | signoff-slice-7, signoff-top-4 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 3`, on 36 and 292 others; markers in rules that stock blocks break too are not judged | signoff-slice-9, signoff-top-5, drc-seed3 |
+| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the workload is the larger (48.2 mW per slice, 413.6 mW for the block; BIST 46.3 and 392.6 mW). Sign-off: slice 0.36% VDD and 0.35% VSS, top 1.41% VDD and 1.69% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.42% and 0.42%. Top with each slice's current on its pins: 1.40% and 1.74% at the slice pins, 0.54% and 0.56% at its own cells | signoff-slice-9, signoff-top-5, `make ir-drop-bist`, `make ir-drop-spread` |
+| SLVT share | at most 32% | 6.3% slice, 9.2% top | `make check-routed` |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-9, signoff-top-5 |
+| Mutants | 85% of all, 70% of control | slice 100% and 95%; top 100% and 95%. Of the survivors, slice 92 and top 107 are proved equal to the RTL in service (`make mutant-proof`), and top 94 is killed (`runs/mutants.rst`) | signoff-slice-9, signoff-top-5 |
+| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside | slice 25,917, top 59,841. The top's plan was corrected from 28,000 to 120,000 (twice the corrected estimate of 60,000, with the enqueue queues of review case S2); the whole block holds 267,177 such cells (297,444 placed) against the requirements' 206,000, see the plan's Levels | signoff-slice-9, signoff-top-5 |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is handed to chip integration from the commit tagged `v1.0`. The hand-off views (`make views`:
-the slice's LEF and its Liberty at SS, TT and FF, each written in a session of its own, the GDS of
-the slice and of the top merged with it, with the link macros as black boxes, the netlists, one SPEF
-per level, the SDC of each mode and the chain definitions), the TAP and BIST description
-(`doc/tap_bist.rst`) and the integration notes (`doc/integration.rst`) come from that commit. The
-release record (`runs/release_1_0.rst`) lists the runs, verdicts and scripts, and what was not run.
+Release 1.0.1 is handed to chip integration from the commit tagged `v1.0.1`, and replaces release
+1.0. The hand-off views (`make views`: the slice's LEF and its Liberty at SS, TT and FF, each written
+in a session of its own, the GDS of the slice and of the top merged with it, with the link macros
+as black boxes, the netlists, one SPEF per level, the SDC of each mode and the chain definitions),
+the TAP and BIST description (`doc/tap_bist.rst`) and the integration notes (`doc/integration.rst`)
+come from that commit. The release record (`runs/release_1_0_1.rst`) lists the runs, verdicts and
+scripts, and what was not run; `runs/release_1_0.rst` keeps the record of release 1.0.
 
-The block is released **without being closed**: the three misses above stand, and the sign-off
-command's `--release` run was not made, because something is open.
+The sign-off command's `--release` run was not made, because the slice's utilization stays listed
+as open, and the release bars are for a block with nothing open.
 
 ## Build and test
 
@@ -90,8 +99,9 @@ It runs, side by side, the sign-off command's lock, design, bench, mutant and co
 level, and the flow's own checks: the unit benches, the slice through placement (synthesis,
 floorplan, power grid, scan swap, placement and chain stitching), the equivalence check of the placed
 slice against the RTL, the early constraint checks at both levels (the top's needs the routed slice's
-abstract, so CI also routes the slice) and the floorplan and scan check. A clean run took 16 minutes
-on 15 cores (clean clone of commit a2ac6b7, beside the release run; the top's mutants are the longest job at 17 minutes).
+abstract, so CI also routes the slice) and the floorplan and scan check. A clean run took 17.5
+minutes on 15 cores (clean clone of commit 33ba59a, beside a DRC run; the top's sign-off group is the
+longest job).
 
 Other targets:
 
