@@ -50,7 +50,11 @@ ashland_qm_BLACKBOXES = qm_slice
 export SDC_DIR = /opt/signoff
 
 # floorplan, both levels
-export CORE_MARGIN = 1.08
+# The margin between die and core. The slice's is three rows: the top keeps
+# a halo of TOP_SLICE_HALO round each slice, so the slice's own margin only
+# holds its edge pins clear of the rows.
+qm_slice_CORE_MARGIN = 0.81
+ashland_qm_CORE_MARGIN = 1.08
 export TAP_DISTANCE = 25
 export ROW_MIN_WIDTH = 14
 export MACRO_HALO = 1.08
@@ -58,9 +62,10 @@ export MACRO_HALO = 1.08
 # floorplan, slice
 export SLICE_UTILIZATION = 0.52
 export SLICE_ROUTED_GROWTH = 1.05
-# The outline that the limits' die-area goal holds (routed utilization 51.8% at
-# run slice-route-4), kept fixed when the netlist grows after it
-export SLICE_CORE_SIZE = 118.26 105.84
+# The outline that the limits' die-area goal holds (die 120.42 x 108.00 um
+# since run slice-route-4), kept fixed when the netlist grows after it. The
+# core fills the die but for the slice's margin.
+export SLICE_CORE_SIZE = 118.80 106.38
 export MACRO_CHANNEL = 8.0
 export MACRO_MIN_GAP = 2.0
 export SLICE_PIN_LAYER = M5

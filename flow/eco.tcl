@@ -28,7 +28,6 @@ set_dont_use $::env(DONT_USE)
 
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
@@ -36,6 +35,14 @@ set level $::env(LEVEL)
 set start [clock seconds]
 
 # Report the routed layout
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, and that register is chosen when the constraints are read: they
+# are read once the extracted wires are in, so that it is the register that
+# sign-off chooses, and the wires are read again after the port loads.
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $::env(IN_SPEF)
+}
+read_sdc $::env(SDC)
 foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(IN_SPEF)
 }

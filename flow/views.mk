@@ -32,11 +32,11 @@ build/$(1)/final/$(1).gds: build/$(1)/gds/inputs.sha
 	  $$(addprefix --black-box ,$$(GDS_BLACK_BOXES)) --out $$@,build/$(1)/gds/gds.log,$(1))
 
 # constraints of each mode for the final netlist, a session each
-build/$(1)/sdc/inputs.sha: build/$(1)/final/$(1).odb FORCE
-	$$(call stamp,$$< $$(CONSTRAINTS) flow/handoff_sdc.tcl flow/read_kit.tcl flow/config.mk,$$(MODES))
+build/$(1)/sdc/inputs.sha: build/$(1)/final/$(1).odb build/$(1)/final/$(1).spef FORCE
+	$$(call stamp,$$< build/$(1)/final/$(1).spef $$(CONSTRAINTS) flow/handoff_sdc.tcl flow/read_kit.tcl flow/config.mk,$$(MODES))
 $$(foreach mode,$$(MODES),build/$(1)/sdc/$(1).$$(mode).sdc) &: build/$(1)/sdc/inputs.sha
 	$$(call banner,$(1),hand-off constraints)
-	@$$(foreach mode,$$(MODES),$$(call layout,$(1),$$($(1)_ENV) STAGE=handoff_sdc IN_DB=$$(abspath build/$(1)/final/$(1).odb) \
+	@$$(foreach mode,$$(MODES),$$(call layout,$(1),$$($(1)_ENV) STAGE=handoff_sdc IN_DB=$$(abspath build/$(1)/final/$(1).odb) SPEF=$$(abspath build/$(1)/final/$(1).spef) \
 	  MODE_SDC=$$(abspath constraints/$(1).$$(mode).sdc) OUT=$$(abspath build/$(1)/sdc/$(1).$$(mode).sdc),flow/handoff_sdc.tcl,$$(@D)/$$(mode).log);)
 
 # hand-off folder
@@ -85,6 +85,9 @@ SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS_ashland_qm = -D bump_sources=build/ashland_qm/power/bumps.toml
 # The runs go one at a time, so each takes more jobs than a flow stage.
 SIGNOFF_JOBS = 7
+# With RELEASE=1 every run applies the release bars (--release), under which
+# nothing may stand open in signoff/pending.
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
@@ -95,4 +98,4 @@ signoff:
 # Run one configuration
 signoff-run-%:
 	$(call banner,$*,sign-off)
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS_$*) -j $(SIGNOFF_JOBS) --out build/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS_$*) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/signoff/$*
