@@ -527,8 +527,10 @@ area                                      about 11 um2  about 90 um2  about 720 
 
 Synthesis gives the slice 25,955 cells against 25,008 before (947 more, with the kept legs and the
 comparator behind them). The slice keeps its outline (120.42 x 108.00 um, the die-area goal), and
-its routed utilization rises from 51.8% to 52.6% (52.1% placed), a miss of the 52% target that
-stands in the pending list. 52% routed would need about 12,660 um2 of slice core. Each slice chain
+its routed utilization rose from 51.8% to 52.6% (52.1% placed), a miss of the 52% target. The
+slice's core margin is therefore three rows (0.81 um) instead of four, since the top keeps its own
+1.08 um halo round each slice: the core grows to 118.80 x 106.38 um (12,638 um2) in the same die,
+and the slice routes at 52.2% (51.7% placed, run slice-route-11). Each slice chain
 grows by 16 flops, the same in every slice, and no lockup latch is added, because every test
 register runs on the rising edge of ``core_clk``.
 

@@ -69,4 +69,12 @@ record-top-15     9671d01  ashland_qm  sign-off part  0         0         \+11.7
 signoff-slice-9   33ba59a  qm_slice    sign-off       \+18.8    0         \+3.5   0         0    SIGNOFF PASS, release        `Release 1.0.1 <release_1_0_1.rst>`_
 signoff-top-5     33ba59a  ashland_qm  sign-off       0         0         \+11.7  0         0    SIGNOFF PASS, release        `Release 1.0.1 <release_1_0_1.rst>`_
 drc-seed3         9671d01  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass with --seed 3       `Release 1.0.1 <release_1_0_1.rst>`_
+slice-route-10    trial    qm_slice    routed repair  \+5.2     0         \+14.3  not kept  0    52.2%, core margin 0.81 um   `Closure <closure.rst>`_
+signoff-slice-10  trial    qm_slice    sign-off part  n/a       n/a       -0.1    0         0    FAIL, hold at FF, stopped    `Closure <closure.rst>`_
+top-final-16      trial    ashland_qm  routed repair  0         0         \+13.4  not kept  0    on slice-route-10's views    `Closure <closure.rst>`_
+slice-route-11    6e75e6d  qm_slice    routed repair  \+18.3    0         \+15.9  1 edge    0    52.2%, SDC after SPEF        `Closure <closure.rst>`_
+top-final-17      6e75e6d  ashland_qm  routed repair  0         0         \+14.3  2 edges   0    82.3%, hop 38.4 um           `Closure <closure.rst>`_
+flat-17           6e75e6d  ashland_qm  flat timing    0         0         \+14.3  n/a       n/a  all modes pass, annotated    `Closure <closure.rst>`_
+signoff-slice-11  6e75e6d  qm_slice    sign-off       \+17.6    0         \+15.2  0         0    SIGNOFF PASS, recorded       `Closure <closure.rst>`_
+record-top-17     6e75e6d  ashland_qm  sign-off part  0         0         \+13.4  0         n/a  ten groups recorded          `Closure <closure.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

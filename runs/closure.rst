@@ -220,3 +220,63 @@ longest hop, slice                     17.6 um                 17.6 um
 
 The slice's 25 links restored in the clock tree stage had been behind inverter pairs, which the
 floorplan and scan check accepts; they now run straight or through buffers.
+
+Slice utilization
+=================
+
+The release layouts (slice-route-9) left one miss of the project's own measure, which the
+floorplan and scan check printed on the routed slice:
+
+::
+
+    qm_slice: MISS utilization   52.6% routed, between 51.5% and 52.5%
+
+Cause. The die-area goal fixes the slice die at 120.42 x 108.00 um (13,005 um2 against 13,010).
+The core inside it was 118.26 x 105.84 um, a margin of 1.08 um (four rows) on every side, and the
+test points had added about 0.8 points to a core sized before them. The margin serves nothing
+that needs four rows: the slice's pins sit on the die edge, its grid has no ring, and the top
+keeps its own halo of 1.08 um around every slice, so that the top's cells stand at least that far
+from a slice's edge whatever the slice's margin.
+
+Fix. The slice's margin is three rows, 0.81 um (``qm_slice_CORE_MARGIN`` in ``flow/config.mk``;
+the top keeps 1.08 um), and its core fills the same die: 118.80 x 106.38 um, 12,638 um2 against
+12,517. The die, the top's floorplan and the slices' places are unchanged.
+
+A first layout on the new core (slice-route-10, not kept) came out at 52.2% routed, but its whole
+sign-off run (signoff-slice-10, stopped after the slack group had failed) missed hold by 0.1 ps at
+FF in ``shift`` and ``capture``:
+
+::
+
+    fail hold/shift/FF: -9.7e-05 ns (at least 0), bist_mode to u_ram_alloc0.u_macro/ren_in;
+      1 of 17744 endpoints miss, by 9.7e-05 ns in all
+
+Cause. The port budgets count from the register whose clock arrival lies nearest the mean, and
+that register is chosen when the constraints are read. The routed repair read them before the
+extracted wires, so it chose a register that arrives at 91.5 ps at FF, where sign-off's register
+arrives at 79.2 ps: every input's hold looked 12 ps better to the repair than to sign-off, and
+this path, from the BIST select input to a macro's read enable, had 14.3 ps in the flow. The same choice had made setup at SS look 13 ps worse (+5.2 ps in the
+flow against +17.6 ps at sign-off).
+
+Fix. The routed repair reads the constraints once the extracted wires are in, and reads the wires
+again after the port loads (``flow/eco.tcl``); the hand-off constraints are written the same way.
+The flow's figures now follow sign-off's.
+
+=====================================  ====================  ====================  ====================
+Figure                                 slice-route-9         slice-route-10        slice-route-11
+=====================================  ====================  ====================  ====================
+slice core                             118.26 x 105.84 um    118.80 x 106.38 um    118.80 x 106.38 um
+routed utilization                     52.6% (miss)          52.2%                 52.2%
+placed utilization                     52.2%                 51.7%                 51.7%
+flow, routed setup SS                  \+5.6 ps              \+5.2 ps              \+18.3 ps
+flow, repaired hold FF                 \+15.4 ps             \+14.3 ps             \+15.9 ps
+sign-off setup, all modes              \+18.8 ps             n/a                   \+17.6 ps
+sign-off hold, all modes               \+3.5 ps              -0.1 ps (fail)        \+15.2 ps
+sign-off drop, VDD and VSS             0.36%, 0.35%          n/a                   0.30%, 0.25%
+fed at the top's M7 crossings          0.42%, 0.42%          n/a                   0.35%, 0.35%
+longest chain hop, slice               17.6 um               12.8 um               12.8 um
+=====================================  ====================  ====================  ====================
+
+The sign-off figures of slice-route-9 are signoff-slice-9's, those of slice-route-11 are
+signoff-slice-11's; the drop at the crossings is ``make ir-drop-bist`` on each layout. The top was
+laid out again on the new slice views (top-final-17); its figures are in the run table.

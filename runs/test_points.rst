@@ -75,7 +75,8 @@ Misses
 The slice's routed utilization is 52.6% (52.1% placed) against 52%. The outline is kept at the
 die-area goal, so the utilization stands in ``signoff/pending`` as the miss, and the floorplan check
 prints it as a listed miss. 52% routed would need about 12,660 um2 of slice core (die about
-13,150 um2).
+13,150 um2). The miss was later closed in the same die by a smaller core margin (the Closure
+record's section Slice utilization: 52.2% routed at slice-route-11).
 
 The review's other findings (packet-link loop margin against the typical-only macro, shared collar
 muxes, the test registers' clock load, stale records) are listed with what covers them in the
