@@ -195,7 +195,7 @@ netlists before and after the change and read the RTL, and ran no simulation.
      - moderate
      - None in the design. The loops keep the 10% derate on the macro's typical figures, and the
        margin is stated with the integration notes' estimates.
-     - The sign-off slack group in all modes and corners (signoff-slice-9).
+     - The sign-off slack group in all modes and corners (signoff-slice-12).
    * - T2
      - Synthesis folded the scan-mode leg into the lane-select gates. Their macro-data inputs were
        then reached by neither scan (the leg is closed in scan mode) nor BIST (it compared at the

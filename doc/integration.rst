@@ -14,8 +14,8 @@ as the repository's table of runs names it, so that you can update them from a l
 Outline and pins
 ================
 
-The die is 531.7 x 265.8 um (run top-final-15), and each slice is 120.4 x 108.0 um (run
-slice-route-9). Signals use M1 to M7, and M8 and M9 carry only the supply. The block has 1,471
+The die is 531.7 x 265.8 um (run top-final-17), and each slice is 120.4 x 108.0 um (run
+slice-route-11). Signals use M1 to M7, and M8 and M9 carry only the supply. The block has 1,471
 signal pins:
 
 =====  =====  ===============================================================================
@@ -45,8 +45,8 @@ inside the block is synchronized. In scan shift the tester drives all three at 1
 The constraints carry 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
 Every port budget counts from the mean arrival of the clock at the block's registers, and the ring
-and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 335 ps after
-the ``core_clk`` pin at SS on extracted wires (run top-final-15). Treat the block's clock pins as
+and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 318 ps after
+the ``core_clk`` pin at SS on extracted wires (run top-final-17). Treat the block's clock pins as
 sinks with that insertion delay when you balance the chip's tree, so that the chip's registers on
 the block's lanes see the same edge as the block's registers.
 
@@ -156,7 +156,7 @@ Power
 
 The supply comes from bumps on a 50 um grid over the whole block, which alternate VDD and VSS along
 both axes. The block's grid expects the first bump centre 25 um from its lower left corner in both
-directions, with VDD there and wherever column plus row is even. The die of run top-final-15 holds
+directions, with VDD there and wherever column plus row is even. The die of run top-final-17 holds
 11 x 5 bumps, 28 VDD and 27 VSS. Place the chip's bumps on that grid.
 
 =========  ====================================================================================
@@ -192,8 +192,8 @@ The traffic load is the larger one at both levels:
 =========  ==========  ===========  ==================================================================
 Load       Slice       Block        Run
 =========  ==========  ===========  ==================================================================
-traffic    48.2 mW     413.6 mW     signoff-slice-9, signoff-top-5
-BIST       46.3 mW     392.6 mW     ``make ir-drop-bist`` on slice-route-9 and top-final-15, with the
+traffic    48.2 mW     413.2 mW     signoff-slice-12, signoff-top-6
+BIST       46.3 mW     392.3 mW     ``make ir-drop-bist`` on slice-route-11 and top-final-17, with the
                                     activity of the netlist simulation of March C-
 =========  ==========  ===========  ==================================================================
 
@@ -206,20 +206,20 @@ shares there:
 ===================================  ==============  ==============  ================================
 Analysis                             VDD             VSS             Run
 ===================================  ==============  ==============  ================================
-top, sign-off                        1.41%           1.69%           signoff-top-5
-top, each slice fed at its pins,     1.40%           1.74%           ``make ir-drop-spread`` on
-at the slice pins                                                    top-final-15
-top, the same, at the top's cells    0.54%           0.56%           ``make ir-drop-spread`` on
-                                                                     top-final-15
-slice, sign-off, fed over its        0.36%           0.35%           signoff-slice-9
+top, sign-off                        1.40%           1.69%           signoff-top-6
+top, each slice fed at its pins,     1.40%           1.75%           ``make ir-drop-spread`` on
+at the slice pins                                                    top-final-17
+top, the same, at the top's cells    0.53%           0.57%           ``make ir-drop-spread`` on
+                                                                     top-final-17
+slice, sign-off, fed over its        0.30%           0.25%           signoff-slice-12
 whole supply pins
-slice, fed only where the top's M7   0.42%           0.42%           ``make ir-drop-bist`` on
-crosses its pins                                                     slice-route-9
+slice, fed only where the top's M7   0.35%           0.35%           ``make ir-drop-bist`` on
+crosses its pins                                                     slice-route-11
 ===================================  ==============  ==============  ================================
 
 The sign-off command finds the top's worst drop at the node where it charges slice 1's current. Added
-at a slice's cells, the top's drop at the slice pins and the slice's own drop come to at most 1.82%
-on VDD and 2.16% on VSS, that is 2.28% and 2.70% at 1.25 times the load. The macro has only a
+at a slice's cells, the top's drop at the slice pins and the slice's own drop come to at most 1.75%
+on VDD and 2.10% on VSS, that is 2.19% and 2.63% at 1.25 times the load. The macro has only a
 typical timing and power view, so every power and drop figure here is an estimate.
 
 Test
@@ -252,7 +252,7 @@ Chains
 ------
 
 Chain *k* is a top segment followed by chain *k* mod 8 of slice *k*/8, so every slice carries eight
-chains. In the layouts of runs top-final-15 and slice-route-9 the chains hold:
+chains. In the layouts of runs top-final-17 and slice-route-11 the chains hold:
 
 =============  ==========
 Part           Flops
@@ -278,7 +278,7 @@ shift cycles, inversion and instance. Gate-level checks, Chain definitions, desc
 ``make scan-shift`` shifts through every chain of both levels and checks each element against its
 definition.
 
-The block's chains hold 136 lockup latches. One stands on each side of every slice segment and at
+The block's chains hold 135 lockup latches. One stands on each side of every slice segment and at
 each junction where a top segment changes clock, a ``DLLx1_ASAP7_75t_R`` or, where timing repair
 sized it up, a ``DLLx2_ASAP7_75t_R``. The TAP's ``tap_tdo`` register captures on the falling edge of
 ``tck`` and has a latch that is open in the high phase (``DHLx1_ASAP7_75t_R``) ahead of it. Behind
@@ -305,7 +305,7 @@ ends at macro pins. Each link memory wrapper therefore has a 16-bit test registe
 In capture each loop runs from a test register through the loop's logic to an observation register
 at speed. In BIST ``scan_mode`` is low, so the scan-mode leg passes the macro's own read data to
 the collar, which compares the read data behind the leg. The RTL has the test points from commit
-8ad615d on, and the layouts of runs slice-route-9 and top-final-15 contain them.
+8ad615d on, and the layouts of runs slice-route-11 and top-final-17 contain them.
 
 TAP and BIST
 ------------
@@ -368,12 +368,12 @@ These figures depend on the layout, and each comes from the run named here:
 ================================  ========================  ==============================================================
 Figure                            Given under               Run
 ================================  ========================  ==============================================================
-die and slice outline             `Outline and pins`_       top-final-15, slice-route-9
-clock insertion delay             `Clocks`_                 top-final-15
-bump count and supply straps      `Power`_                  top-final-15, slice-route-9
-power at the traffic load         `Power`_                  signoff-slice-9, signoff-top-5
-power at BIST                     `Power`_                  ``make ir-drop-bist`` on slice-route-9 and top-final-15
-static drop                       `Power`_                  signoff-top-5, signoff-slice-9, ``make ir-drop-spread`` and
-                                                            ``make ir-drop-bist`` on top-final-15 and slice-route-9
-chain lengths and lockup latches  `Chains`_                 ``make chains`` on top-final-15 and slice-route-9
+die and slice outline             `Outline and pins`_       top-final-17, slice-route-11
+clock insertion delay             `Clocks`_                 top-final-17
+bump count and supply straps      `Power`_                  top-final-17, slice-route-11
+power at the traffic load         `Power`_                  signoff-slice-12, signoff-top-6
+power at BIST                     `Power`_                  ``make ir-drop-bist`` on slice-route-11 and top-final-17
+static drop                       `Power`_                  signoff-top-6, signoff-slice-12, ``make ir-drop-spread`` and
+                                                            ``make ir-drop-bist`` on top-final-17 and slice-route-11
+chain lengths and lockup latches  `Chains`_                 ``make chains`` on top-final-17 and slice-route-11
 ================================  ========================  ==============================================================

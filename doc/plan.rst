@@ -50,9 +50,9 @@ figure, not relaxed. The locked limits plan each level at twice its estimate (12
 top, 48,000 for a slice), and the sign-off command's size check passes a level at up to 1.5 times
 that planned figure (180,000 cells for the top and 72,000 for a slice, buffers and ties aside).
 
-The whole block as placed has 8 x 28,068 slice cells and 72,900 top cells, 297,444 in all, buffers,
-taps and ties included (runs signoff-slice-9 and signoff-top-5); without buffers and ties the levels
-hold 8 x 25,917 + 59,841 = 267,177 cells. That is 1.30 times the requirements' estimate of about
+The whole block as placed has 8 x 28,129 slice cells and 72,659 top cells, 297,691 in all, buffers,
+taps and ties included (runs signoff-slice-12 and signoff-top-6); without buffers and ties the levels
+hold 8 x 25,917 + 60,049 = 267,385 cells. That is 1.30 times the requirements' estimate of about
 206,000 cells. Most of the difference is the top's enqueue queues, and about 7,500 cells are the
 test points around the link macros.
 
@@ -421,7 +421,7 @@ scripts read:
 Level          BIST, macros      BIST, logic     BIST, total         Workload
 =============  ================  ==============  ==================  ==================
 slice          8 x 4.70 mW       8.7 mW          46.3 mW             48.2 mW
-block          64 macros         22.2 mW (top)   392.6 mW            413.6 mW
+block          64 macros         21.8 mW (top)   392.3 mW            413.2 mW
 =============  ================  ==============  ==================  ==================
 
 The workload is the larger load at both levels, so both levels are held to their shares at the

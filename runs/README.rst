@@ -77,4 +77,7 @@ top-final-17      6e75e6d  ashland_qm  routed repair  0         0         \+14.3
 flat-17           6e75e6d  ashland_qm  flat timing    0         0         \+14.3  n/a       n/a  all modes pass, annotated    `Closure <closure.rst>`_
 signoff-slice-11  6e75e6d  qm_slice    sign-off       \+17.6    0         \+15.2  0         0    SIGNOFF PASS, recorded       `Closure <closure.rst>`_
 record-top-17     6e75e6d  ashland_qm  sign-off part  0         0         \+13.4  0         n/a  ten groups recorded          `Closure <closure.rst>`_
+drc-seed4         6e75e6d  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass with --seed 4       `Release 1.0.2 <release_1_0_2.rst>`_
+signoff-slice-12  8ec1b00  qm_slice    sign-off       \+17.6    0         \+15.2  0         0    SIGNOFF PASS, --release      `Release 1.0.2 <release_1_0_2.rst>`_
+signoff-top-6     8ec1b00  ashland_qm  sign-off       0         0         \+13.4  0         0    SIGNOFF PASS, --release      `Release 1.0.2 <release_1_0_2.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

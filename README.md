@@ -10,34 +10,33 @@ scan, lockup latches, test points around the link memories and at-speed March C-
 
 ![Routed top level: eight slices in two rows, the top logic in the spine, the M8 and M9 supply mesh](doc/layout.png)
 
-The picture is the routed top of commit 9671d01, layout top-final-15 (`make picture`).
+The picture is the routed top of commit 6e75e6d, layout top-final-17 (`make picture`).
 
 ## Status
 
-Release 1.0.1 is the commit that carries this README, tagged `v1.0.1`. Its figures come from one
-`make signoff` on a clean checkout of commit 33ba59a (runs signoff-slice-9 and signoff-top-5,
-`runs/release_1_0_1.rst`). The commits after 33ba59a change only documents, records and the
-picture, so the release builds the same layouts, slice-route-9 and top-final-15 (laid out at commit
-9671d01; the final DEFs of the release run and of the working build have the same checksums).
+Release 1.0.2 is the commit that carries this README, tagged `v1.0.2`. Its figures come from one
+`make signoff RELEASE=1` on a clean checkout of commit 8ec1b00 (runs signoff-slice-12 and
+signoff-top-6, `runs/release_1_0_2.rst`), which runs the sign-off command at each level with
+`--release`. The commits after 8ec1b00 change only documents, records and the picture, so the
+release builds the same layouts, slice-route-11 and top-final-17 (laid out at commit 6e75e6d; the
+final DEFs of the release run and of the working build have the same checksums).
 
-The sign-off command gives **SIGNOFF PASS** at both levels: 28 checks passed at the slice and 29
-at the top, the top's record and levels included. Every script of the project's own that
-`make signoff` runs passes as well: scan shift through all 64 chains against the chain definitions,
-scan capture with the planted faults, netlist BIST on all 64 macros, unknowns after reset, flat
-timing in all four modes at SS and FF, the drop scripts at the larger of the BIST and workload
-loads, the floorplan and scan check (with the listed miss below), the mutant proofs and the unit
-benches.
+The sign-off command gives **SIGNOFF PASS** under the release bars at both levels: 28 checks passed
+at the slice and 29 at the top, the top's record and levels included. Every script of the project's
+own that `make signoff` runs passes as well: scan shift through all 64 chains against the chain
+definitions, scan capture with the planted faults, netlist BIST on all 64 macros, unknowns after
+reset, flat timing in all four modes at SS and FF, the drop scripts at the larger of the BIST and
+workload loads, the floorplan and scan check, the mutant proofs and the unit benches.
+`signoff/pending` is empty: nothing is open.
 
-Since that release, the slice's utilization miss is closed on the working build (commit 6e75e6d,
-layouts slice-route-11 and top-final-17): the slice's core margin is three rows instead of four in
-the same die, and the slice routes at 52.2% against 52%. Its whole sign-off run (signoff-slice-11)
-gives SIGNOFF PASS with setup +17.6 ps and hold +15.2 ps, and the top's renewed record
-(record-top-17) passes its ten groups; `signoff/pending` is empty (`runs/closure.rst`, section Slice
-utilization). The table below still gives release 1.0.1's figures until the next release run.
+Since release 1.0.1 (commit 0eb6407, tagged `v1.0.1`), the slice's utilization is closed: its core
+margin is three rows instead of four in the same die, and it routes at 52.2% against 52% (52.6%
+before). The routed repair now reads the constraints once the extracted wires are in, so that the
+port budgets count from the same register as at sign-off; the slice's hold slack at sign-off rose
+from +3.5 ps to +15.2 ps (`runs/closure.rst`, section Slice utilization).
 
-Also open, or checked only in part:
+Checked only in part:
 
-* The sign-off command's `--release` run was not made (see below).
 * The DRC deck ran on a fifth of each die's windows in each run, two fifths over the two seeds, and
   the kit has no LVS deck: the command traced the GDS's metal and vias to the cells' pins.
 * The link macro has only a typical timing and power view, so every macro delay, power and drop
@@ -54,40 +53,41 @@ table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +18.8 ps, hold +3.5 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +11.7 ps), timed with the slice's Liberty views | signoff-slice-9, signoff-top-5 |
-| Flat timing across the hierarchy | the same | passes in all four modes at SS and FF: setup 0 ps at a lockup latch that borrows, hold +12.5 ps, every driver annotated; the core reset reaches the registers with +186.5 ps in `capture` | `make flat-timing` in the release run |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +17.6 ps, hold +15.2 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +13.4 ps), timed with the slice's Liberty views | signoff-slice-12, signoff-top-6 |
+| Flat timing across the hierarchy | the same | passes in all four modes at SS and FF: setup 0 ps at a lockup latch that borrows, hold +14.3 ps, every driver annotated; the core reset reaches the registers with +164.9 ps in `capture` | `make flat-timing` in the release run |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
 | Port with a packet in progress | a cell at least once in 8 cycles | longest wait 8 cycles | bench starvation |
 | Random destinations, per slice | at least 0.92 cells per cycle | 0.938 | bench random_dest |
-| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 915 to 917 flops (0.1% from the mean), 691 or 692 in every slice segment, 136 lockup latches; the shift simulation passes on every chain of both final netlists against the chain definitions | `make scan-shift`, `make check-routed` |
+| Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 915 to 917 flops (0.1% from the mean), 691 or 692 in every slice segment, 135 lockup latches; the shift simulation passes on every chain of both final netlists against the chain definitions | `make scan-shift`, `make check-routed` |
 | Scan capture through the link loops | test points reach the corrector, lane select and grant mux | the final slice netlist captures what the loops' reference expects; stuck-at faults on a corrector output bit, a lane select and a walk grant change 17, 11 and 18 unload bits | `make scan-capture` |
-| Scan hop outside crossings | at most 40 um | 32.9 um top, 17.6 um slice | `make check-routed` |
+| Scan hop outside crossings | at most 40 um | 38.4 um top, 12.8 um slice | `make check-routed` |
 | BIST | March C- on all 64 macros through the TAP | passes on the final netlists, and finds a planted stuck bit | `make bist-netlist` |
 | Unknown control outputs after reset | none | none, on the RTL and the final netlists of both levels | `make reset-unknowns` |
-| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um | signoff-top-5 |
-| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 108.00 um (13,005 um2); 52.6% routed, 52.2% placed, a listed miss | signoff-slice-9, `make check-routed` |
+| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um | signoff-top-6 |
+| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 108.00 um (13,005 um2), core 118.80 x 106.38 um; 52.2% routed, 51.7% placed | signoff-slice-12, `make check-routed` |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held on both routed levels; no router violation at either level | `make check-routed` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 3`, on 36 and 292 others; markers in rules that stock blocks break too are not judged | signoff-slice-9, signoff-top-5, drc-seed3 |
-| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the workload is the larger (48.2 mW per slice, 413.6 mW for the block; BIST 46.3 and 392.6 mW). Sign-off: slice 0.36% VDD and 0.35% VSS, top 1.41% VDD and 1.69% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.42% and 0.42%. Top with each slice's current on its pins: 1.40% and 1.74% at the slice pins, 0.54% and 0.56% at its own cells | signoff-slice-9, signoff-top-5, `make ir-drop-bist`, `make ir-drop-spread` |
-| SLVT share | at most 32% | 6.3% slice, 9.2% top | `make check-routed` |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-9, signoff-top-5 |
-| Mutants | 85% of all, 70% of control | slice 100% and 95%; top 100% and 95%. Of the survivors, slice 92 and top 107 are proved equal to the RTL in service (`make mutant-proof`), and top 94 is killed (`runs/mutants.rst`) | signoff-slice-9, signoff-top-5 |
-| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside | slice 25,917, top 59,841. The top's plan was corrected from 28,000 to 120,000 (twice the corrected estimate of 60,000, with the enqueue queues of review case S2); the whole block holds 267,177 such cells (297,444 placed) against the requirements' 206,000, see the plan's Levels | signoff-slice-9, signoff-top-5 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 4`, on 36 and 292 others; markers in rules that stock blocks break too are not judged | signoff-slice-12, signoff-top-6, drc-seed4 |
+| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the workload is the larger (48.2 mW per slice, 413.2 mW for the block; BIST 46.3 and 392.3 mW). Sign-off: slice 0.30% VDD and 0.25% VSS, top 1.40% VDD and 1.69% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.35% and 0.35%. Top with each slice's current on its pins: 1.40% and 1.75% at the slice pins, 0.53% and 0.57% at its own cells | signoff-slice-12, signoff-top-6, `make ir-drop-bist`, `make ir-drop-spread` |
+| SLVT share | at most 32% | 5.9% slice, 8.7% top | `make check-routed` |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-12, signoff-top-6 |
+| Mutants | 85% of all, 70% of control | slice 100% and 95%; top 100% and 95%. Of the survivors, slice 92 and top 107 are proved equal to the RTL in service (`make mutant-proof`), and top 94 is killed (`runs/mutants.rst`) | signoff-slice-12, signoff-top-6 |
+| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside | slice 25,917, top 60,049. The top's plan was corrected from 28,000 to 120,000 (twice the corrected estimate of 60,000, with the enqueue queues of review case S2); the whole block holds 267,385 such cells (297,691 placed) against the requirements' 206,000, see the plan's Levels | signoff-slice-12, signoff-top-6 |
 
-## Release 1.0.1
+## Release 1.0.2
 
-Release 1.0.1 is handed to chip integration from the commit tagged `v1.0.1`, and replaces release
-1.0. The hand-off views (`make views`: the slice's LEF and its Liberty at SS, TT and FF, each written
+Release 1.0.2 is handed to chip integration from the commit tagged `v1.0.2`, and replaces release
+1.0.1. The hand-off views (`make views`: the slice's LEF and its Liberty at SS, TT and FF, each written
 in a session of its own, the GDS of the slice and of the top merged with it, with the link macros
 as black boxes, the netlists, one SPEF per level, the SDC of each mode and the chain definitions),
 the TAP and BIST description (`doc/tap_bist.rst`) and the integration notes (`doc/integration.rst`)
-come from that commit. The release record (`runs/release_1_0_1.rst`) lists the runs, verdicts and
-scripts, and what was not run; `runs/release_1_0.rst` keeps the record of release 1.0.
+come from that commit. The release record (`runs/release_1_0_2.rst`) lists the runs, verdicts and
+scripts, and what was not run; `runs/release_1_0_1.rst` and `runs/release_1_0.rst` keep the records
+of the earlier releases.
 
-The sign-off command's `--release` run was not made, because the slice's utilization stays listed
-as open, and the release bars are for a block with nothing open.
+The release run is `make signoff RELEASE=1`, which runs the sign-off command at each level with
+`--release`: nothing may stand open, and both levels give SIGNOFF PASS under those bars.
 
 ## Build and test
 
@@ -111,7 +111,7 @@ Other targets:
 |---|---|
 | `make LEVEL-place`, `make LEVEL-route`, `make LEVEL-final` | one level (`qm_slice` or `ashland_qm`) through placement, routing, or the routed repair at every corner; each stage reruns only when the content of its inputs changes |
 | `make gds`, `make views` | the GDS of both levels, and the hand-off views in `build/LEVEL/views/` (see the integration notes) |
-| `make signoff` | both levels through their views, the whole sign-off command at each level, and every script below that the sign-off scripts list |
+| `make signoff` | both levels through their views, the whole sign-off command at each level, and every script below that the sign-off scripts list; with `RELEASE=1` the command applies the release bars (`--release`) |
 | `make chains` | the chain definition of each level in `build/chains/`; the top's is the whole block as the tester sees it |
 | `make scan-shift`, `make scan-capture` | scan shift through every chain, checked against the chain definitions, and scan capture through the link loops of the slice with planted stuck-at faults |
 | `make bist-netlist`, `make reset-unknowns` | BIST through the TAP on all 64 macros, with the activity of the March C- run, and unknown control outputs after reset, on the final netlists |
