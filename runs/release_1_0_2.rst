@@ -93,20 +93,20 @@ Script                 Result   Figures
 Excerpts of the final-netlist simulations are in ``release/scan_shift.txt`` and
 ``release/bist_netlist.txt``.
 
-The bad-input runs of the project's checks (``make gate-bad-inputs`` and ``make mutant-proof-bad``)
-ran on the working build of the release layouts beside the release run, and every planted fault
-failed its check as it must.
+The bad-input runs of the project's checks (``make gate-bad-inputs``, ``make mutant-proof-bad`` and
+``make ir-drop-spread-bad``) ran on the working build of the release layouts, beside and after the
+release run, and every planted fault or load failed its check as it must.
 
 CI
 ==
 
-A clean clone of the release's flow and checks runs ``.ci/run`` with an empty ``HOME``; its time
-is given in the README once measured.
+A clean clone of commit 6f6af8b, whose flow and checks the release commit keeps unchanged, ran
+``.ci/run`` with an empty ``HOME`` in 14.8 minutes (passed), alone on the machine. The sign-off
+groups of both levels and the flow's own checks run side by side; the top's group is the longest
+job.
 
 What was not run
 ================
 
 * A DRC run on every window of either die: each run checks a fifth, and the two seeds of this
   release checked two fifths of each.
-* ``make ir-drop-spread-bad`` ran during the work, on earlier layouts, and not on the release
-  layouts.

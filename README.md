@@ -101,8 +101,8 @@ It runs, side by side, the sign-off command's lock, design, bench, mutant and co
 level, and the flow's own checks: the unit benches, the slice through placement (synthesis,
 floorplan, power grid, scan swap, placement and chain stitching), the equivalence check of the placed
 slice against the RTL, the early constraint checks at both levels (the top's needs the routed slice's
-abstract, so CI also routes the slice) and the floorplan and scan check. A clean run took 17.5
-minutes on 15 cores (clean clone of commit 33ba59a, beside a DRC run; the top's sign-off group is the
+abstract, so CI also routes the slice) and the floorplan and scan check. A clean run took 14.8
+minutes on 15 cores (clean clone of commit 6f6af8b, alone on the machine; the top's sign-off group is the
 longest job).
 
 Other targets:
