@@ -99,4 +99,6 @@ signoff-slice-14  70ce416  qm_slice    sign-off       \+3.6     0         \+11.0
 signoff-top-7     70ce416  ashland_qm  sign-off       0         0         \+1.0   0         0    FAIL on the record only      `Release 1.1 <release_1_1.rst>`_
 drc-seed5, 6      d1bd4b8  both        sign-off part  n/a       n/a       n/a     n/a       0    pass, seeds 5, 6 / 5 (top)   `Release 1.1 <release_1_1.rst>`_
 record-top-18b    d1bd4b8  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       n/a  stopped by its time limit    `Release 1.1 <release_1_1.rst>`_
+record-top-18c    d4cca41  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       n/a  144,785 endpoints recorded   `Release 1.1 <release_1_1.rst>`_
+drc-seed6-top     d4cca41  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       0    pass, seed 6                 `Release 1.1 <release_1_1.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

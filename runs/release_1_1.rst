@@ -28,8 +28,11 @@ The gates add timed endpoints (the enables of 454 gates and their 1,535 copies, 
 behind them). A record run of the top's ``sdc`` and ``constrained`` groups on the same layouts in
 the working build (record-top-18b) was stopped by the 30-minute limit that it was started with,
 during the exceptions audit of the last mode, and wrote no record. ``runs/signoff.csv`` therefore
-still holds the old count. That record run, with a longer limit, and then a clean release run are
-the next steps.
+still held the old count. The same run without a limit (record-top-18c, at commit d4cca41, 47
+minutes on 7 cores) recorded 144,785 timed endpoints::
+
+    N/A   record       1 figures were written to runs/signoff.csv, not compared
+    figures: timed_endpoints=1.4478e+05
 
 Sign-off runs
 =============
@@ -44,9 +47,11 @@ signoff-top-7     ashland_qm  SIGNOFF FAIL with ``--release``, 28 passed, ``reco
                               applicable)
 drc-seed5, 6      qm_slice    DRC with ``--seed 5`` and ``--seed 6`` on the release       9 min
                               layouts (working build, same DEFs): pass, 36 of the 143     each
-                              windows each, others than the release run's
+                              windows each
 drc-seed5         ashland_qm  DRC with ``--seed 5`` on the release layouts (working       65 min
                               build, same DEFs): pass, 292 of the 1,458 windows
+drc-seed6-top     ashland_qm  DRC with ``--seed 6`` on the same layouts: pass, 292 of     26 min
+                              the 1,458 windows
 ================  ==========  ==========================================================  ========
 
 The lock check was not applicable in the clean checkout, which has no locked copies beside it to

@@ -18,7 +18,7 @@ ashland_qm,period_ns,1.176
 ashland_qm,power_mw,356.549
 ashland_qm,setup_slack_ns,0
 ashland_qm,synth_cells,44253
-ashland_qm,timed_endpoints,136830
+ashland_qm,timed_endpoints,144785
 ashland_qm,wire_length_um,956410
 qm_slice,bench_chain_dequeue_cells_per_cycle,1
 qm_slice,bench_cycles,9605
