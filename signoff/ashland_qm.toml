@@ -57,6 +57,28 @@ lib = { slow = "build/qm_slice/abstract/qm_slice_slow.lib", typical = "build/qm_
 name = "fakeregfile_128x64"
 model = ["sim/qm_memory_defects_pkg.sv", "sim/fakeregfile_128x64.sv"]
 
+# bench aimed at the survivors of the main bench; it does not count at a release
+[[extra_bench]]
+top = "ashland_qm_extra_tb"
+files = [
+  "model/qm_model_pkg.sv",
+  "tb/qm_bench_pkg.sv",
+  "tb/qm_egress_agent.sv",
+  "tb/qm_ingress_agent.sv",
+  "tb/qm_ring_master.sv",
+  "tb/qm_scheduler_agent.sv",
+  "tb/qm_tap_driver.sv",
+  "tests/mutants/ashland_qm_extra_tb.sv",
+]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=link_count",
+  "+test=held_lanes",
+  "+test=failed_link",
+  "+test=held_lanes +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+]
+
 # The link macro's model stands for the kit's macro and is not the design's RTL.
 [[mutants.keep]]
 module = "fakeregfile_128x64"
