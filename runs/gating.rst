@@ -197,13 +197,13 @@ What stays open
 ===============
 
 * Scan does not observe the gates' enables: in ``capture`` every gate is open (the review's case G2).
-* Five surviving mutants are neither proved equal nor killed by a test: slice 98 (the count after a
-  truncation, queue 25), top 2 (a write-mask bit of a walk copy, which SEC-DED corrects), top 97 and
-  108 (place writes of a dequeue engine with four waiting requests) and top 103 (the tail after a
-  failed next-packet link, slice 6 queue 18). Top 25 (the block count's top bit) is unreachable by
-  argument, not by proof. The bench is locked, and the benches outside it that would kill them were
-  not written. Both levels meet the mutant bars (slice 29 of 30 and 18 of 20, top 28 of 30 and 17
-  of 20).
+* Five mutants survive the locked bench: slice 98 (the count after a truncation, queue 25), top 2
+  (a write-mask bit of a walk copy, which SEC-DED corrects), top 97 and 108 (place writes of a
+  dequeue engine with four waiting requests) and top 103 (the tail after a failed next-packet link,
+  slice 6 queue 18). The extra bench of ``tests/mutants/`` catches all five, but the release bars
+  count only the locked bench, so a release run still lists them. Top 25 (the block count's top
+  bit) is unreachable by argument, not by proof. Both levels meet the mutant bars with the locked
+  bench alone (slice 29 of 30 and 18 of 20, top 28 of 30 and 17 of 20).
 * The slice's survivor 10 (the BIST sequencer's step after the last element) is proved equal to the
   RTL on every output that the link memory wrappers use in BIST; that the wrappers read the address
   nowhere else rests on reading their RTL.

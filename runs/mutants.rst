@@ -96,12 +96,12 @@ Survivor    Change                                                              
 ==========  ==================================================================  ===================================
 slice 92    the walk arbiter's hole history is not cleared out of service        proved equal in service (unchanged)
 slice 10    the BIST sequencer loads once more after its last element            proved equal where the collars read
-slice 98    bit 1 of a truncated queue's new count stuck at 0 (queue 25)         not proved, no test
-top 2       bit 37 of a walk copy's write mask stuck at 0 (slice 7)              not proved, no test
+slice 98    bit 1 of a truncated queue's new count stuck at 0 (queue 25)         caught by the extra bench
+top 2       bit 37 of a walk copy's write mask stuck at 0 (slice 7)              caught by the extra bench
 top 25      the top bit of the block's cell count stuck at 0                     unreachable by argument only
-top 97      a dequeue engine's third place written on a push as well             not proved, no test
-top 103     the tail after a failed next-packet link (slice 6, queue 18)         not proved, no test
-top 108     a dequeue engine's fourth place never written                        not proved, no test
+top 97      a dequeue engine's third place written on a push as well             caught by the extra bench
+top 103     the tail after a failed next-packet link (slice 6, queue 18)         caught by the extra bench
+top 108     a dequeue engine's fourth place never written                        caught by the extra bench
 ==========  ==================================================================  ===================================
 
 The next-packet mutant that top 107 was is no longer drawn, but its proof is kept and now runs
@@ -111,9 +111,24 @@ by induction at depth 4 in about 28 minutes. The BIST sequencer's survivor is pr
 every sequencer output but the address always matches, and the address matches whenever a macro is
 read or written; that nothing else reads the address outside BIST rests on the wrapper's RTL.
 
-Tests that would kill the others, none of which is written yet: the ECC case run on slice 0's queue
-25 with a fourth packet linked at varying offsets from the failure (slice 98); the corrected cell
-link count of every slice read after the workload and expected at zero (top 2); the held-lanes case
-on port 2 of slices 0 and 4, or on every port (top 97 and 108); and the refill after a failed link
-with the kept head read on slice 6, queue 18 (top 103). The bench is locked, so they would stand as
-benches of their own.
+The bench is locked, so the tests aimed at the other survivors stand in an extra bench of the same
+top, ``tests/mutants/ashland_qm_extra_tb.sv``, which both sign-off configurations list under
+``[[extra_bench]]``. Its four runs read every slice's link counters after traffic past the fresh
+cells, hold the lanes of every port of every slice while claims queue up, and sweep a fourth packet
+across a failed link on slice 0's queue 25 before refilling slice 6's queue 18 behind its kept head.
+The sign-off command counts an extra bench only outside a release, so the release runs still print
+the survivors above. Two mutants-only runs of commit 8199ff7 (mutants-extra-s and
+mutants-extra-t, the same draw as the release) with the extra bench:
+
+==========  =================================  ====================  ===================
+Level       Survivor now caught                Run that catches it   Score, all/control
+==========  =================================  ====================  ===================
+qm_slice    98                                 ``failed_link``       96.7% / 95%
+ashland_qm  2                                  ``link_count``        96.7% / 100%
+ashland_qm  97, 108                            ``held_lanes``
+ashland_qm  103                                ``failed_link``
+==========  =================================  ====================  ===================
+
+What still survives the two benches together is slice 10 and slice 92, both proved, and top 25,
+which no test reaches: the block's count of 8,192 cells never sets bit 14 of its 15-bit counter.
+That argument is not backed by a proof.

@@ -3,21 +3,25 @@ Release 1.1
 ===========
 
 Release 1.1 gates most of the block's registers through clock gates (the plan's section Clock
-gating, and the record Clock gating and register polarity). Its release run is commit 70ce416,
+gating, and the record Clock gating and register polarity). Its release run is commit c479e75,
 checked out afresh into an empty folder with an empty build folder and built by one ``make signoff
-RELEASE=1`` (started 01:03 on 2026-12-25, ended 02:34 with ``sign-off failed``, 91 minutes).
-``RELEASE=1`` runs the sign-off command at each level with ``--release``. Commit 70ce416 builds
+RELEASE=1`` (started 04:14 on 2026-12-25, ended 05:29 with ``sign-off passed``, 74 minutes).
+``RELEASE=1`` runs the sign-off command at each level with ``--release``. Commit c479e75 builds
 the layouts slice-route-12 and top-final-18, laid out at commit d1bd4b8: the final DEFs of both
 levels have the same checksums in the release run and in the working build.
 
-The slice gives **SIGNOFF PASS** under the release bars. The top gives **SIGNOFF FAIL** on one
-check, ``record``, and passes the other 28. Every script of the project's own that ``make signoff``
-runs passes. Release 1.1 is therefore not signed off by this run, and release 1.0.2 stays the
-release to hand off.
+Both levels give **SIGNOFF PASS** under the release bars, and every script of the project's own
+that ``make signoff`` runs passes. Release 1.1 is signed off by this run and replaces release 1.0.2
+(commit 6f6af8b).
 
-The record check compares a run's main figures with ``runs/signoff.csv``. The working build's
-record run of the top (record-top-18) ran fourteen groups and left out ``sdc``, which measures
-``timed_endpoints``, so the file still held release 1.0.2's count:
+First release run
+=================
+
+An earlier release run, of commit 70ce416 (91 minutes), gave SIGNOFF PASS at the slice and SIGNOFF
+FAIL at the top on the record check alone, with the other 28 checks passing. The record check
+compares a run's main figures with ``runs/signoff.csv``. The working build's record run of the top
+(record-top-18) ran fourteen groups and left out ``sdc``, which measures ``timed_endpoints``, so
+the file still held release 1.0.2's count:
 
 ::
 
@@ -25,11 +29,11 @@ record run of the top (record-top-18) ran fourteen groups and left out ``sdc``, 
             fail timed_endpoints: 1.4478e+05, recorded as 1.3683e+05 (within 2.74e+03)
 
 The gates add timed endpoints (the enables of 454 gates and their 1,535 copies, and the registers
-behind them). A record run of the top's ``sdc`` and ``constrained`` groups on the same layouts in
-the working build (record-top-18b) was stopped by the 30-minute limit that it was started with,
-during the exceptions audit of the last mode, and wrote no record. ``runs/signoff.csv`` therefore
-still held the old count. The same run without a limit (record-top-18c, at commit d4cca41, 47
-minutes on 7 cores) recorded 144,785 timed endpoints::
+behind them). A record run of the top's ``sdc`` and ``constrained`` groups on the same layouts
+(record-top-18b) was stopped by the 30-minute limit that it was started with, during the
+exceptions audit of the last mode, and wrote no record. The same run without a limit
+(record-top-18c, at commit d4cca41, 47 minutes on 7 cores) recorded 144,785 timed endpoints, and
+commit c479e75 carries that record::
 
     N/A   record       1 figures were written to runs/signoff.csv, not compared
     figures: timed_endpoints=1.4478e+05
@@ -40,27 +44,19 @@ Sign-off runs
 ================  ==========  ==========================================================  ========
 Run               Level       Verdict                                                     Time
 ================  ==========  ==========================================================  ========
-signoff-slice-14  qm_slice    SIGNOFF PASS with ``--release``, 28 passed (lock, frozen,   15 min
+signoff-slice-15  qm_slice    SIGNOFF PASS with ``--release``, 28 passed (lock, frozen,   16 min
                               antenna, rebuilt, levels and faults not applicable)
-signoff-top-7     ashland_qm  SIGNOFF FAIL with ``--release``, 28 passed, ``record``      68 min
-                              failed (lock, frozen, antenna, rebuilt and faults not
-                              applicable)
-drc-seed5, 6      qm_slice    DRC with ``--seed 5`` and ``--seed 6`` on the release       9 min
-                              layouts (working build, same DEFs): pass, 36 of the 143     each
-                              windows each
-drc-seed5         ashland_qm  DRC with ``--seed 5`` on the release layouts (working       65 min
-                              build, same DEFs): pass, 292 of the 1,458 windows
-drc-seed6-top     ashland_qm  DRC with ``--seed 6`` on the same layouts: pass, 292 of     26 min
-                              the 1,458 windows
+signoff-top-8     ashland_qm  SIGNOFF PASS with ``--release``, 29 passed (lock, frozen,   48 min
+                              antenna, rebuilt and faults not applicable)
 ================  ==========  ==========================================================  ========
 
 The lock check was not applicable in the clean checkout, which has no locked copies beside it to
-compare; the working build's run signoff-slice-13 passed it. The slice passed ``record`` (23 of 23
-figures within 2%). Excerpts of both runs are in ``signoff/qm_slice.txt`` and
+compare; the working build's run signoff-slice-13 passed it. Both levels passed ``record`` (23 of
+23 figures within 2%). Excerpts of both runs are in ``signoff/qm_slice.txt`` and
 ``signoff/ashland_qm.txt``.
 
 ==========================  ====================  ====================
-Figure                      signoff-slice-14      signoff-top-7
+Figure                      signoff-slice-15      signoff-top-8
 ==========================  ====================  ====================
 cells, buffers/ties aside   22,253                44,228 (222,252 with
                                                   the slices)
@@ -98,7 +94,7 @@ Script                 Result   Figures
 ``scan-capture``       pass     fault-free unload as the reference expects; the planted faults on a
                                 lane select, a corrector output bit and a walk grant change 50, 17
                                 and 18 unload bits
-``mutant-proof``       pass     slice 92 (hole history), the former top 107 (next cell, 38 min
+``mutant-proof``       pass     slice 92 (hole history), the former top 107 (next cell, 33 min
                                 under load) and slice 10 (BIST step) proved
 ``unit``               pass     SEC-DED codes (1,816,492 checks), link memory wrapper (5,448),
                                 clock gate (19,523); the gate's bench fails on both planted faults
@@ -115,19 +111,39 @@ Script                 Result   Figures
 Excerpts of the final-netlist simulations are in ``release/scan_shift.txt`` and
 ``release/bist_netlist.txt``.
 
+DRC draws
+=========
+
+Each sign-off run checks a fifth of a die's windows, and ``--seed`` draws other ones. The drc group
+also ran on the same layouts in the working build with further seeds, each with its own output
+folder, and every run passed with no violation. ``scripts/drc_windows.py``
+counts the distinct windows that the runs checked together, from the clipped layout of each window:
+
+==========  ==========================================  =======================  ===============
+Level       Runs                                        Windows each             Covered
+==========  ==========================================  =======================  ===============
+qm_slice    release draw, seeds 5, 6 and 7              36 of 143                81 (57%)
+ashland_qm  release draw, seeds 5, 6 and 7              292 of 1,458             525 (36%)
+==========  ==========================================  =======================  ===============
+
+The draws overlap, so three seeds add fewer windows than three fifths of a die.
+
 CI
 ==
 
-A clean clone of commit 657e24f, whose flow and checks the later commits keep, ran ``.ci/run`` with
-an empty ``HOME`` in 20.8 minutes (passed), beside the release run's top sign-off.
+A clean clone of commit 8199ff7, the release commit with the extra bench and its sign-off entries
+added, ran ``.ci/run`` with an empty ``HOME`` in 15.4 minutes (921 s, passed), beside the top's
+DRC run with ``--seed 7``. Earlier, a clean clone of commit 657e24f took 20.8 minutes beside a release run.
 
 What was not run
 ================
 
-* A passing release run: the one made failed the top's record on one figure, as above.
-* A DRC run on every window of either die: three fifths of the slice's and two fifths of the top's
-  were checked.
+* A DRC run on every window of either die: the release draw and three further seeds covered 57% of
+  the slice's windows and 36% of the top's.
 * The bad-input runs ran on the working build of the same layouts, not in the release run:
   ``make gate-bad-inputs`` and ``make ir-drop-spread-bad`` (each planted fault or load failed its
   check), and ``make mutant-proof-bad`` on the working copy of the formal change.
-* Tests that would kill the surviving mutants slice 98 and top 2, 97, 103 and 108.
+* The release bars count only the main bench, so the release run still lists slice 98 and top 2,
+  97, 103 and 108 as survivors. The extra bench of ``tests/mutants/`` catches all five in
+  mutants-only runs of commit 8199ff7 (the record Mutants, section Release 1.1), after the release
+  commit. Top 25 rests on an argument, with no proof.

@@ -15,18 +15,14 @@ The picture is the routed top of commit d1bd4b8, layout top-final-18 (`make pict
 
 ## Status
 
-Release 1.0.2 (commit 6f6af8b) stays the signed-off release. Release 1.1, which gates most registers
-of the block through clock gates, is not signed off yet: one `make signoff RELEASE=1` on a clean
-checkout of commit 70ce416 (runs signoff-slice-14 and signoff-top-7, `runs/release_1_1.rst`, 91
-minutes) gave **SIGNOFF PASS** under the release bars at the slice (28 checks passed) and **SIGNOFF
-FAIL** at the top on the record check alone: 28 checks passed, and one of the 23 recorded figures
-(`timed_endpoints`, 144,780 against 136,830) had not been renewed, because the working build's
-record run of the top (record-top-18) left out the group that measures it. Every script of the
-project's own that `make signoff` runs passed. A record run of the top's `sdc` group on the same
-layouts, which would renew that figure, was stopped by its own time limit of 30 minutes before it
-wrote the record, so `runs/signoff.csv` still holds the old count and the next release run fails the
-same way until that record is made (with a longer limit). The figures below come from the run of
-70ce416, whose layouts slice-route-12 and top-final-18 (laid out at commit d1bd4b8) the later commits build unchanged.
+Release 1.1 (commit c479e75) is signed off and replaces release 1.0.2 (commit 6f6af8b). One `make
+signoff RELEASE=1` on a clean checkout of c479e75 (runs signoff-slice-15 and signoff-top-8,
+`runs/release_1_1.rst`, 74 minutes) gave **SIGNOFF PASS** under the release bars at both levels (28
+checks passed at the slice, 29 at the top), and every script of the project's own that `make
+signoff` runs passed. The figures below come from that run, whose layouts slice-route-12 and
+top-final-18 (laid out at commit d1bd4b8) the release commit builds unchanged. An earlier release
+run, of commit 70ce416, failed the top's record check on one figure that had not been renewed; the
+record says how it was mended. Later commits add a bench, its sign-off entries and records only.
 
 Release 1.1 gates 4,570 of each slice's 5,534 flops behind 248 clock gates and 11,790 of the top's
 14,382 behind 454, and drops their recirculation multiplexers (the plan's section Clock gating, and
@@ -39,17 +35,22 @@ route.
 
 Checked only in part, or open:
 
-* The DRC deck ran on a fifth of each die's windows in each run: three fifths of the slice's over
-  the release run's draw and seeds 5 and 6, two fifths of the top's over the release run's draw
-  and seed 5. A further top seed did not fit into this session. The kit has no LVS deck: the
-  command traced the GDS's metal and vias to the cells' pins.
+* The DRC deck ran on a fifth of each die's windows in each run. The release draw and seeds 5, 6
+  and 7 covered 81 of the slice's 143 windows and 525 of the top's 1,458
+  (`scripts/drc_windows.py`). The kit has no LVS deck: the command traced the GDS's metal and vias
+  to the cells' pins.
 * The link macro has only a typical timing and power view, so every macro delay, power and drop
   figure is an estimate (the integration notes list them).
 * Scan does not observe the clock gates' enables, since every gate is open in `capture` (review case
   G2 in `doc/design_review.rst`).
-* Five surviving mutants (slice 98, top 2, 97, 103 and 108) are neither proved equal to the RTL nor
-  killed by a test, and top 25 rests on an argument: `runs/gating.rst`, section What stays open.
-  Both levels meet the mutant bars.
+* The release bars count only the locked bench, under which slice 98 and top 2, 97, 103 and 108
+  survive. An extra bench (`tests/mutants/`) catches all five in mutants-only runs of commit 8199ff7,
+  which count it. Top 25 rests on an argument, with no proof (`runs/mutants.rst`). Both levels meet
+  the mutant bars with the locked bench alone.
+* About 1,800 inverters per slice and 7,400 at the top still stand behind flops. The kit's flops
+  have only an inverted output, the sign-off comparison with the RTL fails where registers store the
+  complement, and the selects that would take the inverter in are among the kit's barred drives
+  (`runs/gating.rst`, section The inverters behind the flops).
 * The top's hold slack at sign-off is +1.0 ps and the slice's setup slack +3.6 ps: little margin.
 
 `runs/closure.rst` records each class of violation met on the way to release 1.0.2 and
@@ -58,7 +59,7 @@ twice after the freeze: for the test points (`runs/test_points.rst`) and for the
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +3.6 ps, hold +11.0 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +1.0 ps), timed with the slice's Liberty views | signoff-slice-14, signoff-top-7 |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +3.6 ps, hold +11.0 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +1.0 ps), timed with the slice's Liberty views | signoff-slice-15, signoff-top-8 |
 | Flat timing across the hierarchy | the same | passes in all four modes at SS and FF: setup 0 ps at a lockup latch that borrows, hold +9.8 ps, every driver annotated, the gated registers timed through their gates in every mode; the core reset reaches the registers with +198.2 ps in `capture` | `make flat-timing` in the release run |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00 | bench hot_port |
@@ -70,15 +71,15 @@ twice after the freeze: for the test points (`runs/test_points.rst`) and for the
 | Scan hop outside crossings | at most 40 um | 23.5 um top, 15.4 um slice | `make check-routed` |
 | BIST | March C- on all 64 macros through the TAP | passes on the final netlists, and finds a planted stuck bit | `make bist-netlist` |
 | Unknown control outputs after reset | none | none, on the RTL and the final netlists of both levels | `make reset-unknowns` |
-| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um, spine 49.8 um | signoff-top-7 |
-| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 105.84 um (12,745 um2), core 118.80 x 104.22 um; 51.9% routed, 49.9% placed | signoff-slice-14, `make check-routed` |
+| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um, spine 49.8 um | signoff-top-8 |
+| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 105.84 um (12,745 um2), core 118.80 x 104.22 um; 51.9% routed, 49.9% placed | signoff-slice-15, `make check-routed` |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held on both routed levels; no router violation at either level | `make check-routed` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 5` (both levels) and `--seed 6` (slice), on others; markers in rules that stock blocks break too are not judged | signoff-slice-14, signoff-top-7, drc-seed5, drc-seed6 |
-| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the BIST load is now the larger at the slice (42.5 against 42.2 mW) and the workload at the top (356.5 against 349.7 mW). Sign-off: slice 0.28% VDD and 0.28% VSS, top 1.29% VDD and 1.48% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.40% and 0.37%. Top with each slice's current on its pins: 1.33% and 1.70% at the slice pins, 0.42% and 0.43% at its own cells | signoff-slice-14, signoff-top-7, `make ir-drop-bist`, `make ir-drop-spread` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 5`, `6` and `7`, on others: 81 of the slice's windows and 525 of the top's checked in all; markers in rules that stock blocks break too are not judged | signoff-slice-15, signoff-top-8, drc-seed5 to drc-seed7 |
+| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the BIST load is now the larger at the slice (42.5 against 42.2 mW) and the workload at the top (356.5 against 349.7 mW). Sign-off: slice 0.28% VDD and 0.28% VSS, top 1.29% VDD and 1.48% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.40% and 0.37%. Top with each slice's current on its pins: 1.33% and 1.70% at the slice pins, 0.42% and 0.43% at its own cells | signoff-slice-15, signoff-top-8, `make ir-drop-bist`, `make ir-drop-spread` |
 | SLVT share | at most 32% | 6.7% slice, 12.8% top | `make check-routed` |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-14, signoff-top-7 |
-| Mutants | 85% of all, 70% of control | slice 96.7% and 90%; top 93.3% and 85%. Of the survivors, slice 92 and 10 are proved equal to the RTL where it is used (`make mutant-proof`); slice 98 and top 2, 97, 103 and 108 are open, and top 25 is unreachable by argument (`runs/mutants.rst`) | signoff-slice-14, signoff-top-7 |
-| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside; release 1.1 at most 227,000 for the block | slice 22,253, top 44,228; the whole block holds 222,252 such cells, 16.9% fewer than release 1.0.2's 267,385 (the top's plan was corrected from 28,000 to 120,000, see the plan's Levels) | signoff-slice-14, signoff-top-7 |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-15, signoff-top-8 |
+| Mutants | 85% of all, 70% of control | slice 96.7% and 90%; top 93.3% and 85%, with the locked bench. Of its survivors, slice 92 and 10 are proved equal to the RTL where it is used (`make mutant-proof`); slice 98 and top 2, 97, 103 and 108 are caught by the extra bench (slice 96.7% and 95%, top 96.7% and 100% with it), and top 25 is unreachable by argument (`runs/mutants.rst`) | signoff-slice-15, signoff-top-8; mutants-extra-s and mutants-extra-t |
+| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside; release 1.1 at most 227,000 for the block | slice 22,253, top 44,228; the whole block holds 222,252 such cells, 16.9% fewer than release 1.0.2's 267,385 (the top's plan was corrected from 28,000 to 120,000, see the plan's Levels) | signoff-slice-15, signoff-top-8 |
 | Power without the link macros, release 1.1 | at least 25% below release 1.0.2: slice at most 7.9 mW, top at most 20.9 mW | slice 4.53 mW (10.49 before), top 18.89 mW (27.91 before); block 356.5 mW at the workload against 413.2 mW. Registers 1.76 and 5.49 mW, clock gates 0.14 and 1.60, clock tree 1.74 and 7.83, other logic 0.89 and 3.97 | `make power-split` in the release run |
 | Clock gates | the enables timed, every flop shifting in `shift` and capturing in `capture` | 248 gates in each slice over 4,570 flops, 454 at the top over 11,790; in the workload they remove 77.6% of the slice's register clock edges and 67.2% of the top's; the unit bench of the gate fails on a stuck enable and on a stuck test enable | `make gate-activity`, `make unit-qm_clock_gate_faults` |
 
@@ -92,18 +93,17 @@ repository.
 | 1.0 | 9741f52 | 2026-12-24 | `runs/release_1_0.rst` (not signed off) |
 | 1.0.1 | 0eb6407 | 2026-12-24 | `runs/release_1_0_1.rst` |
 | 1.0.2 | 6f6af8b | 2026-12-24 | `runs/release_1_0_2.rst` |
-| 1.1 | not yet: the release run of 70ce416 failed one recorded figure at the top | 2026-12-25 | `runs/release_1_1.rst` |
+| 1.1 | c479e75 | 2026-12-25 | `runs/release_1_1.rst` |
 
 ## Release 1.1
 
-Release 1.1 is meant to replace release 1.0.2. Its hand-off views (`make views`: the slice's LEF
-and its Liberty at SS, TT and FF, each written in a session of its own, the GDS of the slice and of
-the top merged with it, with the link macros as black boxes, the netlists, one SPEF per level, the
-SDC of each mode and the chain definitions), the TAP and BIST description (`doc/tap_bist.rst`) and
-the integration notes (`doc/integration.rst`) are brought up to the layouts slice-route-12 and
-top-final-18. The record `runs/release_1_1.rst` gives the release run of commit 70ce416, its
-verdicts and scripts, and what was not run. Until a clean release run passes, hand off release
-1.0.2 (commit 6f6af8b).
+Release 1.1 is commit c479e75. Its hand-off views (`make views`: the slice's LEF and its Liberty at
+SS, TT and FF, each written in a session of its own, the GDS of the slice and of the top merged with
+it, with the link macros as black boxes, the netlists, one SPEF per level, the SDC of each mode and
+the chain definitions), the TAP and BIST description (`doc/tap_bist.rst`) and the integration notes
+(`doc/integration.rst`) are those of the layouts slice-route-12 and top-final-18. The record
+`runs/release_1_1.rst` gives the release run, its verdicts and scripts, the DRC draws, and what was
+not run.
 
 The release run is `make signoff RELEASE=1`, which runs the sign-off command at each level with
 `--release`: nothing may stand open, and both levels must give SIGNOFF PASS under those bars.
@@ -120,9 +120,10 @@ It runs, side by side, the sign-off command's lock, design, bench, mutant and co
 level, and the flow's own checks: the unit benches, the slice through placement (synthesis,
 floorplan, power grid, scan swap, placement and chain stitching), the equivalence check of the placed
 slice against the RTL, the early constraint checks at both levels (the top's needs the routed slice's
-abstract, so CI also routes the slice) and the floorplan and scan check. A clean run took 20.8
-minutes on 15 cores (clean clone of commit 657e24f, beside the release run's top sign-off; 14.8
-minutes alone for release 1.0.2).
+abstract, so CI also routes the slice) and the floorplan and scan check. Outside a release, the
+mutant and coverage checks also run the extra bench of `tests/mutants/`. A clean run took 15.4
+minutes on 15 cores (clean clone of commit 8199ff7 with an empty `HOME`, beside a DRC run of the
+top).
 
 Other targets:
 
@@ -167,6 +168,7 @@ signoff` keeps that order.
 | `scripts/` | the floorplan and scan check, flat timing, the drop scripts, the chain definitions, the bump list for the top's power sources |
 | `tests/gate/` | the scan shift, scan capture, netlist BIST and unknowns-after-reset simulations |
 | `tests/formal/` | the proofs on surviving mutants |
+| `tests/mutants/` | the extra bench of the same top, aimed at the mutants that survive the locked bench |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | the specification (`interface.rst`), the plan, port budgets, review table, TAP and BIST description, integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the release record |
