@@ -103,7 +103,7 @@ record-top-18c    d4cca41  ashland_qm  sign-off part  n/a       n/a       n/a   
 drc-seed6-top     d4cca41  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       0    pass, seed 6                 `Release 1.1 <release_1_1.rst>`_
 signoff-slice-15  c479e75  qm_slice    sign-off       \+3.6     0         \+11.0  0         0    SIGNOFF PASS, --release      `Release 1.1 <release_1_1.rst>`_
 signoff-top-8     c479e75  ashland_qm  sign-off       0         0         \+1.0   0         0    SIGNOFF PASS, --release      `Release 1.1 <release_1_1.rst>`_
-drc-seed7         8199ff7  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass with --seed 7       `Release 1.1 <release_1_1.rst>`_
+drc-seed7 to 9    8199ff7  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass, seeds 7, 8, 9      `Release 1.1 <release_1_1.rst>`_
 mutants-extra-s   8199ff7  qm_slice    sign-off part  n/a       n/a       n/a     n/a       n/a  96.7% / 95%, extra bench     `Mutants <mutants.rst>`_
 mutants-extra-t   8199ff7  ashland_qm  sign-off part  n/a       n/a       n/a     n/a       n/a  96.7% / 100%, extra bench    `Mutants <mutants.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

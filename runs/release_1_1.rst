@@ -122,11 +122,11 @@ counts the distinct windows that the runs checked together, from the clipped lay
 ==========  ==========================================  =======================  ===============
 Level       Runs                                        Windows each             Covered
 ==========  ==========================================  =======================  ===============
-qm_slice    release draw, seeds 5, 6 and 7              36 of 143                81 (57%)
-ashland_qm  release draw, seeds 5, 6 and 7              292 of 1,458             525 (36%)
+qm_slice    release draw, seeds 5 to 9                  36 of 143                93 (65%)
+ashland_qm  release draw, seeds 5 to 9                  292 of 1,458             654 (45%)
 ==========  ==========================================  =======================  ===============
 
-The draws overlap, so three seeds add fewer windows than three fifths of a die.
+The draws overlap, so five seeds add fewer windows than a whole die.
 
 CI
 ==
@@ -138,8 +138,8 @@ DRC run with ``--seed 7``. Earlier, a clean clone of commit 657e24f took 20.8 mi
 What was not run
 ================
 
-* A DRC run on every window of either die: the release draw and three further seeds covered 57% of
-  the slice's windows and 36% of the top's.
+* A DRC run on every window of either die: the release draw and five further seeds covered 65% of
+  the slice's windows and 45% of the top's.
 * The bad-input runs ran on the working build of the same layouts, not in the release run:
   ``make gate-bad-inputs`` and ``make ir-drop-spread-bad`` (each planted fault or load failed its
   check), and ``make mutant-proof-bad`` on the working copy of the formal change.

@@ -35,8 +35,8 @@ route.
 
 Checked only in part, or open:
 
-* The DRC deck ran on a fifth of each die's windows in each run. The release draw and seeds 5, 6
-  and 7 covered 81 of the slice's 143 windows and 525 of the top's 1,458
+* The DRC deck ran on a fifth of each die's windows in each run. The release draw and seeds 5 to
+  9 covered 93 of the slice's 143 windows and 654 of the top's 1,458
   (`scripts/drc_windows.py`). The kit has no LVS deck: the command traced the GDS's metal and vias
   to the cells' pins.
 * The link macro has only a typical timing and power view, so every macro delay, power and drop
@@ -74,7 +74,7 @@ twice after the freeze: for the test points (`runs/test_points.rst`) and for the
 | Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um, spine 49.8 um | signoff-top-8 |
 | Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 105.84 um (12,745 um2), core 118.80 x 104.22 um; 51.9% routed, 49.9% placed | signoff-slice-15, `make check-routed` |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held on both routed levels; no router violation at either level | `make check-routed` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 5`, `6` and `7`, on others: 81 of the slice's windows and 525 of the top's checked in all; markers in rules that stock blocks break too are not judged | signoff-slice-15, signoff-top-8, drc-seed5 to drc-seed7 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458) and, with `--seed 5` to `9`, on others: 93 of the slice's windows and 654 of the top's checked in all; markers in rules that stock blocks break too are not judged | signoff-slice-15, signoff-top-8, drc-seed5 to drc-seed9 |
 | Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the BIST load is now the larger at the slice (42.5 against 42.2 mW) and the workload at the top (356.5 against 349.7 mW). Sign-off: slice 0.28% VDD and 0.28% VSS, top 1.29% VDD and 1.48% VSS at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.40% and 0.37%. Top with each slice's current on its pins: 1.33% and 1.70% at the slice pins, 0.42% and 0.43% at its own cells | signoff-slice-15, signoff-top-8, `make ir-drop-bist`, `make ir-drop-spread` |
 | SLVT share | at most 32% | 6.7% slice, 12.8% top | `make check-routed` |
 | Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5%, in CI | signoff-slice-15, signoff-top-8 |
