@@ -238,6 +238,7 @@ module ashland_qm
   qm_reg_bridge u_reg_bridge (
     .core_clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .cdc_req(cdc_req),
     .cdc_write(cdc_write),
@@ -274,6 +275,7 @@ module ashland_qm
   qm_bist_ctrl u_bist_ctrl (
     .core_clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .bist_start_level(tap_bist_start_level),
     .bist_select(tap_bist_select),
@@ -293,6 +295,7 @@ module ashland_qm
   qm_top_regs u_top_regs (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .reg_valid(reg_valid[SLICES]),
     .reg_write(reg_write),
@@ -318,6 +321,7 @@ module ashland_qm
   ) u_ingress (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .in_service(west_in_service),
     .enq_valid(enq_valid),
@@ -339,6 +343,7 @@ module ashland_qm
     qm_admission u_admission (
       .clk(core_clk),
       .rst_n(core_rst_sync_n),
+      .scan_en(scan_en),
       .scan_mode(scan_mode),
       .grant_valid(grant_valid[s]),
       .grant_source(grant_source[s*SOURCE_W +: SOURCE_W]),
@@ -372,6 +377,7 @@ module ashland_qm
   qm_block_occupancy u_block_occupancy (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .candidate_cells(candidate_cells),
     .refund_cells(refund_cells),

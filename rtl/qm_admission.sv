@@ -10,6 +10,7 @@ module qm_admission
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                scan_mode,
 
   input  logic                                grant_valid,
@@ -128,7 +129,7 @@ module qm_admission
   qm_clock_gate u_length_gate (
     .clk         (clk),
     .enable      (length_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (length_clk)
   );
 
@@ -155,7 +156,7 @@ module qm_admission
   qm_clock_gate u_decide_gate (
     .clk         (clk),
     .enable      (decide_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (decide_clk)
   );
 
@@ -210,7 +211,7 @@ module qm_admission
   qm_clock_gate u_release_gate (
     .clk         (clk),
     .enable      (release_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (release_clk)
   );
 
@@ -254,7 +255,7 @@ module qm_admission
     qm_clock_gate u_port_gate (
       .clk         (clk),
       .enable      (port_enable),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
 
@@ -327,7 +328,7 @@ module qm_admission
     qm_clock_gate u_out_entry_gate (
       .clk         (clk),
       .enable      (out_entry_enable),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (out_entry_clk)
     );
 
@@ -346,7 +347,7 @@ module qm_admission
   qm_clock_gate u_out_last_gate (
     .clk         (clk),
     .enable      (out_last_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (out_last_clk)
   );
 

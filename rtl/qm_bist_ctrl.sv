@@ -2,6 +2,7 @@
 module qm_bist_ctrl (
   input  logic           core_clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           scan_mode,
   input  logic           bist_start_level,
   input  logic [5:0]     bist_select,
@@ -94,7 +95,7 @@ module qm_bist_ctrl (
   qm_clock_gate u_result_gate (
     .clk         (core_clk),
     .enable      (result_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 

@@ -2,6 +2,7 @@
 module qm_bist_seq (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       scan_mode,
   input  logic       bist_start,
   output logic       bist_done,
@@ -55,7 +56,7 @@ module qm_bist_seq (
   // address and element
   assign step_load = !rst_n || bist_start || (running && !(last_address && (element == UP_R0)));
 
-  qm_clock_gate u_step_gate (.clk (clk), .enable (step_load), .test_enable (scan_mode), .gated_clk (step_clk));
+  qm_clock_gate u_step_gate (.clk (clk), .enable (step_load), .test_enable (scan_en), .gated_clk (step_clk));
 
   always_ff @(posedge step_clk) begin
     if (!rst_n || bist_start) begin

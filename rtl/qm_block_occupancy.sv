@@ -8,6 +8,7 @@ module qm_block_occupancy
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
   input  logic                                   scan_mode,
   input  logic [SLICES*CELLS_PER_PACKET_W-1:0]   candidate_cells,
   input  logic [SLICES*CELLS_PER_PACKET_W-1:0]   refund_cells,
@@ -55,7 +56,7 @@ module qm_block_occupancy
   qm_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (count_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 

@@ -6,6 +6,7 @@ module qm_dequeue_engine
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          scan_mode,
   input  logic                          in_service,
 
@@ -121,7 +122,7 @@ module qm_dequeue_engine
   assign cell_load = !fresh_load && (from_places || from_packet || link_pending);
 
   // length, class and start of the current packet
-  qm_clock_gate u_current_gate (.clk (clk), .enable (current_load), .test_enable (scan_mode), .gated_clk (current_clk));
+  qm_clock_gate u_current_gate (.clk (clk), .enable (current_load), .test_enable (scan_en), .gated_clk (current_clk));
 
   always_ff @(posedge current_clk) begin
     if (fresh_load) begin
@@ -143,7 +144,7 @@ module qm_dequeue_engine
   end
 
   // current cell
-  qm_clock_gate u_cell_gate (.clk (clk), .enable (cell_load), .test_enable (scan_mode), .gated_clk (cell_clk));
+  qm_clock_gate u_cell_gate (.clk (clk), .enable (cell_load), .test_enable (scan_en), .gated_clk (cell_clk));
 
   always_ff @(posedge cell_clk) begin
     if (from_places)
@@ -191,7 +192,7 @@ module qm_dequeue_engine
     if (i < REQUEST_PLACES - 1) begin : g_shift
       assign place_load = place_write || place_pop;
 
-      qm_clock_gate u_place_gate (.clk (clk), .enable (place_load), .test_enable (scan_mode), .gated_clk (place_clk));
+      qm_clock_gate u_place_gate (.clk (clk), .enable (place_load), .test_enable (scan_en), .gated_clk (place_clk));
 
       always_ff @(posedge place_clk) begin
         if (place_write) begin
@@ -207,7 +208,7 @@ module qm_dequeue_engine
     end else begin : g_last
       assign place_load = place_write;
 
-      qm_clock_gate u_place_gate (.clk (clk), .enable (place_load), .test_enable (scan_mode), .gated_clk (place_clk));
+      qm_clock_gate u_place_gate (.clk (clk), .enable (place_load), .test_enable (scan_en), .gated_clk (place_clk));
 
       always_ff @(posedge place_clk) begin
         place_head_q <= packet_head;

@@ -7,6 +7,7 @@ module qm_enqueue
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          scan_mode,
   input  logic                          in_service,
   input  logic                          port_enable,
@@ -160,7 +161,7 @@ module qm_enqueue
     assign previous_load = (first_cell || later_cell) && source_here;
 
     // packet fields on its first cell
-    qm_clock_gate u_packet_gate (.clk (clk), .enable (packet_load), .test_enable (scan_mode), .gated_clk (packet_clk));
+    qm_clock_gate u_packet_gate (.clk (clk), .enable (packet_load), .test_enable (scan_en), .gated_clk (packet_clk));
 
     always_ff @(posedge packet_clk) begin
       queue_q <= record_queue;
@@ -169,7 +170,7 @@ module qm_enqueue
     end
 
     // last cell kept
-    qm_clock_gate u_previous_gate (.clk (clk), .enable (previous_load), .test_enable (scan_mode), .gated_clk (previous_clk));
+    qm_clock_gate u_previous_gate (.clk (clk), .enable (previous_load), .test_enable (scan_en), .gated_clk (previous_clk));
 
     always_ff @(posedge previous_clk) begin
       previous_q <= record_cell_q;

@@ -4,6 +4,7 @@ module qm_free_cells
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               scan_mode,
   input  logic               in_service,
   input  logic               port_enable,
@@ -186,7 +187,7 @@ module qm_free_cells
   end
 
   // last cell of the chain under walk
-  qm_clock_gate u_current_last_gate (.clk (clk), .enable (take_ready), .test_enable (scan_mode), .gated_clk (current_last_clk));
+  qm_clock_gate u_current_last_gate (.clk (clk), .enable (take_ready), .test_enable (scan_en), .gated_clk (current_last_clk));
 
   always_ff @(posedge current_last_clk) begin
     current_last_q <= ready_last_q;
@@ -202,7 +203,7 @@ module qm_free_cells
       parked_valid_q <= 1'b0;
   end
 
-  qm_clock_gate u_parked_gate (.clk (clk), .enable (park), .test_enable (scan_mode), .gated_clk (parked_clk));
+  qm_clock_gate u_parked_gate (.clk (clk), .enable (park), .test_enable (scan_en), .gated_clk (parked_clk));
 
   always_ff @(posedge parked_clk) begin
     parked_first_q <= next_cell;
@@ -224,7 +225,7 @@ module qm_free_cells
 
   assign ready_load = pop_ring || refill_from_park;
 
-  qm_clock_gate u_ready_gate (.clk (clk), .enable (ready_load), .test_enable (scan_mode), .gated_clk (ready_clk));
+  qm_clock_gate u_ready_gate (.clk (clk), .enable (ready_load), .test_enable (scan_en), .gated_clk (ready_clk));
 
   always_ff @(posedge ready_clk) begin
     if (pop_ring) begin
@@ -273,7 +274,7 @@ module qm_free_cells
     assign last_load = release_here || drop_here;
 
     // first cell of the chain
-    qm_clock_gate u_first_gate (.clk (clk), .enable (first_load), .test_enable (scan_mode), .gated_clk (first_clk));
+    qm_clock_gate u_first_gate (.clk (clk), .enable (first_load), .test_enable (scan_en), .gated_clk (first_clk));
 
     always_ff @(posedge first_clk) begin
       if (join_here)
@@ -285,7 +286,7 @@ module qm_free_cells
     end
 
     // last cell of the chain
-    qm_clock_gate u_last_gate (.clk (clk), .enable (last_load), .test_enable (scan_mode), .gated_clk (last_clk));
+    qm_clock_gate u_last_gate (.clk (clk), .enable (last_load), .test_enable (scan_en), .gated_clk (last_clk));
 
     always_ff @(posedge last_clk) begin
       if (drop_here)
@@ -333,7 +334,7 @@ module qm_free_cells
   // second issued pointer
   assign spare_load = issue && out_free_slot[1];
 
-  qm_clock_gate u_spare_gate (.clk (clk), .enable (spare_load), .test_enable (scan_mode), .gated_clk (spare_clk));
+  qm_clock_gate u_spare_gate (.clk (clk), .enable (spare_load), .test_enable (scan_en), .gated_clk (spare_clk));
 
   always_ff @(posedge spare_clk) begin
     spare_cell_q <= current_cell_q;

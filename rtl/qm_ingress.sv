@@ -7,6 +7,7 @@ module qm_ingress
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            scan_mode,
   input  logic                            in_service,
 
@@ -129,7 +130,7 @@ module qm_ingress
         qm_clock_gate u_entry_gate (
           .clk         (clk),
           .enable      (entry_enable),
-          .test_enable (scan_mode),
+          .test_enable (scan_en),
           .gated_clk   (entry_clk)
         );
 
@@ -150,7 +151,7 @@ module qm_ingress
       qm_clock_gate u_last_gate (
         .clk         (clk),
         .enable      (last_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (last_clk)
       );
 
@@ -227,7 +228,7 @@ module qm_ingress
     qm_clock_gate u_grant_gate (
       .clk         (clk),
       .enable      (grant_enable),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (grant_clk)
     );
 

@@ -2,6 +2,7 @@
 module qm_link_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        ren,
   input  logic [6:0]  raddr,
@@ -55,7 +56,7 @@ module qm_link_ram (
 
   // The macro takes address, data and mask only with write_enable, so they
   // load on a write request alone.
-  qm_clock_gate u_write_leg_gate (.clk (clk), .enable (write_request), .test_enable (scan_mode), .gated_clk (write_leg_clk));
+  qm_clock_gate u_write_leg_gate (.clk (clk), .enable (write_request), .test_enable (scan_en), .gated_clk (write_leg_clk));
 
   // The write leg holds its complement. The kit's flops have only an
   // inverted output, which then drives the macro pins without an inverter.

@@ -6,6 +6,7 @@ module qm_queue_state
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          scan_mode,
   input  logic                          in_service,
 
@@ -265,7 +266,7 @@ module qm_queue_state
     // count
     assign count_load = !rst_n || !in_service || truncated[q] || (link_here[q] != pop_here[q]);
 
-    qm_clock_gate u_count_gate (.clk (clk), .enable (count_load), .test_enable (scan_mode), .gated_clk (count_clk));
+    qm_clock_gate u_count_gate (.clk (clk), .enable (count_load), .test_enable (scan_en), .gated_clk (count_clk));
 
     always_ff @(posedge count_clk) begin
       if (!rst_n || !in_service)
@@ -299,7 +300,7 @@ module qm_queue_state
     assign head_load = pop_here[q] ? ((count_now[q] == COUNT_W'(1)) || !in_read_data[q])
                                    : ((link_here[q] && (count_now[q] == '0)) || (fetched_here[q] && fetched_is_head_q));
 
-    qm_clock_gate u_head_gate (.clk (clk), .enable (head_load), .test_enable (scan_mode), .gated_clk (head_clk));
+    qm_clock_gate u_head_gate (.clk (clk), .enable (head_load), .test_enable (scan_en), .gated_clk (head_clk));
 
     always_ff @(posedge head_clk) begin
       if (pop_here[q] && (count_now[q] == COUNT_W'(1))) begin
@@ -321,7 +322,7 @@ module qm_queue_state
     assign next_link = link_here[q] && (count_now[q] == COUNT_W'(pop_here[q]) + COUNT_W'(1));
     assign next_load = next_link || (!pop_here[q] && fetched_here[q] && !fetched_is_head_q);
 
-    qm_clock_gate u_next_gate (.clk (clk), .enable (next_load), .test_enable (scan_mode), .gated_clk (next_clk));
+    qm_clock_gate u_next_gate (.clk (clk), .enable (next_load), .test_enable (scan_en), .gated_clk (next_clk));
 
     always_ff @(posedge next_clk) begin
       if (next_link) begin
@@ -336,7 +337,7 @@ module qm_queue_state
     // tail packet
     assign tail_load = link_here[q] || (truncated[q] && !fetched_is_head_q);
 
-    qm_clock_gate u_tail_gate (.clk (clk), .enable (tail_load), .test_enable (scan_mode), .gated_clk (tail_clk));
+    qm_clock_gate u_tail_gate (.clk (clk), .enable (tail_load), .test_enable (scan_en), .gated_clk (tail_clk));
 
     always_ff @(posedge tail_clk) begin
       if (link_here[q])

@@ -2,6 +2,7 @@
 module qm_reg_bridge (
   input  logic            core_clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            scan_mode,
   input  logic            cdc_req,
   input  logic            cdc_write,
@@ -109,7 +110,7 @@ module qm_reg_bridge (
   qm_clock_gate u_response_gate (
     .clk         (core_clk),
     .enable      (finish),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 

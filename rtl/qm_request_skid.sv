@@ -7,6 +7,7 @@ module qm_request_skid
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        scan_mode,
   input  logic                        in_service,
   input  logic                        port_enable,
@@ -124,7 +125,7 @@ module qm_request_skid
   end
 
   // lookup register
-  qm_clock_gate u_lookup_gate (.clk (clk), .enable (pop), .test_enable (scan_mode), .gated_clk (lookup_clk));
+  qm_clock_gate u_lookup_gate (.clk (clk), .enable (pop), .test_enable (scan_en), .gated_clk (lookup_clk));
 
   always_ff @(posedge lookup_clk) begin
     lookup_port_q <= entry_port_q[0];

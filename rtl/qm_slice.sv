@@ -222,6 +222,7 @@ module qm_slice
   ) u_enqueue (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .in_service       (in_service),
     .port_enable      (port_enable),
@@ -254,6 +255,7 @@ module qm_slice
   qm_free_cells u_free_cells (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .in_service          (in_service),
     .port_enable         (port_enable),
@@ -306,6 +308,7 @@ module qm_slice
   ) u_request_skid (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .in_service      (in_service),
     .port_enable     (port_enable),
@@ -333,6 +336,7 @@ module qm_slice
   ) u_queue_state (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .in_service         (in_service),
     .packet_valid       (packet_valid),
@@ -413,6 +417,7 @@ module qm_slice
     ) u_engine (
       .clk            (core_clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .scan_mode      (scan_mode),
       .in_service     (in_service),
       .lane_open      (lane_open),
@@ -493,6 +498,7 @@ module qm_slice
   ) u_regs (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .scan_mode            (scan_mode),
     .reg_valid            (reg_valid),
     .reg_write            (reg_write),
@@ -527,6 +533,7 @@ module qm_slice
   qm_bist_seq u_bist_seq (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .bist_start  (bist_start),
     .bist_done   (bist_done),
@@ -541,7 +548,7 @@ module qm_slice
 
   // allocation copy of the cell links
   qm_link_ram u_ram_alloc0 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (alloc_ren), .raddr (alloc_raddr), .rdata (alloc_rdata[0]),
     .wen (cell_wen[0]), .waddr (cell_waddr[0]), .wdata (cell_wdata[0]), .wmask (cell_wmask[0]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -550,7 +557,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_alloc1 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (alloc_ren), .raddr (alloc_raddr), .rdata (alloc_rdata[1]),
     .wen (cell_wen[1]), .waddr (cell_waddr[1]), .wdata (cell_wdata[1]), .wmask (cell_wmask[1]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -560,7 +567,7 @@ module qm_slice
 
   // packet links
   qm_link_ram u_ram_pkt0 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[0]),
     .wen (packet_wen[0]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -569,7 +576,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_pkt1 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[1]),
     .wen (packet_wen[1]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -578,7 +585,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_pkt2 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[2]),
     .wen (packet_wen[2]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -587,7 +594,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_pkt3 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (packet_ren), .raddr (packet_raddr), .rdata (packet_rdata[3]),
     .wen (packet_wen[3]), .waddr (packet_waddr), .wdata (packet_wdata), .wmask (packet_wmask),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -597,7 +604,7 @@ module qm_slice
 
   // walk copy of the cell links
   qm_link_ram u_ram_walk0 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (walk_ren), .raddr (walk_raddr), .rdata (walk_rdata[0]),
     .wen (cell_wen[0]), .waddr (cell_waddr[0]), .wdata (cell_wdata[0]), .wmask (cell_wmask[0]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),
@@ -606,7 +613,7 @@ module qm_slice
   );
 
   qm_link_ram u_ram_walk1 (
-    .clk (core_clk), .rst_n (rst_n), .scan_mode (scan_mode),
+    .clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .scan_mode (scan_mode),
     .ren (walk_ren), .raddr (walk_raddr), .rdata (walk_rdata[1]),
     .wen (cell_wen[1]), .waddr (cell_waddr[1]), .wdata (cell_wdata[1]), .wmask (cell_wmask[1]),
     .bist_mode (bist_mode), .bist_ren (bist_ren), .bist_wen (bist_wen), .bist_addr (bist_addr),

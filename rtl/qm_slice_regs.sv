@@ -6,6 +6,7 @@ module qm_slice_regs
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          scan_mode,
 
   input  logic                          reg_valid,
@@ -188,7 +189,7 @@ module qm_slice_regs
 
     assign counter_load = !rst_n || counter_clear[c] || counter_step[c];
 
-    qm_clock_gate u_counter_gate (.clk (clk), .enable (counter_load), .test_enable (scan_mode), .gated_clk (counter_clk));
+    qm_clock_gate u_counter_gate (.clk (clk), .enable (counter_load), .test_enable (scan_en), .gated_clk (counter_clk));
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n)
@@ -235,7 +236,7 @@ module qm_slice_regs
   assign cell_mask_load = !rst_n || write_inject_cell;
   assign packet_mask_load = !rst_n || write_inject_packet;
 
-  qm_clock_gate u_cell_mask_gate (.clk (clk), .enable (cell_mask_load), .test_enable (scan_mode), .gated_clk (cell_mask_clk));
+  qm_clock_gate u_cell_mask_gate (.clk (clk), .enable (cell_mask_load), .test_enable (scan_en), .gated_clk (cell_mask_clk));
 
   always_ff @(posedge cell_mask_clk) begin
     if (!rst_n)
@@ -244,7 +245,7 @@ module qm_slice_regs
       inject_cell_mask <= wdata_q[CELL_LINK_CODE_W-1:0];
   end
 
-  qm_clock_gate u_packet_mask_gate (.clk (clk), .enable (packet_mask_load), .test_enable (scan_mode), .gated_clk (packet_mask_clk));
+  qm_clock_gate u_packet_mask_gate (.clk (clk), .enable (packet_mask_load), .test_enable (scan_en), .gated_clk (packet_mask_clk));
 
   always_ff @(posedge packet_mask_clk) begin
     if (!rst_n)

@@ -10,6 +10,7 @@ module qm_top_regs
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              scan_mode,
 
   input  logic                              reg_valid,
@@ -76,7 +77,7 @@ module qm_top_regs
   qm_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (reg_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -94,7 +95,7 @@ module qm_top_regs
   qm_clock_gate u_block_threshold_gate (
     .clk         (clk),
     .enable      (block_threshold_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (block_threshold_clk)
   );
 
@@ -116,7 +117,7 @@ module qm_top_regs
     qm_clock_gate u_slice_threshold_gate (
       .clk         (clk),
       .enable      (slice_threshold_enable),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (slice_threshold_clk)
     );
 
@@ -142,7 +143,7 @@ module qm_top_regs
     qm_clock_gate u_port_threshold_gate (
       .clk         (clk),
       .enable      (port_threshold_enable),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (port_threshold_clk)
     );
 
@@ -171,7 +172,7 @@ module qm_top_regs
     qm_clock_gate u_dropped_gate (
       .clk         (clk),
       .enable      (dropped_enable),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (dropped_clk)
     );
 
@@ -223,7 +224,7 @@ module qm_top_regs
   qm_clock_gate u_answer_gate (
     .clk         (clk),
     .enable      (answer_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 
