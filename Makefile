@@ -215,11 +215,8 @@ picture: build/$(PICTURE_LEVEL)/final/$(PICTURE_LEVEL).def
 	@cp build/$(PICTURE_LEVEL)/layout.png doc/layout.png
 	@ls -l doc/layout.png
 
-include eco/settings.mk
 include scripts/checks.mk
 include flow/views.mk
-include eco/layout.mk
-include eco/eco.mk
 
 include tests/gate/gate.mk
 include tests/gate/enable_faults.mk

@@ -176,22 +176,83 @@ power-split-bad:
 SIGNOFF_LATE_SCRIPTS += power-split power-split-bad
 
 # Settling of scan_en at the clock gates of each routed level, at SS in
-# shift. The bad input is release 1.1's slice, whose gates take scan_mode,
-# and the check must fail there.
+# shift. The bad input is the routed slice with one gate's test enable moved
+# to scan_mode, and the check must fail there.
 .PHONY: scan-enable-settling scan-enable-settling-bad $(addsuffix -scan-enable-settling,$(LEVELS))
 scan-enable-settling: $(addsuffix -scan-enable-settling,$(LEVELS))
 define settling_rule
 $(1)-scan-enable-settling: $(call routed,$(1),odb) $(call routed,$(1),spef)
 	$$(call banner,$(1),settling of scan_en at the clock gates)
 	@$$(call layout,$(1),$$($(1)_ENV) $$(CHECK_ENV_$(1)) STAGE=scan_enable_settling DB=$$(abspath $$<) SPEF=$$(abspath $(call routed,$(1),spef)) \
-	  MODE_SDC=$$(abspath constraints/$(1).shift.sdc),scripts/scan_enable_settling.tcl,$(CHECKS_DIR)/$(1)/scan_enable_settling.log)
+	  MODE_SDC=$$(abspath constraints/$(1).shift.sdc) PLANT_SCAN_MODE=$$(PLANT_SCAN_MODE),scripts/scan_enable_settling.tcl,$(CHECKS_DIR)/$(1)/scan_enable_settling.log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call settling_rule,$(level))))
-scan-enable-settling-bad: build/qm_slice/final/qm_slice.odb build/qm_slice/final/qm_slice.spef
-	$(call banner,qm_slice,settling of scan_en on release 1.1's slice)
+scan-enable-settling-bad: $(call routed,qm_slice,odb) $(call routed,qm_slice,spef)
+	$(call banner,qm_slice,settling of scan_en with a gate on scan_mode)
 	@mkdir -p $(CHECKS_DIR)/qm_slice
-	@if $(MAKE) --no-print-directory qm_slice-scan-enable-settling ROUTED_DIR_qm_slice=build/qm_slice/final CHECKS_DIR=$(CHECKS_DIR)/bad \
-	  > $(CHECKS_DIR)/qm_slice/scan_enable_settling_bad.log 2>&1; then echo "== passed on gates that take scan_mode"; exit 1; fi
-	@grep -q 'gate test enables are not reached from scan_en' $(CHECKS_DIR)/bad/qm_slice/scan_enable_settling.log || \
-	  { echo "== failed without naming the gates, see $(CHECKS_DIR)/qm_slice/scan_enable_settling_bad.log"; exit 1; }
-	$(call banner,qm_slice,settling check failed on release 1.1's slice as it must)
+	@if $(MAKE) --no-print-directory qm_slice-scan-enable-settling PLANT_SCAN_MODE=1 CHECKS_DIR=$(CHECKS_DIR)/bad \
+	  > $(CHECKS_DIR)/qm_slice/scan_enable_settling_bad.log 2>&1; then echo "== passed with a gate on scan_mode"; exit 1; fi
+	@grep -q '1 gate test enables are not reached from scan_en' $(CHECKS_DIR)/bad/qm_slice/scan_enable_settling.log || \
+	  { echo "== failed without naming the gate, see $(CHECKS_DIR)/qm_slice/scan_enable_settling_bad.log"; exit 1; }
+	$(call banner,qm_slice,settling check failed with a gate on scan_mode as it must)
+
+SIGNOFF_SCRIPTS += scan-enable-settling scan-enable-settling-bad
+
+# Test enables against the gates' enables in capture
+# Both levels are read whole from the RTL, the slices inside the top
+# included, so that every slice gate is also judged where the top drives it.
+ENABLES_DIR = $(CHECKS_DIR)/capture_enables
+ENABLES_DESIGN_qm_slice = designs/qm_slice.json
+ENABLES_DESIGN_ashland_qm = design.json
+capture_enables = python3 scripts/capture_enables.py $(1) --out $(2) --exclude "$(3)" --threads $(THREADS)
+
+.PHONY: capture-enables capture-enables-bad
+capture-enables:
+	$(call banner,block,capture enables)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  case $$level in qm_slice) design=$(ENABLES_DESIGN_qm_slice); exclude="$(SCAN_EXCLUDE_qm_slice)";; \
+	    ashland_qm) design=$(ENABLES_DESIGN_ashland_qm); exclude="$(SCAN_EXCLUDE_ashland_qm)";; esac; \
+	  mkdir -p $(ENABLES_DIR)/$$level; \
+	  $(call capture_enables,$$design,$(ENABLES_DIR)/$$level,$$exclude) --check 2>&1 \
+	    | tee $(ENABLES_DIR)/$$level.log || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== capture enables failed:$$failed"; exit 1; fi; \
+	echo "== capture enables passed"
+
+# A slice copy with one gate's enable closed by scan_mode must fail.
+ENABLES_BAD_DIR = $(ENABLES_DIR)/bad
+capture-enables-bad:
+	$(call banner,qm_slice,capture enables on a bad copy)
+	@rm -rf $(ENABLES_BAD_DIR)
+	@mkdir -p $(ENABLES_BAD_DIR)/rtl
+	@cp $(RTL_FILES) $(ENABLES_BAD_DIR)/rtl/
+	@sed -i 's/\.enable (step_load)/.enable (step_load \&\& !scan_mode)/' $(ENABLES_BAD_DIR)/rtl/qm_bist_seq.sv
+	@grep -q 'step_load && !scan_mode' $(ENABLES_BAD_DIR)/rtl/qm_bist_seq.sv || { echo "== the bad copy was not made"; exit 1; }
+	@sed 's|"rtl/|"$(ENABLES_BAD_DIR)/rtl/|' $(ENABLES_DESIGN_qm_slice) > $(ENABLES_BAD_DIR)/qm_slice.json
+	@if $(call capture_enables,$(ENABLES_BAD_DIR)/qm_slice.json,$(ENABLES_BAD_DIR)/qm_slice,) --check > $(ENABLES_BAD_DIR)/qm_slice.log 2>&1; then \
+	  cat $(ENABLES_BAD_DIR)/qm_slice.log; echo "== capture enables passed a gate that never opens in capture"; exit 1; fi
+	@grep 'u_bist_seq.u_step_gate has scan_en' $(ENABLES_BAD_DIR)/qm_slice.log \
+	  || { cat $(ENABLES_BAD_DIR)/qm_slice.log; echo "== capture enables failed, but not on the step gate"; exit 1; }
+	@tail -n 1 $(ENABLES_BAD_DIR)/qm_slice.log
+	@echo "== capture enables failed as expected on the bad copy"
+
+SIGNOFF_SCRIPTS += capture-enables capture-enables-bad
+
+# Clock gate copies and their gated trees in each routed level, with the
+# power of the trees at the workload from the sign-off command's report
+GATE_COPIES_DIR = $(CHECKS_DIR)/gate_copies
+.PHONY: gate-copies $(addsuffix -gate-copies,$(LEVELS))
+gate-copies: $(addsuffix -gate-copies,$(LEVELS))
+define gate_copies_rule
+$(1)-gate-copies: $(call routed,$(1),odb)
+	$$(call banner,$(1),clock gate copies)
+	@mkdir -p $(GATE_COPIES_DIR)
+	@$$(call layout,$(1),$$($(1)_ENV) $$(CHECK_ENV_$(1)) STAGE=gate_copies DB=$$(abspath $$<) OUT=$$(abspath $(GATE_COPIES_DIR)/$(1).tsv) \
+	  INSTANCES=$$(abspath $(GATE_COPIES_DIR)/$(1).instances),scripts/gate_copies.tcl,$(GATE_COPIES_DIR)/$(1).log)
+	@python3 scripts/power_split.py $(SIGNOFF_REPORT_DIR_$(1))/power --only $(GATE_COPIES_DIR)/$(1).instances \
+	  | tee $(GATE_COPIES_DIR)/$(1).power.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call gate_copies_rule,$(level))))
+
+SIGNOFF_LATE_SCRIPTS += gate-copies

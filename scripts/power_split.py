@@ -52,7 +52,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("power_dir", type=Path, help="the power folder of a sign-off run")
     parser.add_argument("--macro", default="fakeregfile", help="cell name prefix of the macros")
+    parser.add_argument("--only", type=Path, help="file of instance names, one a line, to which the split is limited")
     args = parser.parse_args()
+
+    chosen = None
+    if args.only:
+        chosen = set(args.only.read_text().split())
+        if not chosen:
+            fail(f"{args.only} names no instance")
 
     groups = read_groups(args.power_dir / "clocks.log")
     table = args.power_dir / "instances.tsv"
@@ -65,7 +72,12 @@ def main():
         reader = csv.DictReader(handle, delimiter="\t")
         if reader.fieldnames != columns:
             fail(f"{table} has columns {reader.fieldnames}, expected {columns}")
+        seen = set()
         for row in reader:
+            if chosen is not None:
+                if row["instance"] not in chosen:
+                    continue
+                seen.add(row["instance"])
             try:
                 power = float(row["total_w"])
             except (TypeError, ValueError):
@@ -75,6 +87,9 @@ def main():
             counts[kind] = counts.get(kind, 0) + 1
     if not totals:
         fail(f"{table} holds no instance")
+    if chosen is not None and seen != chosen:
+        missing = sorted(chosen - seen)
+        fail(f"{table} lacks {len(missing)} of the chosen instances, such as {missing[0]}")
 
     # Report milliwatts by kind
     total = sum(totals.values())

@@ -9,6 +9,22 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 set level $::env(LEVEL)
 
+# Move one gate's test enable to scan_mode for the bad-input run
+if {[info exists ::env(PLANT_SCAN_MODE)] && $::env(PLANT_SCAN_MODE) eq "1"} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set planted [lindex [lsort $names] 0]
+  set test_enable [[$block findInst $planted] findITerm SE]
+  $test_enable disconnect
+  $test_enable connect [[$block findBTerm scan_mode] getNet]
+  puts "$level: planted: test enable of $planted moved to scan_mode"
+}
+
 # Find the gates and scan flops
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 set enables [get_pins -of_objects $gates -filter "name == SE"]

@@ -1,15 +1,13 @@
 # Clock gate faults in scan capture
 
 # Netlists under test
-# ENABLE_FAULTS_NETLISTS names the set and its run folder: eco for the
-# ECO'd levels, release-1.1 for the final netlists that make rebuilds. For
-# any other name, give the netlist and chain definition of each level.
+# ENABLE_FAULTS_NETLISTS names the set and its run folder: final for the
+# final netlists that make builds. For any other name, give the netlist and
+# chain definition of each level.
 ENABLE_FAULTS_DIR ?= build/gatesims/enable-faults
-ENABLE_FAULTS_NETLISTS ?= eco
-ENABLE_FAULTS_FILE_eco = build/eco/LEVEL/LEVEL.v
-ENABLE_FAULTS_FILE_release-1.1 = build/LEVEL/final/LEVEL.v
-ENABLE_FAULTS_CHAINS_eco = build/eco/chains/LEVEL.chains
-ENABLE_FAULTS_CHAINS_release-1.1 = build/chains/LEVEL.chains
+ENABLE_FAULTS_NETLISTS ?= final
+ENABLE_FAULTS_FILE_final = build/LEVEL/final/LEVEL.v
+ENABLE_FAULTS_CHAINS_final = build/chains/LEVEL.chains
 ENABLE_FAULTS_NETLIST_qm_slice ?= $(subst LEVEL,qm_slice,$(ENABLE_FAULTS_FILE_$(ENABLE_FAULTS_NETLISTS)))
 ENABLE_FAULTS_NETLIST_ashland_qm ?= $(subst LEVEL,ashland_qm,$(ENABLE_FAULTS_FILE_$(ENABLE_FAULTS_NETLISTS)))
 ENABLE_FAULTS_DEFINITION_qm_slice ?= $(subst LEVEL,qm_slice,$(ENABLE_FAULTS_CHAINS_$(ENABLE_FAULTS_NETLISTS)))
@@ -26,9 +24,9 @@ ENABLE_FAULTS_PATTERNS ?= 64
 ENABLE_FAULTS_DEAD_CYCLES ?= $(or $(SCAN_EN_DEAD_CYCLES),1)
 ENABLE_FAULTS_CAPTURES ?= 1
 ENABLE_FAULTS_FLAGS ?=
-ENABLE_FAULTS_SETS = release-1.1 eco
+ENABLE_FAULTS_SETS = final
 ENABLE_FAULTS_BAD_LEVELS ?= $(GATE_LEVELS)
-ENABLE_FAULTS_BAD_NETLISTS ?= eco
+ENABLE_FAULTS_BAD_NETLISTS ?= final
 
 # The measurement runs the scan flops and clock gates on models of its own,
 # which it loads and faults by name, because forces and deposits on tens of
@@ -70,7 +68,7 @@ $(ENABLE_FAULTS_TARGETS): enable-faults-%:
 	  | tee $(ENABLE_FAULTS_RUN)/$*/summary.txt
 	$(call banner,$*,clock gate faults measured)
 
-# Both levels before and after the ECO
+# Both levels
 enable-faults:
 	@failed=""; \
 	for set in $(ENABLE_FAULTS_SETS); do \
@@ -113,7 +111,7 @@ $(ENABLE_FAULTS_CHECK_TARGETS): enable-faults-check-%:
 	@$(call passed,$*: capture comparison passed,$(ENABLE_FAULTS_CHECK)/simulation.log)
 	$(call banner,$*,serial capture matches the measurement)
 
-# Planted enable fault on the ECO'd netlists
+# Planted enable fault on the final netlists
 # The bad-input runs keep to their own folder. The serial check of the
 # fault-free netlist must pass. With the first enable fault that the
 # measurement detected tied in, it must fail, on exactly the unload bits

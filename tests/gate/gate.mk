@@ -24,7 +24,10 @@ GATE_CHAINS_ashland_qm ?= build/ashland_qm/place/ashland_qm.chains
 # The top's definition takes in the slice's for each slice segment.
 CHAINS_DIR ?= build/chains
 # the clock gates' test enable and the capture protocol
-CHAINS_FLAGS ?=
+# Every gate's test enable is scan_en, which settles at the gates within one
+# dead shift cycle after it falls.
+SCAN_EN_DEAD_CYCLES = 1
+CHAINS_FLAGS ?= --test-enable scan_en --dead-cycles $(SCAN_EN_DEAD_CYCLES)
 GATE_DEFINITION_qm_slice ?= $(CHAINS_DIR)/qm_slice.chains
 GATE_DEFINITION_ashland_qm ?= $(CHAINS_DIR)/ashland_qm.chains
 GATE_BLOCK_DEFINITIONS_qm_slice =
