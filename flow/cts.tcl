@@ -111,7 +111,11 @@ foreach gate [$block getInsts] {
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm {*}[$iterm getAvgXY]]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "$level: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] behind [$gate getName]"
+      }
+      lappend sinks [list $iterm $x $y]
     }
   }
   set parts [sink_parts $sinks $span]
@@ -153,7 +157,7 @@ foreach gate [$block getInsts] {
       $iterm connect $copy_net
     }
     lassign [lindex $centres $k] x y
-    $copy setLocation $x $y
+    $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     incr gate_copies
   }
