@@ -57,7 +57,8 @@ def main():
 
     chosen = None
     if args.only:
-        chosen = set(args.only.read_text().split())
+        # The layout database escapes the brackets of instance names, the report does not.
+        chosen = set(name.replace("\\", "") for name in args.only.read_text().split())
         if not chosen:
             fail(f"{args.only} names no instance")
 

@@ -20,8 +20,10 @@ if {[info exists ::env(PLANT_SCAN_MODE)] && $::env(PLANT_SCAN_MODE) eq "1"} {
   }
   set planted [lindex [lsort $names] 0]
   set test_enable [[$block findInst $planted] findITerm SE]
+  set scan_mode [[$block findBTerm scan_mode] getNet]
+  $scan_mode setDoNotTouch 0
   $test_enable disconnect
-  $test_enable connect [[$block findBTerm scan_mode] getNet]
+  $test_enable connect $scan_mode
   puts "$level: planted: test enable of $planted moved to scan_mode"
 }
 
