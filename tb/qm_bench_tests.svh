@@ -1637,4 +1637,102 @@
     board.slice_dropped_packets[0] = 0;
     check_occupancy("admission: dropped packets after their clear", 0);
     check_free_cells("incast");
+
+    // Open the slice thresholds and the used ports' thresholds fully, so that only the block threshold decides
+    for (int s = 0; s < SLICES; s++) begin
+      write_threshold(SLICE_THRESHOLD + 8'(s), 4095);
+      write_threshold(PORT_THRESHOLD + 8'(s * PORTS_PER_SLICE + BLOCK_CASE_PORT), 2047);
+    end
+    check_block_burst();
+    check_block_stream();
+  endtask
+
+  // Local port of each slice that the block threshold cases use
+  localparam int BLOCK_CASE_PORT = 5;
+
+  // Send eight 64-cell packets to eight slices one cycle apart while the block counter stands at 512
+  task automatic check_block_burst();
+    int first_record[SOURCES];
+    int occupancy;
+    int waited;
+    bit pending;
+    logic [31:0] value;
+
+    // Bring the block counter to 512 with one packet held in each slice
+    $display("[%0d] admission: block counter to 512 by traffic", board.cycle);
+    scheduler_all(0);
+    for (int k = 0; k < SOURCES; k++)
+      void'(plan_packet(k, k * PORTS_PER_SLICE + BLOCK_CASE_PORT, 0, full_length(64)));
+    wait_ingress_idle();
+    expect_reg(TOP_TARGET, BLOCK_OCCUPANCY, 32'h7FFF, 512, "admission: block counter before the burst");
+    write_threshold(BLOCK_THRESHOLD, 611);
+
+    // Predict each decision from the packets decided before it
+    u_ingress.running = 0;
+    occupancy = board.admission.block_count;
+    for (int k = 0; k < SOURCES; k++) begin
+      qm_plan plan;
+      plan = plan_packet(k, k * PORTS_PER_SLICE + BLOCK_CASE_PORT, 1, full_length(64));
+      plan.expect_drop = occupancy + cells_of(plan.length) > board.admission.block_threshold;
+      if (!plan.expect_drop)
+        occupancy += cells_of(plan.length);
+      first_record[k] = -1;
+    end
+
+    // Hold each source back by its own number of cycles
+    $display("[%0d] admission: burst of eight packets one cycle apart, block threshold 611", board.cycle);
+    @(negedge core_clk);
+    foreach (first_record[k])
+      u_ingress.pause[k] = k;
+    u_ingress.running = 1;
+
+    // Note the cycle of each first record at the pins
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      pending = 0;
+      foreach (first_record[k]) begin
+        if (enq_valid[k] && enq_ready[k] && enq_start[k] && first_record[k] < 0)
+          first_record[k] = int'(board.cycle);
+        if (first_record[k] < 0)
+          pending = 1;
+      end
+    end while (pending && waited < 200);
+    for (int k = 1; k < SOURCES; k++)
+      if (first_record[k] != first_record[k - 1] + 1)
+        board.fail($sformatf("admission: first records of sources %0d and %0d entered in cycles %0d and %0d, not one apart",
+                             k - 1, k, first_record[k - 1], first_record[k]));
+    wait_ingress_idle();
+
+    // Check that only the first packet fits and every later slice drops its own
+    reg_read(TOP_TARGET, BLOCK_OCCUPANCY, value);
+    $display("[%0d] admission: block counter %0d after the burst, expected %0d", board.cycle, value[14:0], occupancy);
+    if (int'(value[14:0]) != occupancy)
+      board.fail($sformatf("admission: block counter %0d after a burst over threshold 611, expected %0d (%0d of 8 packets admitted, expected %0d)",
+                           value[14:0], occupancy, (int'(value[14:0]) - 512) / 64, (occupancy - 512) / 64));
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(TOP_TARGET, DROPPED_PACKETS + 8'(s), 32'hFFFF, board.slice_dropped_packets[s],
+                 "admission: dropped packets after the burst");
+  endtask
+
+  // Stream 64-cell packets over every slice with no dequeue, and hold the block counter to threshold plus 512
+  task automatic check_block_stream();
+    logic [31:0] value;
+    drain("block threshold burst");
+    scheduler_all(0);
+    write_threshold(BLOCK_THRESHOLD, 300);
+    $display("[%0d] admission: three 64-cell packets from each source, block threshold 300", board.cycle);
+    board.drops_allowed = 1;
+    for (int round = 0; round < 3; round++)
+      for (int k = 0; k < SOURCES; k++)
+        void'(plan_packet(k, ((k + round) % SLICES) * PORTS_PER_SLICE + BLOCK_CASE_PORT, 2, full_length(64)));
+    board.drops_allowed = 0;
+    wait_ingress_idle();
+    reg_read(TOP_TARGET, BLOCK_OCCUPANCY, value);
+    $display("[%0d] admission: block counter %0d after the stream", board.cycle, value[14:0]);
+    if (value[14:0] > 300 + 512)
+      board.fail($sformatf("admission: block counter %0d under a stream, above threshold 300 plus 512", value[14:0]));
+    drain("block threshold stream");
+    check_free_cells("block threshold");
   endtask
