@@ -5,6 +5,7 @@
   int ring_edges_since_release = 100;
   longint reset_violations = 0;
   int alloc_in_flight = 2;
+  realtime core_reset_time = 0;
 
   // Wait whole core cycles
   task automatic core_cycles(int count);
@@ -56,6 +57,7 @@
     @(negedge core_clk);
     #0.11;
     core_rst_n = 0;
+    core_reset_time = $realtime;
     board.core_reset();
     repeat (cycles)
       @(posedge core_clk);

@@ -1336,6 +1336,23 @@
                            enq_ready, rel_ready, sched_req_ready));
   endtask
 
+  // Core cycles from a ring request offered on ring_in_ to its response on ring_out_, undisturbed
+  task automatic time_ring_access(bit write, int target, logic [7:0] address, logic [31:0] wdata, output int cycles);
+    logic [31:0] rdata;
+    bit error;
+    realtime offered;
+    fork
+      reg_access(write, target, address, wdata, rdata, error);
+      begin
+        wait (ring_in_valid && ring_in_ready);
+        offered = $realtime;
+      end
+    join
+    if (error)
+      board.fail($sformatf("resets: undisturbed access to target %0d register %02h answered with error", target, address));
+    cycles = int'($ceil((u_ring.last_response_time - offered) / core_period_ns));
+  endtask
+
   // Resets alone, together, at their minimum lengths and across transfers between clocks
   task automatic test_resets();
     logic [31:0] value;
@@ -1343,6 +1360,10 @@
     bit lost;
     int after_reset;
     int flagged;
+    int met;
+    int response_cycles;
+    int ring_margin;
+    int last_offset;
     core_cycles(64);
     u_ingress.running = 1;
     scheduler_all(1);
@@ -1421,29 +1442,57 @@
     drain("after all resets");
     check_free_cells("after all resets");
 
-    // Core reset at each core cycle of a ring write
-    $display("[%0d] resets: core reset across a ring write", board.cycle);
-    for (int offset = 0; offset < 40; offset++) begin
+    // Core reset at each core cycle of a ring write. The sweep runs one ring_clk period (10 ns) past the undisturbed
+    // response, because the phase of the two clocks moves the response by up to a ring cycle from one request to the next.
+    ring_margin = int'($ceil(10.0 / core_period_ns));
+    time_ring_access(1, TOP_TARGET, SLICE_THRESHOLD + 8'd2, 32'd300, response_cycles);
+    last_offset = response_cycles + ring_margin;
+    $display("[%0d] resets: core reset across a ring write, offsets 0 to %0d (undisturbed response after %0d core cycles)",
+             board.cycle, last_offset, response_cycles);
+    met = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
       logic [31:0] written;
+      logic [7:0] address;
+      bit answered;
       written = 32'(100 + offset);
+      address = PORT_THRESHOLD + 8'(offset % PORTS);
       fork
-        reg_access(1, TOP_TARGET, PORT_THRESHOLD + 8'(offset), written, value, error);
+        reg_access(1, TOP_TARGET, address, written, value, error);
         begin
           wait (ring_in_valid && ring_in_ready);
           core_cycles(offset);
           pulse_core_reset(16);
         end
       join
-      reg_read(TOP_TARGET, PORT_THRESHOLD + 8'(offset), value);
+      answered = u_ring.last_response_time < core_reset_time;
+      reg_read(TOP_TARGET, address, value);
       if (value[10:0] != written[10:0] && value[10:0] != 11'd512)
         board.fail($sformatf("resets: threshold written across core reset at offset %0d reads %0d", offset, value[10:0]));
-    end
 
-    // Core reset at each core cycle of a ring read
-    $display("[%0d] resets: core reset across a ring read", board.cycle);
+      // Check that a write met by the reset before its response is made after it
+      if (!answered) begin
+        met++;
+        if (error)
+          board.fail($sformatf("resets: write met by a core reset at offset %0d answered with error", offset));
+        if (value[10:0] != written[10:0])
+          board.fail($sformatf("resets: write of %0d met by a core reset at offset %0d was lost, the threshold reads %0d",
+                               written, offset, value[10:0]));
+      end
+    end
+    $display("[%0d] resets: %0d of %0d writes met the core reset before their response left", board.cycle, met,
+             last_offset + 1);
+
+    // Core reset at each core cycle of a ring read, of a threshold and of a counter
+    time_ring_access(0, TOP_TARGET, BLOCK_THRESHOLD, 0, response_cycles);
+    last_offset = response_cycles + ring_margin;
+    $display("[%0d] resets: core reset across a ring read, offsets 0 to %0d (undisturbed response after %0d core cycles)",
+             board.cycle, last_offset, response_cycles);
     after_reset = 0;
     flagged = 0;
-    for (int offset = 0; offset < 40; offset++) begin
+    met = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      int slice;
+      bit answered;
       reg_write(TOP_TARGET, BLOCK_THRESHOLD, 32'd5000);
       fork
         reg_access(0, TOP_TARGET, BLOCK_THRESHOLD, 0, value, error);
@@ -1453,15 +1502,45 @@
           pulse_core_reset(16);
         end
       join
+      answered = u_ring.last_response_time < core_reset_time;
       if (value[13:0] != 14'd5000 && value[13:0] != 14'd7168)
         board.fail($sformatf("resets: read across core reset at offset %0d gave %0d", offset, value[13:0]));
       if (value[13:0] == 14'd7168)
         after_reset++;
       if (error)
         flagged++;
+
+      // Check that a read met by the reset before its response returns the reset value
+      if (!answered) begin
+        met++;
+        if (error || value[13:0] != 14'd7168)
+          board.fail($sformatf("resets: read of BLOCK_THRESHOLD met by a core reset at offset %0d gave %0d with error %0d, expected 7168",
+                               offset, value[13:0], error));
+      end
+
+      // Count one request for an empty queue, then read that counter across a core reset
+      slice = offset % SLICES;
+      push_request(slice, 0, 0, 0);
+      wait_directed(slice, "resets: request for an empty queue");
+      core_cycles(8);
+      fork
+        reg_access(0, slice, EMPTY_REQUESTS, 0, value, error);
+        begin
+          wait (ring_in_valid && ring_in_ready);
+          core_cycles(offset);
+          pulse_core_reset(16);
+        end
+      join
+      answered = u_ring.last_response_time < core_reset_time;
+      if (answered && value[15:0] != 16'd1)
+        board.fail($sformatf("resets: read of EMPTY_REQUESTS answered before a core reset at offset %0d gave %0d, expected 1",
+                             offset, value[15:0]));
+      if (!answered && (error || value[15:0] != 16'd0))
+        board.fail($sformatf("resets: read of EMPTY_REQUESTS met by a core reset at offset %0d gave %0d with error %0d, expected 0",
+                             offset, value[15:0], error));
     end
-    $display("[%0d] resets: %0d of 40 reads returned the value after reset, %0d had error set", board.cycle, after_reset,
-             flagged);
+    $display("[%0d] resets: %0d of %0d reads returned the value after reset, %0d had error set, %0d met the core reset before their response left",
+             board.cycle, after_reset, last_offset + 1, flagged, met);
 
     // A request that arrives while the core is in reset is answered after it, without error
     reg_write(TOP_TARGET, BLOCK_THRESHOLD, 32'd5000);

@@ -30,6 +30,10 @@ module qm_ring_master (
   longint passed_at_response[$];
   longint last_response_passed;
 
+  // time at which each response left on ring_out_
+  realtime response_times[$];
+  realtime last_response_time;
+
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -48,6 +52,7 @@ module qm_ring_master (
       passing.delete();
       responses.delete();
       passed_at_response.delete();
+      response_times.delete();
       ring_in_valid <= 0;
       ring_out_ready <= 0;
     end else begin
@@ -64,6 +69,7 @@ module qm_ring_master (
         end else if (ring_out_data[63] && ring_out_data[60:55] == node_id) begin
           responses.push_back(ring_out_data);
           passed_at_response.push_back(passed_total);
+          response_times.push_back($realtime);
         end else
           board.fail($sformatf("ring gave flit %016h, expected %016h", ring_out_data,
                                passing.size() > 0 ? passing[0] : 64'h0));
@@ -114,6 +120,7 @@ module qm_ring_master (
     end
     response = responses.pop_front();
     last_response_passed = passed_at_response.pop_front();
+    last_response_time = response_times.pop_front();
     if (response[62] != write || response[54:43] != address)
       board.fail($sformatf("ring response %016h does not match request %016h", response, flit));
     rdata = response[31:0];
