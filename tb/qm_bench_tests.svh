@@ -1167,15 +1167,53 @@
   // TCK cycles in Run-Test/Idle that cover a whole run at 850 MHz
   localparam int BIST_IDLE_TCK = 50;
 
-  // Start BIST under one BIST_START instruction, shifting 0 and then 1
-  task automatic start_bist();
+  // Core cycles from the falling edge of TCK in the start's Update-DR to the fall of every data lane. The start level
+  // takes up to 2 through its synchronizer, BIST mode 1 more and the lanes 2 after that. The 2 cycles that start the
+  // sequencers run beside the lanes and add nothing.
+  localparam int BIST_LANES_OUT_CYCLES = 5;
+
+  function automatic bit any_lane_in_service();
+    return enq_ready != 0 || rel_ready != 0 || sched_req_ready != 0 || alloc_valid != 0 || deq_valid != 0
+           || qstat_port_ready != 0;
+  endfunction
+
+  // Count core rising edges from the falling edge of TCK in the next Update-DR to the fall of the last lane, -1 if none was up
+  task automatic time_lanes_out(output int cycles);
+    @(u_tap.update_dr_fall);
+    cycles = -1;
+    if (!any_lane_in_service())
+      return;
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      @(negedge core_clk);
+    end while (any_lane_in_service() && cycles < 64);
+  endtask
+
+  // Report the lanes' fall and hold it to the bound
+  task automatic check_lanes_out(int cycles, string what);
+    $display("[%0d] bist: %s, every data lane out of service %0d core cycles after the falling edge of TCK in Update-DR",
+             board.cycle, what, cycles);
+    if (cycles < 0)
+      board.fail($sformatf("bist: %s, no data lane was in service at the start", what));
+    else if (cycles > BIST_LANES_OUT_CYCLES)
+      board.fail($sformatf("bist: %s, the data lanes fell %0d core cycles after the falling edge of TCK in Update-DR, more than %0d",
+                           what, cycles, BIST_LANES_OUT_CYCLES));
+  endtask
+
+  // Start BIST under one BIST_START instruction, shifting 0 and then 1, and time the lanes going out of service
+  task automatic start_bist(output int lanes_out_cycles);
     logic [127:0] ignored;
     logic [3:0] captured;
     u_tap.scan_ir(IR_BIST_START, captured);
     if (captured != 4'b0101)
       board.fail($sformatf("TAP captured %04b in Capture-IR", captured));
     u_tap.scan_dr(128'h0, 1, ignored);
-    u_tap.scan_dr(128'h1, 1, ignored);
+    fork
+      u_tap.scan_dr(128'h1, 1, ignored);
+      time_lanes_out(lanes_out_cycles);
+    join
   endtask
 
   // Wait out the run in Run-Test/Idle and read BIST_STATUS once
@@ -1192,6 +1230,7 @@
   task automatic test_bist();
     logic [127:0] data;
     qm_march_model march;
+    int lanes_out;
     core_cycles(64);
     check_tap_identity();
 
@@ -1207,7 +1246,8 @@
     $display("[%0d] bist: start through the TAP in mid-traffic", board.cycle);
     u_ingress.check_hold = 0;
     u_egress.check_hold = 0;
-    start_bist();
+    start_bist(lanes_out);
+    check_lanes_out(lanes_out, "start in mid-traffic");
     fork
       wait_bist_done(data);
       begin
@@ -1266,7 +1306,11 @@
     tap_write(IR_BIST_START, 1, 128'h0);
     u_ingress.check_hold = 0;
     u_egress.check_hold = 0;
-    tap_write(IR_BIST_START, 1, 128'h1);
+    fork
+      tap_write(IR_BIST_START, 1, 128'h1);
+      time_lanes_out(lanes_out);
+    join
+    check_lanes_out(lanes_out, "second start");
     pulse_tap_reset(4);
     u_tap.reset_by_tms();
     tap_exchange(IR_BIST_START, 1, 128'h0, data);
@@ -1291,6 +1335,7 @@
   task automatic check_bist_stuck_bits();
     logic [127:0] data;
     qm_march_model march;
+    int lanes_out;
     march = new();
     march.plant_stuck_bit(43, 37, 1'b1);
     march.plant_stuck_bit(100, 2, 1'b0);
@@ -1303,7 +1348,7 @@
     qm_memory_defects_pkg::stuck_value[1] = 1'b0;
     qm_memory_defects_pkg::stuck_planted = '{1'b1, 1'b1};
     $display("[%0d] bist: third run with word 43 bit 37 stuck at 1 and word 100 bit 2 stuck at 0 in every macro", board.cycle);
-    start_bist();
+    start_bist(lanes_out);
     wait_bist_done(data);
     if (data[1] != march.failed || data[65:2] != {64{march.failed}})
       board.fail($sformatf("bist: fail bits %016h, any %0d, with stuck-at bits in every macro", data[65:2], data[1]));

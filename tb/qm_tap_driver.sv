@@ -6,6 +6,9 @@ module qm_tap_driver (
   input  logic tap_tdo
 );
 
+  // falling edge of TCK in the Update-DR of a plain DR scan
+  event update_dr_fall;
+
   initial begin
     tap_tms = 1;
     tap_tdi = 0;
@@ -54,8 +57,15 @@ module qm_tap_driver (
       data_out[i] = tdo;
     end
 
-    // Update and idle
+    // Update and idle, marking the falling edge of TCK in Update-DR
     step(1, 0, tdo);
+    if (!instruction)
+      fork
+        begin
+          @(negedge tck);
+          -> update_dr_fall;
+        end
+      join_none
     step(0, 0, tdo);
   endtask
 
