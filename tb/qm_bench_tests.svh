@@ -1167,15 +1167,53 @@
   // TCK cycles in Run-Test/Idle that cover a whole run at 850 MHz
   localparam int BIST_IDLE_TCK = 50;
 
-  // Start BIST under one BIST_START instruction, shifting 0 and then 1
-  task automatic start_bist();
+  // Core cycles from the falling edge of TCK in the start's Update-DR to the fall of every data lane. The start level
+  // takes up to 2 through its synchronizer, BIST mode 1 more and the lanes 2 after that. The 2 cycles that start the
+  // sequencers run beside the lanes and add nothing.
+  localparam int BIST_LANES_OUT_CYCLES = 5;
+
+  function automatic bit any_lane_in_service();
+    return enq_ready != 0 || rel_ready != 0 || sched_req_ready != 0 || alloc_valid != 0 || deq_valid != 0
+           || qstat_port_ready != 0;
+  endfunction
+
+  // Count core rising edges from the falling edge of TCK in the next Update-DR to the fall of the last lane, -1 if none was up
+  task automatic time_lanes_out(output int cycles);
+    @(u_tap.update_dr_fall);
+    cycles = -1;
+    if (!any_lane_in_service())
+      return;
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      @(negedge core_clk);
+    end while (any_lane_in_service() && cycles < 64);
+  endtask
+
+  // Report the lanes' fall and hold it to the bound
+  task automatic check_lanes_out(int cycles, string what);
+    $display("[%0d] bist: %s, every data lane out of service %0d core cycles after the falling edge of TCK in Update-DR",
+             board.cycle, what, cycles);
+    if (cycles < 0)
+      board.fail($sformatf("bist: %s, no data lane was in service at the start", what));
+    else if (cycles > BIST_LANES_OUT_CYCLES)
+      board.fail($sformatf("bist: %s, the data lanes fell %0d core cycles after the falling edge of TCK in Update-DR, more than %0d",
+                           what, cycles, BIST_LANES_OUT_CYCLES));
+  endtask
+
+  // Start BIST under one BIST_START instruction, shifting 0 and then 1, and time the lanes going out of service
+  task automatic start_bist(output int lanes_out_cycles);
     logic [127:0] ignored;
     logic [3:0] captured;
     u_tap.scan_ir(IR_BIST_START, captured);
     if (captured != 4'b0101)
       board.fail($sformatf("TAP captured %04b in Capture-IR", captured));
     u_tap.scan_dr(128'h0, 1, ignored);
-    u_tap.scan_dr(128'h1, 1, ignored);
+    fork
+      u_tap.scan_dr(128'h1, 1, ignored);
+      time_lanes_out(lanes_out_cycles);
+    join
   endtask
 
   // Wait out the run in Run-Test/Idle and read BIST_STATUS once
@@ -1192,6 +1230,7 @@
   task automatic test_bist();
     logic [127:0] data;
     qm_march_model march;
+    int lanes_out;
     core_cycles(64);
     check_tap_identity();
 
@@ -1207,7 +1246,8 @@
     $display("[%0d] bist: start through the TAP in mid-traffic", board.cycle);
     u_ingress.check_hold = 0;
     u_egress.check_hold = 0;
-    start_bist();
+    start_bist(lanes_out);
+    check_lanes_out(lanes_out, "start in mid-traffic");
     fork
       wait_bist_done(data);
       begin
@@ -1266,7 +1306,11 @@
     tap_write(IR_BIST_START, 1, 128'h0);
     u_ingress.check_hold = 0;
     u_egress.check_hold = 0;
-    tap_write(IR_BIST_START, 1, 128'h1);
+    fork
+      tap_write(IR_BIST_START, 1, 128'h1);
+      time_lanes_out(lanes_out);
+    join
+    check_lanes_out(lanes_out, "second start");
     pulse_tap_reset(4);
     u_tap.reset_by_tms();
     tap_exchange(IR_BIST_START, 1, 128'h0, data);
@@ -1291,6 +1335,7 @@
   task automatic check_bist_stuck_bits();
     logic [127:0] data;
     qm_march_model march;
+    int lanes_out;
     march = new();
     march.plant_stuck_bit(43, 37, 1'b1);
     march.plant_stuck_bit(100, 2, 1'b0);
@@ -1303,7 +1348,7 @@
     qm_memory_defects_pkg::stuck_value[1] = 1'b0;
     qm_memory_defects_pkg::stuck_planted = '{1'b1, 1'b1};
     $display("[%0d] bist: third run with word 43 bit 37 stuck at 1 and word 100 bit 2 stuck at 0 in every macro", board.cycle);
-    start_bist();
+    start_bist(lanes_out);
     wait_bist_done(data);
     if (data[1] != march.failed || data[65:2] != {64{march.failed}})
       board.fail($sformatf("bist: fail bits %016h, any %0d, with stuck-at bits in every macro", data[65:2], data[1]));
@@ -1336,6 +1381,23 @@
                            enq_ready, rel_ready, sched_req_ready));
   endtask
 
+  // Core cycles from a ring request offered on ring_in_ to its response on ring_out_, undisturbed
+  task automatic time_ring_access(bit write, int target, logic [7:0] address, logic [31:0] wdata, output int cycles);
+    logic [31:0] rdata;
+    bit error;
+    realtime offered;
+    fork
+      reg_access(write, target, address, wdata, rdata, error);
+      begin
+        wait (ring_in_valid && ring_in_ready);
+        offered = $realtime;
+      end
+    join
+    if (error)
+      board.fail($sformatf("resets: undisturbed access to target %0d register %02h answered with error", target, address));
+    cycles = int'($ceil((u_ring.last_response_time - offered) / core_period_ns));
+  endtask
+
   // Resets alone, together, at their minimum lengths and across transfers between clocks
   task automatic test_resets();
     logic [31:0] value;
@@ -1343,6 +1405,10 @@
     bit lost;
     int after_reset;
     int flagged;
+    int met;
+    int response_cycles;
+    int ring_margin;
+    int last_offset;
     core_cycles(64);
     u_ingress.running = 1;
     scheduler_all(1);
@@ -1421,29 +1487,57 @@
     drain("after all resets");
     check_free_cells("after all resets");
 
-    // Core reset at each core cycle of a ring write
-    $display("[%0d] resets: core reset across a ring write", board.cycle);
-    for (int offset = 0; offset < 40; offset++) begin
+    // Core reset at each core cycle of a ring write. The sweep runs one ring_clk period (10 ns) past the undisturbed
+    // response, because the phase of the two clocks moves the response by up to a ring cycle from one request to the next.
+    ring_margin = int'($ceil(10.0 / core_period_ns));
+    time_ring_access(1, TOP_TARGET, SLICE_THRESHOLD + 8'd2, 32'd300, response_cycles);
+    last_offset = response_cycles + ring_margin;
+    $display("[%0d] resets: core reset across a ring write, offsets 0 to %0d (undisturbed response after %0d core cycles)",
+             board.cycle, last_offset, response_cycles);
+    met = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
       logic [31:0] written;
+      logic [7:0] address;
+      bit answered;
       written = 32'(100 + offset);
+      address = PORT_THRESHOLD + 8'(offset % PORTS);
       fork
-        reg_access(1, TOP_TARGET, PORT_THRESHOLD + 8'(offset), written, value, error);
+        reg_access(1, TOP_TARGET, address, written, value, error);
         begin
           wait (ring_in_valid && ring_in_ready);
           core_cycles(offset);
           pulse_core_reset(16);
         end
       join
-      reg_read(TOP_TARGET, PORT_THRESHOLD + 8'(offset), value);
+      answered = u_ring.last_response_time < core_reset_time;
+      reg_read(TOP_TARGET, address, value);
       if (value[10:0] != written[10:0] && value[10:0] != 11'd512)
         board.fail($sformatf("resets: threshold written across core reset at offset %0d reads %0d", offset, value[10:0]));
-    end
 
-    // Core reset at each core cycle of a ring read
-    $display("[%0d] resets: core reset across a ring read", board.cycle);
+      // Check that a write met by the reset before its response is made after it
+      if (!answered) begin
+        met++;
+        if (error)
+          board.fail($sformatf("resets: write met by a core reset at offset %0d answered with error", offset));
+        if (value[10:0] != written[10:0])
+          board.fail($sformatf("resets: write of %0d met by a core reset at offset %0d was lost, the threshold reads %0d",
+                               written, offset, value[10:0]));
+      end
+    end
+    $display("[%0d] resets: %0d of %0d writes met the core reset before their response left", board.cycle, met,
+             last_offset + 1);
+
+    // Core reset at each core cycle of a ring read, of a threshold and of a counter
+    time_ring_access(0, TOP_TARGET, BLOCK_THRESHOLD, 0, response_cycles);
+    last_offset = response_cycles + ring_margin;
+    $display("[%0d] resets: core reset across a ring read, offsets 0 to %0d (undisturbed response after %0d core cycles)",
+             board.cycle, last_offset, response_cycles);
     after_reset = 0;
     flagged = 0;
-    for (int offset = 0; offset < 40; offset++) begin
+    met = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      int slice;
+      bit answered;
       reg_write(TOP_TARGET, BLOCK_THRESHOLD, 32'd5000);
       fork
         reg_access(0, TOP_TARGET, BLOCK_THRESHOLD, 0, value, error);
@@ -1453,15 +1547,45 @@
           pulse_core_reset(16);
         end
       join
+      answered = u_ring.last_response_time < core_reset_time;
       if (value[13:0] != 14'd5000 && value[13:0] != 14'd7168)
         board.fail($sformatf("resets: read across core reset at offset %0d gave %0d", offset, value[13:0]));
       if (value[13:0] == 14'd7168)
         after_reset++;
       if (error)
         flagged++;
+
+      // Check that a read met by the reset before its response returns the reset value
+      if (!answered) begin
+        met++;
+        if (error || value[13:0] != 14'd7168)
+          board.fail($sformatf("resets: read of BLOCK_THRESHOLD met by a core reset at offset %0d gave %0d with error %0d, expected 7168",
+                               offset, value[13:0], error));
+      end
+
+      // Count one request for an empty queue, then read that counter across a core reset
+      slice = offset % SLICES;
+      push_request(slice, 0, 0, 0);
+      wait_directed(slice, "resets: request for an empty queue");
+      core_cycles(8);
+      fork
+        reg_access(0, slice, EMPTY_REQUESTS, 0, value, error);
+        begin
+          wait (ring_in_valid && ring_in_ready);
+          core_cycles(offset);
+          pulse_core_reset(16);
+        end
+      join
+      answered = u_ring.last_response_time < core_reset_time;
+      if (answered && value[15:0] != 16'd1)
+        board.fail($sformatf("resets: read of EMPTY_REQUESTS answered before a core reset at offset %0d gave %0d, expected 1",
+                             offset, value[15:0]));
+      if (!answered && (error || value[15:0] != 16'd0))
+        board.fail($sformatf("resets: read of EMPTY_REQUESTS met by a core reset at offset %0d gave %0d with error %0d, expected 0",
+                             offset, value[15:0], error));
     end
-    $display("[%0d] resets: %0d of 40 reads returned the value after reset, %0d had error set", board.cycle, after_reset,
-             flagged);
+    $display("[%0d] resets: %0d of %0d reads returned the value after reset, %0d had error set, %0d met the core reset before their response left",
+             board.cycle, after_reset, last_offset + 1, flagged, met);
 
     // A request that arrives while the core is in reset is answered after it, without error
     reg_write(TOP_TARGET, BLOCK_THRESHOLD, 32'd5000);
@@ -1637,4 +1761,102 @@
     board.slice_dropped_packets[0] = 0;
     check_occupancy("admission: dropped packets after their clear", 0);
     check_free_cells("incast");
+
+    // Open the slice thresholds and the used ports' thresholds fully, so that only the block threshold decides
+    for (int s = 0; s < SLICES; s++) begin
+      write_threshold(SLICE_THRESHOLD + 8'(s), 4095);
+      write_threshold(PORT_THRESHOLD + 8'(s * PORTS_PER_SLICE + BLOCK_CASE_PORT), 2047);
+    end
+    check_block_burst();
+    check_block_stream();
+  endtask
+
+  // Local port of each slice that the block threshold cases use
+  localparam int BLOCK_CASE_PORT = 5;
+
+  // Send eight 64-cell packets to eight slices one cycle apart while the block counter stands at 512
+  task automatic check_block_burst();
+    int first_record[SOURCES];
+    int occupancy;
+    int waited;
+    bit pending;
+    logic [31:0] value;
+
+    // Bring the block counter to 512 with one packet held in each slice
+    $display("[%0d] admission: block counter to 512 by traffic", board.cycle);
+    scheduler_all(0);
+    for (int k = 0; k < SOURCES; k++)
+      void'(plan_packet(k, k * PORTS_PER_SLICE + BLOCK_CASE_PORT, 0, full_length(64)));
+    wait_ingress_idle();
+    expect_reg(TOP_TARGET, BLOCK_OCCUPANCY, 32'h7FFF, 512, "admission: block counter before the burst");
+    write_threshold(BLOCK_THRESHOLD, 611);
+
+    // Predict each decision from the packets decided before it
+    u_ingress.running = 0;
+    occupancy = board.admission.block_count;
+    for (int k = 0; k < SOURCES; k++) begin
+      qm_plan plan;
+      plan = plan_packet(k, k * PORTS_PER_SLICE + BLOCK_CASE_PORT, 1, full_length(64));
+      plan.expect_drop = occupancy + cells_of(plan.length) > board.admission.block_threshold;
+      if (!plan.expect_drop)
+        occupancy += cells_of(plan.length);
+      first_record[k] = -1;
+    end
+
+    // Hold each source back by its own number of cycles
+    $display("[%0d] admission: burst of eight packets one cycle apart, block threshold 611", board.cycle);
+    @(negedge core_clk);
+    foreach (first_record[k])
+      u_ingress.pause[k] = k;
+    u_ingress.running = 1;
+
+    // Note the cycle of each first record at the pins
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      pending = 0;
+      foreach (first_record[k]) begin
+        if (enq_valid[k] && enq_ready[k] && enq_start[k] && first_record[k] < 0)
+          first_record[k] = int'(board.cycle);
+        if (first_record[k] < 0)
+          pending = 1;
+      end
+    end while (pending && waited < 200);
+    for (int k = 1; k < SOURCES; k++)
+      if (first_record[k] != first_record[k - 1] + 1)
+        board.fail($sformatf("admission: first records of sources %0d and %0d entered in cycles %0d and %0d, not one apart",
+                             k - 1, k, first_record[k - 1], first_record[k]));
+    wait_ingress_idle();
+
+    // Check that only the first packet fits and every later slice drops its own
+    reg_read(TOP_TARGET, BLOCK_OCCUPANCY, value);
+    $display("[%0d] admission: block counter %0d after the burst, expected %0d", board.cycle, value[14:0], occupancy);
+    if (int'(value[14:0]) != occupancy)
+      board.fail($sformatf("admission: block counter %0d after a burst over threshold 611, expected %0d (%0d of 8 packets admitted, expected %0d)",
+                           value[14:0], occupancy, (int'(value[14:0]) - 512) / 64, (occupancy - 512) / 64));
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(TOP_TARGET, DROPPED_PACKETS + 8'(s), 32'hFFFF, board.slice_dropped_packets[s],
+                 "admission: dropped packets after the burst");
+  endtask
+
+  // Stream 64-cell packets over every slice with no dequeue, and hold the block counter to threshold plus 512
+  task automatic check_block_stream();
+    logic [31:0] value;
+    drain("block threshold burst");
+    scheduler_all(0);
+    write_threshold(BLOCK_THRESHOLD, 300);
+    $display("[%0d] admission: three 64-cell packets from each source, block threshold 300", board.cycle);
+    board.drops_allowed = 1;
+    for (int round = 0; round < 3; round++)
+      for (int k = 0; k < SOURCES; k++)
+        void'(plan_packet(k, ((k + round) % SLICES) * PORTS_PER_SLICE + BLOCK_CASE_PORT, 2, full_length(64)));
+    board.drops_allowed = 0;
+    wait_ingress_idle();
+    reg_read(TOP_TARGET, BLOCK_OCCUPANCY, value);
+    $display("[%0d] admission: block counter %0d after the stream", board.cycle, value[14:0]);
+    if (value[14:0] > 300 + 512)
+      board.fail($sformatf("admission: block counter %0d under a stream, above threshold 300 plus 512", value[14:0]));
+    drain("block threshold stream");
+    check_free_cells("block threshold");
   endtask
