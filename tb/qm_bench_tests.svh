@@ -93,6 +93,7 @@
     drain("hot port");
     check_free_cells("hot port");
     test_eight_ports_streaming();
+    test_single_cell_stream();
   endtask
 
   // Every port of slice 7 inside a long packet, with two more packets queued behind each
@@ -127,6 +128,58 @@
       board.fail($sformatf("eight ports streaming: slice 7 took only %0d of %0d requests in %0d cycles",
                            u_scheduler.accepted[7] - accepted_before, 3 * PORTS_PER_SLICE, waited));
     drain("eight ports streaming");
+  endtask
+
+  // One queue of one-cell packets, requested in every cycle in which its port is ready
+  task automatic test_single_cell_stream();
+    int s;
+    int port;
+    int settle;
+    int window;
+    int low_cycles;
+    longint cells;
+    s = 1;
+    port = 6;
+    $display("[%0d] hot port: slice %0d port %0d, one queue of one-cell packets", board.cycle, s, port);
+    scheduler_all(0);
+
+    // Send one-cell packets from one source for 300 cycles, and keep sending through the window
+    settle = 32;
+    window = 240;
+    for (int k = 0; k < 300 + settle + window + 40; k++)
+      void'(plan_packet(2, s * PORTS_PER_SLICE + port, 1, CELL_BYTES));
+    core_cycles(300);
+
+    // Request the queue whenever the port is ready, with no spacing between requests
+    u_scheduler.lag = 0;
+    u_scheduler.port_mask[s] = 8'(1 << port);
+    u_scheduler.enabled = 8'(1 << s);
+
+    // Wait out the request path and the first status round trips, then count
+    core_cycles(settle);
+    @(negedge core_clk);
+    mark_counts();
+    low_cycles = 0;
+    repeat (window) begin
+      @(negedge core_clk);
+      if (!qstat_port_ready[s * PORTS_PER_SLICE + port])
+        low_cycles++;
+    end
+    cells = board.dequeued_cells[s] - dequeued_mark[s];
+    $display("[%0d] hot port: one-cell stream sent %0d cells in %0d cycles (%.4f per cycle), port ready low in %0d cycles",
+             board.cycle, cells, window, real'(cells) / real'(window), low_cycles);
+    if (low_cycles != 0)
+      board.fail($sformatf("one-cell stream: qstat_port_ready of slice %0d port %0d low in %0d of %0d cycles", s, port,
+                           low_cycles, window));
+    if (cells < window)
+      board.fail($sformatf("one-cell stream: slice %0d port %0d sent %0d cells in %0d cycles, not one per cycle", s, port,
+                           cells, window));
+
+    // Return to spaced requests only while the backlog is deep, so that no request finds the queue empty
+    while (board.slices[s].queued_packets() > 16)
+      core_cycles(1);
+    u_scheduler.lag = 4;
+    drain("one-cell stream");
   endtask
 
   // Port 0 inside a jumbo packet while ports 1 to 3 take one-cell packets
