@@ -822,6 +822,113 @@
       expect_reg(s, LOST_CELLS, 32'hFFFF_FFFF, 0, {"ecc: lost cells after ", what});
   endtask
 
+  // Wait for the directed requests of a slice to be accepted, and return the cycle of the last
+  task automatic wait_accepted(int s, string what, output longint cycle);
+    int waited;
+    waited = 0;
+    while (u_scheduler.directed[s].size() > 0 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_scheduler.directed[s].size() > 0)
+      board.fail($sformatf("%s: request not accepted in %0d cycles", what, waited));
+    cycle = u_scheduler.accepted_cycle[s];
+  endtask
+
+  // Cut a packet at its first cell with a double error in its link, and request a one-cell packet of the same port three cycles later
+  task automatic cut_packet_then_next_request(int port);
+    logic [31:0] value;
+    longint cut_accepted;
+    longint next_accepted;
+    longint first_seen[2];
+    int cells_taken[2];
+    bit end_seen[2];
+    bit error_seen[2];
+    int cut_cells;
+    int s;
+    s = 6;
+    cut_cells = 5;
+    clear_slice_counters(s);
+    scheduler_all(0);
+    $display("[%0d] ecc: packet cut by a double error in its first link, one-cell packet requested 3 cycles behind it", board.cycle);
+
+    // Link the cut packet under a two-bit mask, then a one-cell packet in another class, with no request
+    u_egress.hold_releases = 1;
+    reg_write(s, ECC_INJECT_CELL, 32'h0000_0410);
+    board.errors_expected = 1;
+    void'(plan_packet(1, s * PORTS_PER_SLICE + port, 0, cut_cells * CELL_BYTES - 30));
+    wait_ingress_idle();
+    reg_read(s, ECC_INJECT_CELL, value);
+    if (value[31])
+      board.fail("ecc: cut packet injection still armed after the write");
+    void'(plan_packet(1, s * PORTS_PER_SLICE + port, 2, CELL_BYTES - 100));
+    wait_ingress_idle();
+    core_cycles(40);
+
+    // Watch the port on deq_ while the two requests go in, deq_ready high throughout
+    first_seen = '{-1, -1};
+    cells_taken = '{0, 0};
+    end_seen = '{0, 0};
+    error_seen = '{0, 0};
+    u_scheduler.port_mask[s] = 8'h00;
+    u_scheduler.enabled[s] = 1'b1;
+    fork
+      repeat (40) begin
+        @(posedge core_clk);
+        if (deq_valid[s] && int'(deq_port[s*3 +: 3]) == port) begin
+          int k;
+          k = deq_class[s*3 +: 3] == 3'd0 ? 0 : 1;
+          if (deq_start[s] && first_seen[k] < 0)
+            first_seen[k] = board.cycle;
+          if (deq_ready[s]) begin
+            cells_taken[k]++;
+            end_seen[k] = deq_end[s];
+            error_seen[k] = error_seen[k] | deq_error[s];
+          end
+        end
+      end
+      begin
+        push_request(s, port, 0, 0);
+        wait_accepted(s, "ecc: request for the cut packet", cut_accepted);
+
+        // Present the second request so that it is accepted three cycles after the first
+        repeat (2)
+          @(posedge core_clk);
+        push_request(s, port, 2, 0);
+        wait_accepted(s, "ecc: request for the one-cell packet", next_accepted);
+      end
+    join
+    $display("[%0d] ecc: requests accepted in cycles %0d and %0d, first cells seen in %0d and %0d", board.cycle, cut_accepted,
+             next_accepted, first_seen[0], first_seen[1]);
+    if (next_accepted != cut_accepted + 3)
+      board.fail($sformatf("ecc: one-cell packet's request accepted %0d cycles after the cut packet's, not 3",
+                           next_accepted - cut_accepted));
+
+    // The cut packet leaves one cell with the end and error flags, and the next packet leaves whole
+    if (cells_taken[0] != 1 || !end_seen[0] || !error_seen[0])
+      board.fail($sformatf("ecc: cut packet left %0d cells, end %0d, error %0d; expected one cell with both flags",
+                           cells_taken[0], end_seen[0], error_seen[0]));
+    if (cells_taken[1] != 1 || !end_seen[1] || error_seen[1])
+      board.fail($sformatf("ecc: one-cell packet left %0d cells, end %0d, error %0d", cells_taken[1], end_seen[1],
+                           error_seen[1]));
+
+    // Hold both first cells to the 6-cycle bound. The interface states it for an idle port, and the second request
+    // comes while the cut packet is claimed, but that packet ends at its first cell and so leaves the port idle.
+    if (first_seen[0] < 0 || first_seen[0] - cut_accepted > 6)
+      board.fail($sformatf("ecc: cut packet's first cell %0d cycles after its request", first_seen[0] - cut_accepted));
+    if (first_seen[1] < 0 || first_seen[1] - next_accepted > 6)
+      board.fail($sformatf("ecc: one-cell packet's first cell %0d cycles after its request", first_seen[1] - next_accepted));
+    drain("packet cut before the next request");
+    board.errors_expected = 0;
+
+    // The rest of the cut packet is lost and stays charged
+    reg_read(s, ECC_CELL_UNCORR, value);
+    if (value[15:0] < 1 || value[15:0] > 2)
+      board.fail($sformatf("ecc: packet cut before the next request counted %0d uncorrectable cell links", value[15:0]));
+    expect_reg(s, LOST_CELLS, 32'hFFFF_FFFF, cut_cells - 1, "ecc: lost cells after the cut packet");
+    check_occupancy("ecc: charge of the cut packet", s * PORTS_PER_SLICE + port);
+  endtask
+
   // One SEC-DED injection on a packet link, read when the middle of three packets becomes head
   task automatic inject_packet_link(logic [29:0] mask, string what);
     logic [31:0] value;
@@ -1112,6 +1219,7 @@
     inject_cell_link(16'h2000, 5, "cell link, one check bit");
     inject_cell_link(16'h0410, 2, "cell link, two data bits");
     inject_cell_link(16'h8001, 6, "cell link, a data and a check bit");
+    cut_packet_then_next_request(7);
     inject_packet_link(30'h0000_0200, "packet link, one data bit");
     inject_packet_link(30'h0800_0000, "packet link, one check bit");
     inject_packet_link(30'h0001_0001, "packet link, two data bits");

@@ -32,6 +32,7 @@ module qm_scheduler_agent #(
   bit directed_now[SLICES];
   bit breaking_now[SLICES];
   longint accepted[SLICES];
+  longint accepted_cycle[SLICES];
   longint port_rule_breaks;
 
   initial begin
@@ -46,6 +47,7 @@ module qm_scheduler_agent #(
       directed_now[s] = 0;
       breaking_now[s] = 0;
       accepted[s] = 0;
+      accepted_cycle[s] = -1;
       for (int q = 0; q < QUEUES_PER_SLICE; q++)
         last_request[s][q] = -1000;
     end
@@ -69,6 +71,7 @@ module qm_scheduler_agent #(
           port = int'(sched_req_port[s*3 +: 3]);
           traffic_class = int'(sched_req_class[s*3 +: 3]);
           accepted[s]++;
+          accepted_cycle[s] = board.cycle;
           last_request[s][port * CLASSES + traffic_class] = now;
           if (directed_now[s])
             void'(directed[s].pop_front());
