@@ -182,12 +182,13 @@ module qm_admission
     end
   end
 
-  // check the three thresholds
+  // Check the three thresholds. The block room is negative once the counter
+  // has passed its threshold, so its compare is kept signed on both sides.
   assign port_sum = {1'b0, port_count_selected} + (PORT_COUNT_W+1)'(decide_cells_q);
   assign slice_sum = {1'b0, slice_count_q} + (SLICE_COUNT_W+1)'(decide_cells_q);
   assign admit = (port_sum <= {1'b0, port_threshold_selected})
                & (slice_sum <= {1'b0, slice_threshold})
-               & (block_room >= ROOM_W'(decide_cells_q));
+               & (block_room >= $signed(ROOM_W'(decide_cells_q)));
   assign charge = decide_start & admit;
   assign drop = decide_start ? ~admit : dropping_q[decide_source_q];
 
