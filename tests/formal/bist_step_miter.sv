@@ -9,10 +9,10 @@ module bist_step_miter (
   logic       check_a, check_b, expect_a, expect_b, clear_a, clear_b;
   logic [6:0] addr_a, addr_b;
 
-  qm_bist_seq u_a (.clk, .rst_n, .scan_mode(1'b0), .bist_start, .bist_done(done_a), .bist_ren(ren_a),
+  qm_bist_seq u_a (.clk, .rst_n, .scan_mode(1'b0), .scan_en(1'b0), .bist_start, .bist_done(done_a), .bist_ren(ren_a),
     .bist_wen(wen_a), .bist_addr(addr_a), .bist_wdata(wdata_a), .bist_check(check_a),
     .bist_expect(expect_a), .bist_clear(clear_a));
-  qm_bist_seq_mutant u_b (.clk, .rst_n, .scan_mode(1'b0), .bist_start, .bist_done(done_b), .bist_ren(ren_b),
+  qm_bist_seq_mutant u_b (.clk, .rst_n, .scan_mode(1'b0), .scan_en(1'b0), .bist_start, .bist_done(done_b), .bist_ren(ren_b),
     .bist_wen(wen_b), .bist_addr(addr_b), .bist_wdata(wdata_b), .bist_check(check_b),
     .bist_expect(expect_b), .bist_clear(clear_b));
 

@@ -49,12 +49,12 @@ module block_count_miter
       assume (!rst_n);
 
   qm_block_occupancy u_a (
-    .clk, .rst_n, .scan_mode(1'b0), .candidate_cells, .refund_cells, .released_cells, .block_threshold,
+    .clk, .rst_n, .scan_mode(1'b0), .scan_en(1'b0), .candidate_cells, .refund_cells, .released_cells, .block_threshold,
     .block_occupancy(occupancy_a), .block_room(room_a)
   );
 
   qm_block_occupancy_mutant u_b (
-    .clk, .rst_n, .scan_mode(1'b0), .candidate_cells, .refund_cells, .released_cells, .block_threshold,
+    .clk, .rst_n, .scan_mode(1'b0), .scan_en(1'b0), .candidate_cells, .refund_cells, .released_cells, .block_threshold,
     .block_occupancy(occupancy_b), .block_room(room_b)
   );
 

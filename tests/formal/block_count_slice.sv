@@ -99,7 +99,7 @@ module block_count_slice
   );
 
   qm_admission u_admission (
-    .clk, .rst_n, .scan_mode(1'b0),
+    .clk, .rst_n, .scan_mode(1'b0), .scan_en(1'b0),
     .grant_valid, .grant_source, .grant_record, .grant_ready,
     .port_threshold, .slice_threshold, .block_room,
     .candidate_cells, .refund_cells, .released_cells,

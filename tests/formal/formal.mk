@@ -92,7 +92,7 @@ mutant-proof-next-cell:
 	$(call banner,next cell mutant,proof)
 	$(call next_cell_job,next_cell,prove,4,,)
 	@cd $(FORMAL_DIR)/next_cell.src && timeout $(PROOF_TIME_LIMIT) sby -f -d ../next_cell next_cell.sby > ../next_cell.log 2>&1 \
-	  || { tail -5 $(FORMAL_DIR)/next_cell.log; echo "== next cell mutant: proof FAILED or timed out"; exit 1; }
+	  || { tail -5 ../next_cell.log; echo "== next cell mutant: proof FAILED or timed out"; exit 1; }
 	@grep -q 'DONE (PASS' $(FORMAL_DIR)/next_cell.log || { echo "== next cell mutant: no PASS in $(FORMAL_DIR)/next_cell.log"; exit 1; }
 	@echo "== next cell mutant: equal to the RTL on every output, proved by induction"
 
@@ -140,7 +140,7 @@ mutant-proof-bist-step:
 	$(call banner,BIST step mutant,proof)
 	$(call bist_step_job,bist_step,)
 	@cd $(FORMAL_DIR)/bist_step.src && timeout $(PROOF_TIME_LIMIT) sby -f -d ../bist_step bist_step.sby > ../bist_step.log 2>&1 \
-	  || { tail -5 $(FORMAL_DIR)/bist_step.log; echo "== BIST step mutant: proof FAILED or timed out"; exit 1; }
+	  || { tail -5 ../bist_step.log; echo "== BIST step mutant: proof FAILED or timed out"; exit 1; }
 	@grep -q 'DONE (PASS' $(FORMAL_DIR)/bist_step.log || { echo "== BIST step mutant: no PASS in $(FORMAL_DIR)/bist_step.log"; exit 1; }
 	@echo "== BIST step mutant: equal to the RTL wherever the collars read the address, proved by PDR"
 

@@ -44,14 +44,14 @@ module next_cell_miter
   // Both copies read the same words. Their writes are proved equal below, so
   // both macros hold the same contents, and any read data covers every
   // content, injected errors included.
-  qm_queue_state u_a (.clk, .rst_n, .scan_mode(1'b0), .in_service, .packet_valid, .packet_queue, .packet_head, .packet_length,
+  qm_queue_state u_a (.clk, .rst_n, .scan_mode(1'b0), .scan_en(1'b0), .in_service, .packet_valid, .packet_queue, .packet_head, .packet_length,
     .packet_cells, .lookup_valid, .lookup_stall, .lookup_queue,
     .lookup_nonempty(nonempty_a), .lookup_head(head_a), .lookup_cells(cells_a),
     .link_ren(ren_a), .link_raddr(raddr_a), .link_rdata, .link_wen(wen_a), .link_waddr(waddr_a),
     .link_wdata(wdata_a), .link_wmask(wmask_a), .inject_armed, .inject_mask, .inject_used(used_a),
     .qstat_nonempty(qstat_a), .queue_packets(packets_a), .empty_request(empty_a),
     .link_corrected(fixed_a), .link_uncorrectable(bad_a), .packets_lost(lost_a));
-  qm_queue_state_mutant u_b (.clk, .rst_n, .scan_mode(1'b0), .in_service, .packet_valid, .packet_queue, .packet_head, .packet_length,
+  qm_queue_state_mutant u_b (.clk, .rst_n, .scan_mode(1'b0), .scan_en(1'b0), .in_service, .packet_valid, .packet_queue, .packet_head, .packet_length,
     .packet_cells, .lookup_valid, .lookup_stall, .lookup_queue,
     .lookup_nonempty(nonempty_b), .lookup_head(head_b), .lookup_cells(cells_b),
     .link_ren(ren_b), .link_raddr(raddr_b), .link_rdata, .link_wen(wen_b), .link_waddr(waddr_b),
