@@ -2,7 +2,7 @@
 module qm_dequeue_engine
   import qm_pkg::*;
 #(
-  parameter int REQUEST_PLACES = 4
+  parameter int REQUEST_PLACES = 5
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

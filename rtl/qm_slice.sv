@@ -65,7 +65,12 @@ module qm_slice
   output logic [6:0]                  bist_fail_addr
 );
 
-  localparam int REQUEST_PLACES = 4;
+  // A port's ready bit is decided six cycles before the request it lets in
+  // can take a place (slice and top copies of the bit, pin register, skid,
+  // lookup). A port that takes a request in every cycle therefore has six
+  // requests on their way behind its current packet, and the packet that
+  // finishes in the deciding cycle makes room for one of them.
+  localparam int REQUEST_PLACES = 5;
   localparam int HELD_W = $clog2(REQUEST_PLACES + 2);
 
   logic rst_n;

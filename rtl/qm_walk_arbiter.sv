@@ -2,7 +2,7 @@
 module qm_walk_arbiter
   import qm_pkg::*;
 #(
-  parameter int REQUEST_PLACES = 4,
+  parameter int REQUEST_PLACES = 5,
   parameter int HELD_W = $clog2(REQUEST_PLACES + 2)
 ) (
   input  logic                                  clk,
