@@ -227,7 +227,12 @@ module qm_dequeue_engine
   assign current_last = (cells_left_q == CELLS_PER_PACKET_W'(1));
   assign wait_cycles = wait_q;
   assign places_waiting = (places_q != '0);
-  assign ending_soon = busy_q && (places_q == '0) && (cells_left_q <= CELLS_PER_PACKET_W'(4));
+
+  // A request let in by a ready bit decided now is at the head of the skid
+  // four cycles later, by when an engine that holds at most five cells, or is
+  // dead, can be idle. Each waiting packet holds at least one cell.
+  assign ending_soon = busy_q && (dead_q || ((CELLS_PER_PACKET_W + 1)'(cells_left_q) + (CELLS_PER_PACKET_W + 1)'(places_q)
+                                             <= (CELLS_PER_PACKET_W + 1)'(5)));
   assign held = ($clog2(REQUEST_PLACES+2))'(places_q) + ($clog2(REQUEST_PLACES+2))'(busy_q);
   assign cells_lost = broken ? cells_left_q : '0;
 

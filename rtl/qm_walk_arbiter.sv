@@ -12,8 +12,10 @@ module qm_walk_arbiter
 
   input  logic                                  lane_open,
   input  logic                                  lane_open_next,
+  input  logic                                  link_bad,
 
   input  logic [PORTS_PER_SLICE-1:0]            busy,
+  input  logic [PORTS_PER_SLICE-1:0]            sendable,
   input  logic [PORTS_PER_SLICE-1:0]            first_pending,
   input  logic [PORTS_PER_SLICE-1:0][2:0]       wait_cycles,
   input  logic [PORTS_PER_SLICE-1:0]            current_last,
@@ -49,6 +51,8 @@ module qm_walk_arbiter
 
   logic [PORTS_PER_SLICE-1:0] served;
   logic [PORTS_PER_SLICE-1:0] finishing;
+  logic [PORTS_PER_SLICE-1:0] dead;
+  logic [PORTS_PER_SLICE-1:0] ending;
   logic [PORTS_PER_SLICE-1:0] fresh_now;
   logic [PORTS_PER_SLICE-1:0] pop_to;
   logic [PORTS_PER_SLICE-1:0] loaded;
@@ -76,6 +80,12 @@ module qm_walk_arbiter
   // what the current grant does
   assign served = grant_valid_q ? (grant_q & {PORTS_PER_SLICE{lane_open}}) : '0;
   assign finishing = served & busy & current_last;
+
+  // An engine that is dead after a bad link ends its packet now, as a
+  // finishing one does.
+  assign dead = busy & ~sendable;
+  assign ending = finishing | dead;
+
   assign lookup_pops = lookup_valid && !lookup_stall;
   assign fresh_now = (grant_fresh_q && lookup_pops) ? served : '0;
 
@@ -95,8 +105,8 @@ module qm_walk_arbiter
   // Engines with a cell to send next cycle. A fresh or popped packet counts
   // before its queue is known to be nonempty, which at worst wastes a grant
   // that no other engine wanted.
-  assign continuing = (in_progress & ~finishing) | (finishing & places_waiting) | fresh_now | (pop_to & busy);
-  assign busy_next = (busy & ~finishing) | (finishing & places_waiting) | loaded;
+  assign continuing = (in_progress & ~ending) | (ending & places_waiting) | fresh_now | (pop_to & busy);
+  assign busy_next = (busy & ~ending) | (ending & places_waiting) | loaded;
 
   // An engine at its bound goes first. Wait counts of busy engines differ,
   // because each was reset by a grant in a different cycle, so at most one
@@ -185,7 +195,9 @@ module qm_walk_arbiter
   // progress. A hole chosen now frees the grant five cycles later, because a
   // request lands in a register at the pins; one chosen in each of the four
   // cycles before is still on its way. While no port can be idle five cycles
-  // from now, that slot is free anyway and ready stays up.
+  // from now, that slot is free anyway and ready stays up. A first packet
+  // that waits takes the next slot that no engine at its bound claims, so it
+  // is due at once.
   always_comb begin
     logic [3:0] holes_on_way;
     logic [3:0] due [4];
@@ -194,8 +206,8 @@ module qm_walk_arbiter
       due[j] = '0;
     for (int p = 0; p < PORTS_PER_SLICE; p++) begin
       for (int j = 0; j < 3; j++)
-        due[j] += 4'(in_progress[p] && !served[p] && (wait_cycles[p] >= 3'(2 - j)));
-      due[3] += 4'(in_progress[p] || fresh_now[p]);
+        due[j] += 4'((in_progress[p] && !served[p] && (wait_cycles[p] >= 3'(2 - j))) || pending_next[p]);
+      due[3] += 4'(in_progress[p] || fresh_now[p] || pending_next[p]);
     end
     hole_needed = 1'b0;
     for (int j = 0; j < 4; j++)
@@ -204,8 +216,12 @@ module qm_walk_arbiter
   end
 
   // A pending first packet also takes a hole, so that a backlog left by a
-  // full lane drains ahead of new first cells.
-  assign fresh_possible = |(~busy | ending_soon);
+  // full lane drains ahead of new first cells. A bad link read now leaves its
+  // port idle two cycles later without warning, so the planning counts this
+  // cycle as one in which a first cell is possible. That puts the link
+  // decoder's flag on the path to the ready register, a few gates beyond its
+  // path to the send register.
+  assign fresh_possible = (|(~busy | ending_soon)) || link_bad;
   assign hole = (hole_needed && fresh_possible) || (|first_pending);
 
   always_ff @(posedge clk) begin
@@ -250,9 +266,12 @@ module qm_walk_arbiter
 
   // Once the lane has stayed open for 12 cycles, a request for an idle port
   // has its first cell granted as it pops, which is the idle latency bound.
+  // A request that pops in the three cycles after its engine was dead was
+  // accepted while the failed packet was still in progress, which the bound
+  // does not cover.
   always_ff @(posedge clk) begin
     if (rst_n && in_service)
-      first_cell_bound: assert (!((|(pop_to & ~busy)) && lane_open && (open_run_q >= 4'd12)));
+      first_cell_bound: assert (!((|(pop_to & ~busy & ~($past(dead) | $past(dead, 2) | $past(dead, 3)))) && lane_open && (open_run_q >= 4'd12)));
   end
 
 endmodule
