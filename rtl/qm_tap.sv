@@ -89,7 +89,7 @@ module qm_tap #(
     end
   end
 
-  // Shift and update the instruction register
+  // Capture and shift the instruction register
   always_ff @(posedge tck) begin
     if (state_q == CAPTURE_IR) begin
       ir_shift_q <= IR_CAPTURE_VALUE;
@@ -98,7 +98,8 @@ module qm_tap #(
     end
   end
 
-  always_ff @(posedge tck) begin
+  // Update the instruction on the falling edge
+  always_ff @(negedge tck) begin
     if (!rst_n || state_q == TEST_LOGIC_RESET) begin
       instruction_q <= INSTRUCTION_IDCODE;
     end else if (state_q == UPDATE_IR) begin
@@ -154,8 +155,8 @@ module qm_tap #(
     end
   end
 
-  // Update the BIST controls
-  always_ff @(posedge tck) begin
+  // Update the BIST controls on the falling edge
+  always_ff @(negedge tck) begin
     if (!rst_n || state_q == TEST_LOGIC_RESET) begin
       start_level_q <= 1'b0;
       select_q <= '0;
