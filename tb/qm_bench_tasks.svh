@@ -21,7 +21,9 @@
     trst_n = 0;
     board.core_reset();
 
-    // Release each at its minimum length
+    // Release each at its minimum length, the core reset last
+    // The core domain reads the TAP's start level from its reset on, so the
+    // integration notes release the core reset last at power-up.
     fork
       begin
         repeat (4)
@@ -38,6 +40,8 @@
       begin
         repeat (16)
           @(posedge core_clk);
+        wait (trst_n && ring_rst_n);
+        @(posedge core_clk);
         #0.17;
         core_rst_n = 1;
       end
