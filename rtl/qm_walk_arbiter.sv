@@ -232,8 +232,8 @@ module qm_walk_arbiter
   end
 
   // A port is ready while its engine can hold every request that may still
-  // arrive, which counts the skid, the lookup and one request under each of
-  // the two ready bits already on their way.
+  // arrive, which counts the pin register, the skid, the lookup and one
+  // request under each of the two ready bits already on their way.
   always_comb begin
     for (int p = 0; p < PORTS_PER_SLICE; p++) begin
       logic [4:0] demand;

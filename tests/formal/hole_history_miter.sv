@@ -26,7 +26,9 @@ module miter
   input logic [CELLS_PER_PACKET_W-1:0]         lookup_cells,
   input logic                                  next_valid,
   input logic [PORT_W-1:0]                     next_port,
-  input logic [PORTS_PER_SLICE-1:0][2:0]       waiting
+  input logic [PORTS_PER_SLICE-1:0][2:0]       waiting,
+  input logic                                  link_bad,
+  input logic [PORTS_PER_SLICE-1:0]            sendable
 );
 
   logic [PORTS_PER_SLICE-1:0] grant_a, grant_b, ready_a, ready_b;
@@ -34,11 +36,11 @@ module miter
 
   qm_walk_arbiter u_a (.clk, .rst_n, .in_service, .port_enable, .lane_open, .lane_open_next, .busy, .first_pending,
     .wait_cycles, .current_last, .places_waiting, .ending_soon, .held, .lookup_valid, .lookup_stall, .lookup_port,
-    .lookup_nonempty, .lookup_cells, .next_valid, .next_port, .waiting,
+    .lookup_nonempty, .lookup_cells, .next_valid, .next_port, .waiting, .link_bad, .sendable,
     .grant(grant_a), .grant_valid(valid_a), .grant_fresh(fresh_a), .stall_next(stall_a), .hole(hole_a), .qstat_port_ready(ready_a));
   qm_walk_arbiter_mutant u_b (.clk, .rst_n, .in_service, .port_enable, .lane_open, .lane_open_next, .busy, .first_pending,
     .wait_cycles, .current_last, .places_waiting, .ending_soon, .held, .lookup_valid, .lookup_stall, .lookup_port,
-    .lookup_nonempty, .lookup_cells, .next_valid, .next_port, .waiting,
+    .lookup_nonempty, .lookup_cells, .next_valid, .next_port, .waiting, .link_bad, .sendable,
     .grant(grant_b), .grant_valid(valid_b), .grant_fresh(fresh_b), .stall_next(stall_b), .hole(hole_b), .qstat_port_ready(ready_b));
 
   // slice environment
@@ -60,11 +62,12 @@ module miter
       assume (!in_service);
     if (in_service && !past_service_q)
       assume (reset_run_q >= `RESET_CYCLES);
-    // engines are cleared while the slice is out of service
+    // engines and the lookup register are cleared while the slice is out of service
     if (!past_active_q) begin
       assume (busy == '0);
       assume (first_pending == '0);
       assume (ending_soon == '0);
+      assume (lookup_valid == 1'b0);
     end
     // strengthening for induction
     if (!rst_n && reset_run_q >= 5'd6)
