@@ -128,7 +128,7 @@ every packet claimed for it showed its last cell on ``deq_`` before cycle *t*. U
 request waits behind a request for another port. A request that breaks it is not lost, but it waits in the slice, holds up
 the requests behind it, and voids the latency and starvation bounds of the interface.
 
-``sched_req_ready`` also falls for single cycles to give ports with a packet in progress their
+``sched_req_ready`` also falls for a cycle or two to give ports with a packet in progress their
 slots, for most of a packet while all eight ports of a slice stream, and while a first packet waits
 after ``deq_ready`` was low. Keep the request or choose another in the next cycle.
 ``qstat_nonempty`` and ``qstat_port_ready`` lag the requests that they reflect, and the interface,

@@ -46,7 +46,7 @@ the hardened slice without a parameter override. The top has these parameters:
 Parameter             Default            Meaning
 ====================  =================  ===========================================================
 ``NODE_ID``           0                  node number of the block on the register ring
-``VOQ_DEPTH``         4                  entries of each queue between an ingress source and a slice
+``VOQ_DEPTH``         4                  entries of each queue between an ingress source and a slice; the goals under `Performance`_ hold at 4
 ``IDCODE``            ``32'h0A51_D0C1``  value of the TAP's IDCODE register, bit 0 set
 ====================  =================  ===========================================================
 
@@ -241,21 +241,21 @@ more counts as a request for an empty queue. One queue can be requested in each 
 
 The status bits lag the events that they reflect:
 
-* A request accepted in cycle *t* claims its packet in cycle *t*\ +2, which shows in
-  ``qstat_nonempty`` at the top pins from cycle *t*\ +4 on.
+* A request accepted in cycle *t* claims its packet in cycle *t*\ +3, which shows in
+  ``qstat_nonempty`` at the top pins from cycle *t*\ +5 on.
 * A packet shows in ``qstat_nonempty`` at the top pins 4 cycles after the slice takes its last
   cell. The delay from the ``enq_`` pins to the slice depends on the crossbar and is not fixed.
 * When ``qstat_nonempty`` of a queue is high at the top pins in cycle *t* and no other request for
-  that queue was accepted in cycles *t*\ -3 to *t*\ -1, a request for it accepted in cycle *t* is
+  that queue was accepted in cycles *t*\ -4 to *t*\ -1, a request for it accepted in cycle *t* is
   sure to claim a packet.
 * Outside reset and BIST, ``qstat_port_ready`` of a port is high in cycle *t* when no request for
   that port was accepted in cycles *t*\ -4 to *t*\ -1 and every packet claimed for it showed its
   last cell on ``deq_`` before cycle *t*.
 
 ``sched_req_ready`` is low in reset and in BIST. It also falls to leave slots for ports that have a
-packet in progress, for as many cycles in a row as they need. With one or two such ports that is a
-cycle at a time, but while every port of the slice streams a packet it can stay low for most of a
-packet (34 cycles at 36 cells). It stays low while a first packet waits for the lane (see
+packet in progress, for as many cycles in a row as they need. With one such port that is a cycle
+at a time, with two it can be two cycles in a row, and while every port of the slice streams a
+packet it can stay low for about the length of a packet. It stays low while a first packet waits for the lane (see
 `Dequeue`_). A request that is not taken can be kept or replaced in the next cycle.
 
 Dequeue
@@ -272,9 +272,10 @@ one-cell packet). Cells of different ports of a slice interleave, with two guara
   low can take longer. The first cell counts when ``deq_valid`` shows it, whatever ``deq_ready``
   does in that cycle.
 * A port with a packet in progress, whose first cell has left and whose last has not, sends a cell
-  at least once in any 8 consecutive cycles while ``deq_ready`` stays high. Cycles in which the
-  lane cannot take a cell, because ``deq_ready`` was low and the slice's three-cell output queue has
-  not yet drained, are not counted.
+  at least once in any 8 consecutive cycles while ``deq_ready`` stays high. Cycles in which
+  ``deq_ready`` is low are not counted. When ``deq_ready`` was low in the 16 cycles before a port's
+  last cell, its next cell can come up to 3 cycles later, while the slice's four-entry output queue
+  drains.
 
 In each cycle the slice gives its one walk slot to the first of these that has a cell:
 
@@ -337,9 +338,9 @@ reset is executed once the core domain leaves reset (see `Resets`_). A ring rese
 Registers
 =========
 
-Registers are 32 bits wide. Counters are 16 bits, saturate at their largest value, and are cleared by
-any write. When a write that clears a counter meets an increment in the same cycle, the increment
-is counted after the clear.
+Registers are 32 bits wide. Bits outside a register's fields read 0 and ignore writes. Counters are
+16 bits, saturate at their largest value, and are cleared by any write. When a write that clears a
+counter meets an increment in the same cycle, the increment is counted after the clear.
 
 Slice registers
 ---------------
@@ -548,8 +549,8 @@ a core reset while BIST runs                                                    
 
 Cells lost after an uncorrectable error are missing from the free pool until the next core reset,
 and their charge stays on the admission counters. ``STATUS``\ [3] shows that this has happened. Each
-read is counted, so a corrupted cell link is usually counted twice, once by the walk and once when
-allocation reuses its chain.
+read is counted. A corrected cell link is counted by the walk, and again when allocation reuses its
+chain. An uncorrectable one ends its packet at its cell, so only the walk counts it.
 
 
 Slice level
@@ -608,7 +609,7 @@ The slice differs from the top in these points:
 * A request on the slice's ``sched_req_`` pins is taken in each cycle in which
   ``sched_req_valid`` is high. The top raises it only for a request accepted at the top pins, that
   is while its register copy of the slice's ``sched_req_ready`` is high, so the slice must keep a
-  request that arrives one cycle after the slice ready fell. A two-entry skid does this, followed
+  request that arrives one cycle after the slice ready fell. A three-entry skid does this, followed
   by a lookup register that takes one request per cycle.
 * The slice's ``qstat_nonempty``, ``qstat_port_ready`` and ``sched_req_ready`` lead the top's pins by
   one cycle.

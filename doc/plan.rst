@@ -71,10 +71,10 @@ Unit               Function
 enqueue unit       Takes one cell record per cycle from the top. Keeps one open packet for each of the eight ingress sources, links each cell to the previous cell of its packet, and links the packet into its queue when the last cell arrives. Returns each cell of a dropped packet to the free-cell manager at once, as a one-cell chain that needs no link write.
 free-cell manager  Issues one pointer per cycle on ``alloc_`` through a two-entry output stage. After reset the pointers come from a counter (0 to 1,023), then from a ring of 16 released and dropped chains (first and last cell), newest first, each walked through the allocation copy of the cell links. When the ring holds 8 chains, allocation parks the chain it is walking and takes the newest, so that chains are used as they arrive. At 10 chains the two oldest are joined by one link write, which yields to an enqueue write in the same bank. ``enq_ready`` and ``rel_ready`` fall only when the ring could overflow.
 queue state        Flops for each queue: head packet (head cell and length), the next packet prefetched from the packet link, the tail packet and the packet count. Drives ``qstat_nonempty``.
-request skid       Two entries and a lookup register on the single ``sched_req_`` lane. The entries keep the requests that arrive under the one-cycle-old copy of ``sched_req_ready`` in the top, and the lookup register looks up and pops one queue per cycle.
-dequeue engines    Eight, one per port. Each holds its current packet and four request places, and walks the cells of its packets through the walk copy.
+request skid       A register at the slice pins, three entries and a lookup register on the single ``sched_req_`` lane. The entries keep the requests that arrive under the one-cycle-old copy of ``sched_req_ready`` in the top, and the lookup register looks up and pops one queue per cycle.
+dequeue engines    Eight, one per port. Each holds its current packet and five request places, and walks the cells of its packets through the walk copy.
 walk arbiter       Grants the walk read port to one engine per cycle (see `Requests and latency`_). Plans the cycles in which ``sched_req_ready`` is lowered to leave a slot for continuing engines, and drives ``qstat_port_ready``.
-output lane        A three-entry queue that drives ``deq_`` from registers and holds the cells in flight while ``deq_ready`` is low.
+output lane        A four-entry queue that drives ``deq_`` from registers and holds the cells in flight while ``deq_ready`` is low.
 SEC-DED            An encoder on each link write and a decoder on each link read. Counts corrected and uncorrectable errors, and injects an error mask into the next enqueue link write for tests.
 link memories      Eight macro wrappers, each with a BIST collar (input muxes, read comparator, fail flag, first failing address).
 BIST sequencer     March C- on the eight macros at once, started and read by the top.
@@ -526,46 +526,55 @@ leaves at a fixed depth. With ``deq_ready`` high, a request accepted at the top 
 =======  ========================================================================================================
 Cycle    Where the request is
 =======  ========================================================================================================
-*t*      accepted at the top pins and wired to the skid at the slice pin
-*t*\ +1  in the skid
-*t*\ +2  in the lookup register, where its queue is looked up and popped and an idle port's first cell is granted
-*t*\ +3  in the send register, while the walk copy reads the link of the cell
-*t*\ +4  at the head of the output queue, on ``deq_``
+*t*      accepted at the top pins and wired to the slice pin
+*t*\ +1  in the register at the slice pins
+*t*\ +2  in the skid
+*t*\ +3  in the lookup register, where its queue is looked up and popped and an idle port's first cell is granted
+*t*\ +4  in the send register, while the walk copy reads the link of the cell
+*t*\ +5  at the head of the output queue, on ``deq_``
 =======  ========================================================================================================
 
-The latency to an idle port is therefore 4 cycles, inside the bound that the interface gives. When
+The latency to an idle port is therefore 5 cycles, inside the bound that the interface gives. When
 the slice takes the last cell of a packet in cycle *a*, it writes the cell link and links the packet
 into its queue at *a*\ +2, and ``qstat_nonempty`` rises in the slice at *a*\ +3. A pop in the lookup
 register clears the bit in the same way, and the top's copy follows one cycle later.
 
-The skid has two entries and is followed by the lookup register, which pops one request per cycle.
+The skid has three entries and is followed by the lookup register, which pops one request per cycle.
 The slice's ``sched_req_ready`` is high when the slice is in service, the cycle is not a hole (see
-below), and the skid has room for the requests that may still arrive under the two ready values
-already sent. The top's copy of it is one cycle later.
+below), and the skid has room for the request in the pin register and those that may still arrive
+under the two ready values already sent. The top's copy of it is one cycle later.
 
-Each engine holds its current packet and four request places. The slice registers
-``qstat_port_ready``\ [*p*] and the top copies it one cycle later, so a request can still arrive under
-each of the two copies already sent. The next value of the bit is high when the slice is in service
-and this holds::
+Each engine holds its current packet and five request places. The slice registers
+``qstat_port_ready``\ [*p*] in cycle *c*\ +1 from the value decided in *c*, and the top copies it at
+*c*\ +2. A request accepted then passes the pin register, the skid and the lookup register and takes
+a place at *c*\ +6. A port that takes a request in every cycle therefore has six requests on their
+way when the bit is decided, and the packet that finishes in that cycle frees room for one, so five
+places are needed. The next value of the bit is high when the slice is in service and this holds::
 
-    held + waiting + slice bit + top bit + 1 <= 5 + finishing
+    held + waiting + slice bit + top bit + 1 <= 6 + finishing
 
 where held counts the current packet and the places in use, waiting counts the requests for port *p*
-in the skid and the lookup register, and finishing is 1 when the engine is granted its last cell in
-that cycle. A scheduler that sends a request for port *p* in every cycle in which the bit is high at
-the top pins therefore never overflows the places, and one queue can stream one single-cell packet per
-cycle. The lookup holds a request only when the places of its port may be full, which this rule never
-allows.
+in the pin register, the skid and the lookup register, and finishing is 1 when the engine is granted
+its last cell in that cycle. A scheduler that sends a request for port *p* in every cycle in which
+the bit is high at the top pins therefore never overflows the places, and one queue can stream one
+single-cell packet per cycle. The lookup holds a request only when the places of its port may be
+full, which this rule never allows.
 
 The walk arbiter grants in the order that the interface gives under Dequeue. A packet in progress is
 kept within its bound by holes in the request stream. A hole decided in cycle *c* lowers
 ``sched_req_ready`` in the slice at *c*\ +1 and at the top pins at *c*\ +2, so no request can claim
-the grant slot at *c*\ +4, which then goes to the continuing engine. The ready also stays low while a
+the grant slot at *c*\ +5, which then goes to the continuing engine. The ready also stays low while a
 first packet is pending, that is while a packet claimed for an idle port waits because the lane
-could not take its first cell. Wait counts advance only in cycles in which the output lane can take a
-cell. After ``deq_ready`` has been low, the pending first packets go ahead of new ones, which is why
-the first-cell bound holds only once ``deq_ready`` has stayed high for a while.
+could not take its first cell, and such a packet counts at once as one that needs a slot. A hole is
+needed only in a cycle in which a first cell is possible, which is when an engine is idle, holds at
+most five cells in all, is dead after a bad link, or a bad link is read in that cycle. Wait counts
+advance only in cycles in which the output lane can take a cell. After ``deq_ready`` has been low,
+the pending first packets go ahead of new ones, which is why the first-cell bound holds only once
+``deq_ready`` has stayed high for a while.
 
+A packet that ends at an uncorrectable cell link leaves its engine dead for one cycle and then idle.
+A request for that port accepted before the cell with ``deq_error`` has left is therefore not a
+request to an idle port, and its first cell can wait behind packets at their bound.
 
 Power
 =====

@@ -42,7 +42,8 @@ Instruction register
 ====================
 
 The instruction register has 4 bits and captures 0b0101 in Capture-IR, so you see 1, 0, 1, 0 on
-``tap_tdo`` during Shift-IR. The new instruction takes effect in Update-IR.
+``tap_tdo`` during Shift-IR. The new instruction takes effect on the falling edge of ``tck`` in
+Update-IR.
 
 ====  ===========  ==================  ==============================================
 Code  Instruction  Data register bits  Purpose
@@ -61,7 +62,8 @@ Every other code (0x0 and 0x6 to 0xE) selects BYPASS as well.
 Data registers
 ==============
 
-Each register is loaded in Capture-DR and, where it holds a control, written in Update-DR.
+Each register is loaded in Capture-DR and, where it holds a control, written on the falling edge
+of ``tck`` in Update-DR.
 
 ===========  ===========  ===================================================  ============================
 Register     Bits         Capture-DR                                           Update-DR
@@ -176,11 +178,10 @@ On a good part step 6 reads done 1 and every other bit 0 (the 66-bit value 0x1),
 Run time
 --------
 
-From the Update-DR of step 3 to the BIST controller's done register, a run takes at most 775
-``core_clk`` cycles (912 ns at 850 MHz): up to 2 cycles through the start level's synchronizer, 1
-to enter BIST mode, 2 to start the sequencers, 768 for the six elements at one word per cycle, and
-2 for the last compare and the controller's done. Done then
-passes a two-flop synchronizer on ``tck`` and shows in a Capture-DR at most 3 ``tck`` cycles later,
+From the falling edge of ``tck`` in the Update-DR of step 3 to the BIST controller's done register, a
+run takes at most 775 ``core_clk`` cycles (912 ns at 850 MHz): up to 2 cycles through the start
+level's synchronizer, 1 to enter BIST mode, 2 to start the sequencers, 768 for the six elements at
+one word per cycle, and 2 for the last compare and the controller's done. Done then passes a two-flop synchronizer on ``tck`` and shows in a Capture-DR at most 3 ``tck`` cycles later,
 60 ns at 50 MHz. The 50 cycles of step 4 (1 us) therefore cover the run without counting the IR
 scan of step 5. If you run ``core_clk`` or ``tck`` slower, wait at least 775 ``core_clk`` periods
 plus 3 ``tck`` periods. Where your tester can loop, you can instead repeat steps 5 and 6 until done
@@ -188,9 +189,7 @@ reads 1.
 
 The testbench follows this sequence and reads done once, after the 50 cycles of step 4. The
 netlist simulation (``make bist-netlist``) polls BIST_STATUS instead, reads BIST_ADDR of all 64
-macros and passes on every macro, on the layouts of runs slice-route-12 and top-final-18 and on
-their ECO of release 1.2, whose clock gates take their test enable from ``scan_en``, which is low in
-BIST as ``scan_mode`` is.
+macros and passes on every macro of the final netlists.
 
 Reading the results
 -------------------
@@ -234,8 +233,7 @@ stuck-at-1 bit is found in element 2 and a stuck-at-0 bit in element 3.
 The collar compares the read data behind the scan-mode leg of the test points and ahead of the lane
 select and the SEC-DED correction, so BIST does not cover the select and the correction. While
 ``scan_mode`` is low the leg passes the macro's data unchanged, so BIST sees the macro's own data
-and also covers the leg's macro-data input. The layouts of runs slice-route-12 and top-final-18,
-and their ECO of release 1.2, contain the leg and the comparator behind it. The link memory wrapper's write address, data and
+and also covers the leg's macro-data input. The link memory wrapper's write address, data and
 mask registers load only on a write request, functional or BIST, through a clock gate of their
 own, and hold the complement of what they drive into the macro. The collar's muxes on the read address
 and enable sit inside the link loops and are timed there at 850 MHz, and the ``bist`` mode
