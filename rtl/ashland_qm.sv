@@ -78,6 +78,7 @@ module ashland_qm
   // synchronized resets
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
+  logic ring_core_rst_sync_n;
   logic tap_rst_sync_n;
   logic in_service;
   logic west_rst_sync_n;
@@ -175,6 +176,16 @@ module ashland_qm
     .rst_n_out(ring_rst_sync_n)
   );
 
+  // The raw core reset also has a synchronizer on ring_clk. Its output tells
+  // the ring node at once that a core reset has begun, so that the node can
+  // hold back a response whose write or read the reset has undone.
+  qm_reset_sync u_ring_core_reset (
+    .clk(ring_clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(ring_core_rst_sync_n)
+  );
+
   qm_reset_sync u_tap_reset (
     .clk(tck),
     .rst_n_in(trst_n),
@@ -220,6 +231,7 @@ module ashland_qm
   ) u_ring_node (
     .ring_clk(ring_clk),
     .rst_n(ring_rst_sync_n),
+    .core_rst_n(ring_core_rst_sync_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_ready(ring_in_ready),
     .ring_in_data(ring_in_data),

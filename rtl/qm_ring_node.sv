@@ -4,6 +4,7 @@ module qm_ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        ring_in_valid,
   output logic        ring_in_ready,
   input  logic [63:0] ring_in_data,
@@ -32,15 +33,19 @@ module qm_ring_node #(
   logic [63:0] skid_q;
   logic        out_valid_q;
   logic [63:0] out_q;
+  logic        out_core_response_q;
   logic        req_q;
   logic        release_q;
   logic        ack;
+  logic        ack_sync_rst_n;
   logic        accept;
   logic        out_free;
   logic        own_request;
   logic        target_exists;
   logic        pass_head;
   logic        reject_head;
+  logic        core_response_out;
+  logic        withhold;
   logic        respond;
   logic        retire_request;
   logic        pop_head;
@@ -50,11 +55,15 @@ module qm_ring_node #(
   logic [63:0] response_flit;
 
   // Synchronize the core acknowledge
+  // A core reset clears the synchronizer, so that an acknowledge sampled
+  // just before the reset is dropped and the request stays raised.
+  assign ack_sync_rst_n = rst_n & core_rst_n;
+
   qm_sync #(
     .WIDTH(1)
   ) u_ack_sync (
     .clk(ring_clk),
-    .rst_n(rst_n),
+    .rst_n(ack_sync_rst_n),
     .d(cdc_ack),
     .q(ack)
   );
@@ -63,12 +72,18 @@ module qm_ring_node #(
   assign own_request = ~head_q[RESPONSE_BIT] & (head_q[NODE_LSB +: 6] == NODE_ID);
   assign target_exists = head_q[ADDR_LSB + 8 +: 4] <= LAST_TARGET;
 
+  // Hold back a response from the core side during a core reset
+  // The reset may have undone its write or changed its read data, so the
+  // response is dropped at the next edge and the request raised again.
+  assign core_response_out = out_valid_q & out_core_response_q;
+  assign withhold = core_response_out & ~core_rst_n;
+
   // Choose what leaves the head this cycle
-  assign out_free = ~out_valid_q | ring_out_ready;
+  assign out_free = ~out_valid_q | (ring_out_ready & ~withhold);
   assign pass_head = head_valid_q & ~own_request & out_free;
   assign reject_head = head_valid_q & own_request & ~target_exists & out_free;
-  assign respond = req_q & ack & out_free;
-  assign retire_request = release_q & ~ack;
+  assign respond = req_q & ack & out_free & core_rst_n;
+  assign retire_request = release_q & ~ack & ~core_response_out;
   assign pop_head = pass_head | reject_head | retire_request;
   assign load_out = pass_head | reject_head | respond;
 
@@ -112,14 +127,18 @@ module qm_ring_node #(
   assign ring_in_ready = rst_n & ~skid_valid_q;
 
   // Run one request at a time through the crossing. The head is kept until
-  // the acknowledge falls, so the request fields cannot change while the core
-  // side may still sample them.
+  // the acknowledge falls and its response has left, so the request fields
+  // cannot change while the core side may still sample them, and a withheld
+  // response can be asked for again.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       req_q <= 1'b0;
       release_q <= 1'b0;
+    end else if (withhold) begin
+      req_q <= 1'b1;
+      release_q <= 1'b0;
     end else if (release_q) begin
-      release_q <= ack;
+      release_q <= ~retire_request;
     end else if (req_q) begin
       req_q <= ~respond;
       release_q <= respond;
@@ -138,7 +157,7 @@ module qm_ring_node #(
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= load_out | (out_valid_q & ~ring_out_ready);
+      out_valid_q <= load_out | (out_valid_q & ~ring_out_ready & ~withhold);
     end
   end
 
@@ -150,7 +169,14 @@ module qm_ring_node #(
     end
   end
 
-  assign ring_out_valid = rst_n & out_valid_q;
+  // Mark a response from the core side
+  always_ff @(posedge ring_clk) begin
+    if (load_out) begin
+      out_core_response_q <= respond;
+    end
+  end
+
+  assign ring_out_valid = rst_n & out_valid_q & ~withhold;
   assign ring_out_data = out_q;
 
 endmodule
