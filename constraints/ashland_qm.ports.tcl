@@ -45,6 +45,11 @@ if {$timing_mode eq "shift"} {
 # core reset
 # The reset pins are asynchronous. Bound each to one period of its clock.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# The ring node takes the core reset through a reset synchronizer of its own
+# on ring_clk, and in scan mode through that synchronizer's bypass into the
+# node's registers and ring_out_valid. Those paths keep the ring reset's
+# bound of one ring period, because ring_out_valid has 4 ns outside.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports core_rst_n] -to [get_clocks ring_clk]
 # The slice's timing view holds a setup check on its reset pin, which the
 # timer counts as constrained only from a clocked input, so the core reset
 # also gets a core input delay of zero. It counts from the clock's source

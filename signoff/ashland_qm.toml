@@ -123,7 +123,7 @@ reason = "these registers, and the clock gates of the admission output entries, 
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "trst_n"]
 modes = ["func", "bist"]
-reason = "each raw reset reaches only the reset synchronizers of its own domain, the slices' included"
+reason = "each raw reset reaches only reset synchronizers, the slices' included. The raw core reset also has one on ring_clk, which holds the ring node's acknowledge synchronizer clear and its responses back while the core domain is in reset"
 
 [[crossing]]
 scheme = "other"
@@ -145,7 +145,8 @@ reason = "write flag, address and write data, held while the synchronized reques
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bridge.ack_q*"]
-reason = "four-phase acknowledge level, synchronized in the ring node"
+gated_by = ["u_ring_core_reset.second_stage_q*"]
+reason = "four-phase acknowledge level, synchronized in the ring node, whose synchronizer the core reset synchronized to ring_clk clears"
 
 [[crossing]]
 scheme = "qualified"
