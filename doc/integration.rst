@@ -84,7 +84,8 @@ the synchronizers reset synchronously, so the clock must run for the minimum len
 valid towards the lanes of a domain is low from the moment its reset is asserted until the domain
 has left reset.
 
-Each reset acts only on its own domain, and any order is allowed. At power-up, assert all three,
+Each reset acts only on its own domain, except that a core reset withdraws a register response that
+waits on ``ring_out_``, and any order is allowed. At power-up, assert all three,
 start the clocks, and release them together or the core reset last. In scan mode the synchronizers
 pass the reset pins straight through, so the tester controls the resets directly. Hold all three
 high during shift.
@@ -100,7 +101,9 @@ that the block issued before it on ``alloc_`` or ``deq_``:
 * pointers sent on ``deq_`` whose packets the egress has not yet released on ``rel_``.
 
 It also ends BIST mode and clears the BIST results. The register ring keeps a request that meets
-the reset and executes it afterwards, and the TAP is not affected.
+the reset and executes it afterwards. A response that waits on ``ring_out_`` when the reset is
+asserted is withdrawn, so ``ring_out_valid`` falls without a transfer, and it is sent again after
+the request has run. The next node on the ring must accept that. The TAP is not affected.
 
 Because the block issues cells 0 to 1,023 again after the reset, a pointer kept across it is issued
 twice and corrupts the queues. Reset the buffer writer and the egress with the block:

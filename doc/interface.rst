@@ -131,7 +131,8 @@ edge of the lane's clock at which valid and ready are both high at the pins. The
 the block come from registers and do not depend on the valid in the same cycle. You can raise or
 drop an input valid at any time and change its fields while ready is low. Once the block raises an
 output valid, it holds the valid and its fields steady until the transfer, unless a core reset or
-BIST takes the lane out of service. Fields are meaningful only together with their valid, and data registers
+BIST takes the lane out of service, or a core reset withdraws a register response from ``ring_out_``
+(see `Resets`_). Fields are meaningful only together with their valid, and data registers
 without a reset can be unknown in four-state simulation while the valid is low.
 
 ==============  ============================================================================================================================================================================================
@@ -506,18 +507,25 @@ A core reset revokes every pointer that the block issued on ``alloc_`` or ``deq_
 buffer writer and the egress must be reset with the block and hold no pointer of the block
 afterwards. They enqueue no revoked pointer and release none, and they do not continue a packet that
 was open at the reset. Records in the crossbar, open packets, queued packets and packets in progress are
-discarded. The ring node and the TAP are not affected.
+discarded. The ring node and the TAP are not reset, and the ring node only withdraws a register
+response, as described below.
 
 A ring reset alone loses the flits inside the node and abandons a request in progress, which then
 gets no response. A write that the core side had already seen may or may not have been made. The core
 domain lowers its side of the handshake when it sees the request go away, and traffic is not
 affected. A TAP reset alone has no effect on traffic or on a BIST run.
 
-A register request crosses from the ring to the core domain with a four-phase handshake. When a core
-reset meets a request, the core side executes the still-raised request from the start once the reset
-has ended, and the response comes without error. A write is then made after the reset, and a read
-returns the value after the reset. Requests that arrive while the core domain is in reset wait in the
-same way.
+A register request crosses from the ring to the core domain with a four-phase handshake. A core reset
+meets a request when ``core_rst_n`` falls after the request was taken on ``ring_in_`` and before the
+``ring_clk`` edge at which its response is taken on ``ring_out_``. The core side then executes the
+still-raised request from the start once the reset has ended, and the response comes without error.
+A write is then made after the reset, and a read returns the value after the reset. If the response
+already waits on ``ring_out_`` when ``core_rst_n`` falls, ``ring_out_valid`` falls at once, and the
+response is sent again after the request has run. A core reset that falls after the response was
+taken changes nothing. Requests that arrive while the core domain is in reset wait in the same way,
+and passing flits are not affected. The outcome is not defined when ``core_rst_n`` falls within the
+setup and hold window of the edge at which the response is taken. The core reset has a synchronizer
+of its own on ``ring_clk`` for this.
 
 
 Where requests meet

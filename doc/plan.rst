@@ -159,7 +159,7 @@ scheduler paths      ``sched_req_`` as buffered wires from the east pins to a re
 register ring node   On ``ring_clk``, crossing to the core-clock register bus that reaches the top registers and the eight slices.
 TAP                  IEEE 1149.1 on ``tck``, chained in by the chip's TAP.
 BIST controller      On ``core_clk``. Starts the eight slice sequencers, gathers done and fail, and holds the results for the TAP.
-reset synchronizers  One for each clock domain in the top, and one in each slice for ``core_clk``.
+reset synchronizers  One for each clock domain in the top, one for the core reset on ``ring_clk`` that the ring node reads, and one in each slice for ``core_clk``.
 ===================  ============================================================================================================================================================================================
 
 ``VOQ_DEPTH`` is sized by a cycle model of the crossbar with eight sources offering a one-cell

@@ -3,15 +3,12 @@ Test enable of the clock gates
 ==============================
 
 Every clock gate of Ashland-QM is an instance of the wrapper ``qm_clock_gate`` around the kit's
-``ICGx1_ASAP7_75t_R``, whose test enable (``SE``) opens the gate whatever its enable (``ENA``). From
-release 1.2 the test enable of every gate is ``scan_en``. In ``shift`` every gate is open and every
-flop shifts. In ``capture`` each gate follows its own enable, which the scan load has set, so a
-capture pulse loads only the register groups whose enables are high, and scan observes the enable
-logic, the gate's latch and the gate itself. In ``func`` and ``bist`` ``scan_en`` is 0, as
-``scan_mode`` was in release 1.1, so the gates behave exactly as before.
-
-In release 1.1 the test enable was ``scan_mode``, which held every gate open in ``capture``, so a
-gate stuck open passed scan and BIST.
+``ICGx1_ASAP7_75t_R``, whose test enable (``SE``) opens the gate whatever its enable (``ENA``). The
+test enable of every gate is ``scan_en``. In ``shift`` every gate is open and every flop shifts. In
+``capture`` each gate follows its own enable, which the scan load has set, so a capture pulse loads
+only the register groups whose enables are high, and scan observes the enable logic, the gate's
+latch and the gate itself. In ``func`` and ``bist`` ``scan_en`` is 0, so the gates follow their
+enables alone.
 
 Rule
 ====
@@ -20,7 +17,7 @@ A gate takes ``scan_en`` wherever capture can set its enable to 1 from scanned r
 pins that the tester drives. It keeps ``scan_mode`` only where the constants of ``capture``
 (``scan_mode`` 1, ``scan_en`` 0) hold its enable at 0, because its flops would then never capture.
 
-``make eco-capture-enables`` applies the rule to every gate of the patched RTL and fails where a
+``make capture-enables`` applies the rule to every gate of the RTL and fails where a
 gate's test enable differs from it. It reads each level whole, with the gate cell and the link macro
 as black boxes, and asks a SAT solver, gate by gate, whether the enable can be 1 with ``scan_mode``
 1, ``scan_en`` 0 and every scanned register free. The top is read with its eight slices, so each

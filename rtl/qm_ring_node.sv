@@ -82,7 +82,7 @@ module qm_ring_node #(
   assign out_free = ~out_valid_q | (ring_out_ready & ~withhold);
   assign pass_head = head_valid_q & ~own_request & out_free;
   assign reject_head = head_valid_q & own_request & ~target_exists & out_free;
-  assign respond = req_q & ack & out_free & core_rst_n;
+  assign respond = req_q & ack & out_free;
   assign retire_request = release_q & ~ack & ~core_response_out;
   assign pop_head = pass_head | reject_head | retire_request;
   assign load_out = pass_head | reject_head | respond;
