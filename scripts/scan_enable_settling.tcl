@@ -4,12 +4,12 @@
 source $::env(FLOW_DIR)/read_kit.tcl
 set ::clock_tree_built 1
 read_db $::env(DB)
-read_spef $::env(SPEF)
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
 set level $::env(LEVEL)
 
 # Move one gate's test enable to scan_mode for the bad-input run
+# The routed parasitics no longer match that net, so this run times on
+# estimates; it needs only to find the gate.
+set planted ""
 if {[info exists ::env(PLANT_SCAN_MODE)] && $::env(PLANT_SCAN_MODE) eq "1"} {
   set block [ord::get_db_block]
   set names {}
@@ -25,7 +25,11 @@ if {[info exists ::env(PLANT_SCAN_MODE)] && $::env(PLANT_SCAN_MODE) eq "1"} {
   $test_enable disconnect
   $test_enable connect $scan_mode
   puts "$level: planted: test enable of $planted moved to scan_mode"
+} else {
+  read_spef $::env(SPEF)
 }
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 
 # Find the gates and scan flops
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
