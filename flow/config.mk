@@ -50,10 +50,10 @@ ashland_qm_BLACKBOXES = qm_slice
 export SDC_DIR = /opt/signoff
 
 # floorplan, both levels
-# The margin between die and core. The slice's is three rows: the top keeps
+# The margin between die and core. The slice's is two rows: the top keeps
 # a halo of TOP_SLICE_HALO round each slice, so the slice's own margin only
 # holds its edge pins clear of the rows.
-qm_slice_CORE_MARGIN = 0.81
+qm_slice_CORE_MARGIN = 0.54
 ashland_qm_CORE_MARGIN = 1.08
 export TAP_DISTANCE = 25
 export ROW_MIN_WIDTH = 14
@@ -63,12 +63,11 @@ export MACRO_HALO = 1.08
 export SLICE_UTILIZATION = 0.52
 export SLICE_ROUTED_GROWTH = 1.05
 # The outline of release 1.1, kept fixed when the netlist changes after it.
-# The gated netlist needs a core of about 12,380 um2 at 52% routed (a first
-# core of 116.802 x 104.490 um routed at 52.6%). It keeps the width of
-# release 1.0.2, so the top keeps its die and its spine grows from 45.1 to
-# 50.0 um: at 45.1 um the gated top's ingress queues did not route. The
-# core fills the die but for the slice's margin (die 120.42 x 105.84 um).
-export SLICE_CORE_SIZE = 118.800 104.220
+# The slice keeps the width of release 1.0.2, so the top keeps its die and
+# its spine of 49.8 um: at 45.1 um the gated top's ingress queues did not
+# route. The core fills the die (120.42 x 105.84 um) but for the slice's
+# margin, which holds 52% routed with five request places per engine.
+export SLICE_CORE_SIZE = 119.340 104.760
 export MACRO_CHANNEL = 8.0
 export MACRO_MIN_GAP = 2.0
 export SLICE_PIN_LAYER = M5
