@@ -143,8 +143,10 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 25
-# A clock gate whose flops span more than this is split by place.
+# A clock gate whose flops span more than this is split by place, into
+# parts of at least GATE_PART_FLOPS flops.
 export GATE_SPAN = 40
+export GATE_PART_FLOPS = 8
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export WRITE_CLOCK_INVERTER = CKINVDCx8_ASAP7_75t_SL
 # A hardened block's clock branch has a repeater every BLOCK_CLOCK_SPACING

@@ -85,13 +85,15 @@ puts "$level: [llength $block_pins] block clock pins taken off the tree"
 # own logic: on the top's ingress queues a gate's 32 flops spread over
 # 150 um of the spine, and the trees behind 256 such gates crowded its
 # east-west tracks. A gate whose flops span more than GATE_SPAN keeps the
-# nearest part, and a copy on the same enable serves each other part.
+# nearest part, and a copy on the same enable serves each other part. A part
+# is halved only while each half keeps GATE_PART_FLOPS flops, because a copy
+# for a few flops adds more enable and test enable wire than it saves.
 proc sink_parts {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 4 || ($dx <= $span && $dy <= $span)} {
+  if {[llength $sinks] < 2 * $::env(GATE_PART_FLOPS) || ($dx <= $span && $dy <= $span)} {
     return [list $sinks]
   }
   set axis [expr {$dx >= $dy ? 1 : 2}]
