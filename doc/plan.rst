@@ -353,8 +353,9 @@ Gates in the tree
 A gate is a sink of the core clock's tree, and the tree builder builds a sub-tree behind each gate
 that drives more than one leaf cluster. The flops behind one gate can lie far apart, since each bit
 sits near its own logic (an ingress queue entry's 32 flops spread over about 150 um of the spine), so
-before the tree is built a gate whose flops span more than 40 um is copied by place, each copy on
-the same enable serving a local part. The gated sub-trees are balanced against the ungated branches
+before the tree is built a gate whose flops span more than 40 um in x or y is copied by place, each
+copy on the same enable serving a local part of at least 8 flops and standing at that part's centre.
+A part is cut along its larger spread. The gated sub-trees are balanced against the ungated branches
 by the tree builder, so the register groups' insertion delays stay within the skew that the port
 budgets and the level crossings allow. The insertion and the skew at the port registers and across
 the register groups are reported before and after gating in the record.
