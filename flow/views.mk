@@ -75,17 +75,20 @@ build/ashland_qm/power/bumps.toml: build/ashland_qm/place/ashland_qm.def scripts
 # configuration signoff/NAME.toml is run in turn, the slice before the top,
 # whose levels check reads the slice's run. The project's scripts that read
 # a run's power or drop report follow the runs; the others run beside the
-# runs, one at a time, since the proof on the next-packet mutant alone takes
-# half an hour. A failed build stops the target, because sign-off would
-# judge old files. After that every run and script goes ahead, and the
-# target fails at the end if any of them failed. An ECO adds its build
-# target to SIGNOFF_BUILD and its configuration's name to SIGNOFF_NAMES,
-# and each of the project's scripts adds its target to SIGNOFF_SCRIPTS, or
-# to SIGNOFF_LATE_SCRIPTS if it reads a run's results.
+# runs, one at a time, and the proofs on surviving mutants run in a lane of
+# their own from the start, because the next-cell proof took 28 minutes
+# alone and did not end within 45 beside a sign-off run. A failed build
+# stops the target, because sign-off would judge old files. After that
+# every run and script goes ahead, and the target fails at the end if any of
+# them failed. An ECO adds its build target to SIGNOFF_BUILD and its
+# configuration's name to SIGNOFF_NAMES, and each of the project's scripts
+# adds its target to SIGNOFF_SCRIPTS, to SIGNOFF_LATE_SCRIPTS if it reads a
+# run's results, or to SIGNOFF_PROOFS.
 SIGNOFF_BUILD += views build/ashland_qm/power/bumps.toml
 SIGNOFF_NAMES += $(LEVELS)
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_LATE_SCRIPTS ?=
+SIGNOFF_PROOFS ?=
 SIGNOFF_FLAGS_ashland_qm = -D bump_sources=build/ashland_qm/power/bumps.toml
 # The runs go one at a time, so each takes more jobs than a flow stage.
 SIGNOFF_JOBS = 7
@@ -95,15 +98,17 @@ SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
-	@$(MAKE) --no-print-directory -k -j2 signoff-runs signoff-scripts \
+	@$(MAKE) --no-print-directory -k -j3 signoff-runs signoff-scripts signoff-proofs \
 	  || { echo "== sign-off failed $$(date +%T)"; exit 1; }
 	@echo "== sign-off passed $$(date +%T)"
 
-.PHONY: signoff-runs signoff-scripts
+.PHONY: signoff-runs signoff-scripts signoff-proofs
 signoff-runs:
 	@$(MAKE) --no-print-directory -k -j1 $(addprefix signoff-run-,$(SIGNOFF_NAMES)) $(SIGNOFF_LATE_SCRIPTS)
 signoff-scripts:
 	@$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_SCRIPTS)
+signoff-proofs:
+	@$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_PROOFS)
 
 # Run one configuration
 signoff-run-%:

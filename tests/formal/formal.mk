@@ -57,7 +57,7 @@ NEXT_CELL_FILES = $(abspath rtl/qm_pkg.sv rtl/qm_secded_pkt_dec.sv rtl/qm_secded
   tests/formal/clock_gate_model.sv tests/formal/next_cell_miter.sv)
 NEXT_CELL_CLOCK = $(abspath tests/formal/clock_steps.v)
 NEXT_CELL_ASSERTION_OFF = -e '/next_packet_known: assert/s/.*/      ;/'
-PROOF_TIME_LIMIT = 2700
+PROOF_TIME_LIMIT = 5400
 
 # The gated registers are clocked through a latch and an AND gate, so the
 # proof runs with multiclock on, where the solver takes one step per clock
@@ -271,5 +271,7 @@ mutant-proof-block-count-bad:
 	  || { echo "== block count mutant: no failed output in $(FORMAL_DIR)/block_count_share.log"; exit 1; }
 	@echo "== block count mutant: failed as expected at the outputs with a share of 2,048"
 
-# the proofs behind the surviving mutants join the sign-off scripts
-SIGNOFF_SCRIPTS += mutant-proof
+# the proofs behind the surviving mutants run beside the sign-off runs and
+# the other scripts, from the start, because the next-cell proof alone can
+# take most of a sign-off run under its load
+SIGNOFF_PROOFS += mutant-proof

@@ -142,3 +142,5 @@ enable-faults-bad:
 	    "$$counted unload bits differ as the measurement counted"; \
 	done
 	$(call banner,clock gate faults,failed on every bad input)
+
+SIGNOFF_SCRIPTS += enable-faults enable-faults-bad
