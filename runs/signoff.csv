@@ -1,25 +1,25 @@
 name,figure,value
 ashland_qm,bench_chain_dequeue_cells_per_cycle,1
-ashland_qm,bench_cycles,9605
+ashland_qm,bench_cycles,9622
 ashland_qm,bench_dequeue_cells_per_cycle,1
 ashland_qm,bench_enqueue_cells_per_cycle,1
 ashland_qm,bench_hot_port_cells_per_cycle,1
 ashland_qm,bench_idle_dequeue_latency_cycles,5
 ashland_qm,bench_max_continuing_wait_cycles,8
-ashland_qm,bench_random_enqueue_cells_per_cycle,0.9377
-ashland_qm,cell_area_um2,10177.5
+ashland_qm,bench_random_enqueue_cells_per_cycle,0.941
+ashland_qm,cell_area_um2,10595.2
 ashland_qm,core_area_um2,25163
 ashland_qm,die_area_um2,141344
-ashland_qm,excepted_endpoints,23178
-ashland_qm,exceptions,24
-ashland_qm,hold_slack_ns,0.000996
+ashland_qm,excepted_endpoints,24544
+ashland_qm,exceptions,25
+ashland_qm,hold_slack_ns,0.008786
 ashland_qm,max_delays_ns,31.176
 ashland_qm,period_ns,1.176
-ashland_qm,power_mw,356.549
+ashland_qm,power_mw,355.808
 ashland_qm,setup_slack_ns,0
-ashland_qm,synth_cells,44253
-ashland_qm,timed_endpoints,144785
-ashland_qm,wire_length_um,956410
+ashland_qm,synth_cells,44729
+ashland_qm,timed_endpoints,141701
+ashland_qm,wire_length_um,911162
 ashland_qm-eco,bench_chain_dequeue_cells_per_cycle,1
 ashland_qm-eco,bench_cycles,9605
 ashland_qm-eco,bench_dequeue_cells_per_cycle,1
@@ -42,26 +42,26 @@ ashland_qm-eco,synth_cells,44253
 ashland_qm-eco,timed_endpoints,146774
 ashland_qm-eco,wire_length_um,955703
 qm_slice,bench_chain_dequeue_cells_per_cycle,1
-qm_slice,bench_cycles,9605
+qm_slice,bench_cycles,9622
 qm_slice,bench_dequeue_cells_per_cycle,1
 qm_slice,bench_enqueue_cells_per_cycle,1
 qm_slice,bench_hot_port_cells_per_cycle,1
 qm_slice,bench_idle_dequeue_latency_cycles,5
 qm_slice,bench_max_continuing_wait_cycles,8
-qm_slice,bench_random_enqueue_cells_per_cycle,0.9377
-qm_slice,cell_area_um2,4148.91
-qm_slice,core_area_um2,8243.53
+qm_slice,bench_random_enqueue_cells_per_cycle,0.941
+qm_slice,cell_area_um2,4249.05
+qm_slice,core_area_um2,8345.45
 qm_slice,die_area_um2,12745.3
 qm_slice,excepted_endpoints,6306
 qm_slice,exceptions,12
-qm_slice,hold_slack_ns,0.010978
+qm_slice,hold_slack_ns,0.012263
 qm_slice,max_delays_ns,21.792
 qm_slice,period_ns,1.176
-qm_slice,power_mw,42.208
-qm_slice,setup_slack_ns,0.003557
-qm_slice,synth_cells,22331
-qm_slice,timed_endpoints,55486
-qm_slice,wire_length_um,196220
+qm_slice,power_mw,42.2047
+qm_slice,setup_slack_ns,0.003313
+qm_slice,synth_cells,22738
+qm_slice,timed_endpoints,57172
+qm_slice,wire_length_um,201535
 qm_slice-eco,bench_chain_dequeue_cells_per_cycle,1
 qm_slice-eco,bench_cycles,9605
 qm_slice-eco,bench_dequeue_cells_per_cycle,1
