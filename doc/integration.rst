@@ -46,8 +46,7 @@ The constraints carry 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
 
 Every port budget counts from the mean arrival of the clock at the block's registers, and the ring
 and TAP trees end within 8 ps of the core clock's mean arrival. That arrival is about 346 ps after
-the ``core_clk`` pin at SS on extracted wires (run top-final-18), 28 ps later than in release 1.0.2
-because most registers now sit behind a clock gate. Treat the block's clock pins as sinks with that
+the ``core_clk`` pin at SS on extracted wires (``make clock-groups`` on the release layouts). Treat the block's clock pins as sinks with that
 insertion delay when you balance the chip's tree, so that the chip's registers on the block's lanes
 see the same edge as the block's registers.
 
@@ -55,16 +54,15 @@ Clock gates
 -----------
 
 Most register groups of the block take their clock through an integrated clock gate of the kit
-(``ICGx1_ASAP7_75t_R``, behind the wrapper ``qm_clock_gate``): 248 in each slice and 454 in the
-top, and the layout copies a gate by place where its flops lie far apart (1,535 copies at the top,
-23 in each slice). From release 1.2 the gates' test enable is ``scan_en``, so every gate is open in
+(``ICGx1_ASAP7_75t_R``, behind the wrapper ``qm_clock_gate``): 256 in each slice and 454 in the
+top, and the layout copies a gate by place where its flops lie far apart (515 copies at the top,
+10 in each slice). The gates' test enable is ``scan_en``, so every gate is open in
 ``shift``, and in ``capture`` each gate follows its own enable, which the scan load sets. In ``func``
 and ``bist`` a gate opens only in cycles where its registers load. The gates' enables are timed
 against their clock at SS in every mode, ``capture`` included. Scan therefore observes each gate's
 enable logic, its latch and the gate: a capture pulse loads a gated register only where its enable
 is high, and holds it otherwise. The test program must keep the dead cycle of the protocol below, so
-that ``scan_en`` has settled at every gate before the launch edge. Release 1.1 took the test enable
-from ``scan_mode``, which left that logic untested by scan.
+that ``scan_en`` has settled at every gate before the launch edge.
 
 
 Resets
@@ -267,11 +265,11 @@ Mode         Clocks                                  Pins
 
 The constraints time ``scan_en`` in ``shift`` and hold it at 0 elsewhere.
 
-``scan_en`` drives the test enable pins of the 2,438 clock gates (4,157 as placed) beside the scan
-flops' enables, through its own buffer tree in each level. Each level's ``scan_en`` pin still
-drives one buffer. At SS it settles at the farthest gate 405.5 ps after the slice's pin, and at the
-block's farthest gate 810.0 ps after the top's pin (684.6 ps at the top's own gates, 355.1 ps to
-the slices' pins, flat timing across the hierarchy for the whole). A capture therefore runs as follows:
+``scan_en`` drives the test enable pins of the 2,502 clock gates (3,097 as placed) beside the scan
+flops' enables, through its own buffer tree in each level. At SS it settles at the farthest gate
+403.8 ps after the slice's pin, and at the block's farthest gate 706.8 ps after the top's pin
+(637.0 ps at the top's own gates, 270.4 ps to the slices' pins, flat timing across the hierarchy
+for the whole). A capture therefore runs as follows:
 
 #. Shift the load with ``scan_en`` at 1.
 #. Drop ``scan_en`` after the last shift edge, and give one shift cycle (10 ns) without a clock
@@ -285,18 +283,19 @@ Chains
 ------
 
 Chain *k* is a top segment followed by chain *k* mod 8 of slice *k*/8, so every slice carries eight
-chains. In the layouts of runs top-final-18 and slice-route-12 the chains hold:
+chains. In the release layouts the chains hold:
 
 =============  ==========
 Part           Flops
 =============  ==========
 top segment    224 or 225
-slice segment  691 or 692
-whole chain    915 to 917
+slice segment  711 or 712
+whole chain    935 to 937
 =============  ==========
 
 The test registers add 16 flops to every slice segment. A chain shifts in as many cycles as it has
-flops, except chain 56, which holds the TAP's ``tap_tdo`` register and shifts in 914 cycles.
+flops, except chain 56, which holds the TAP's falling-edge registers and shifts in 934 cycles for its
+935 flops.
 
 The chain definitions are hand-off views. ``make chains`` writes them after each layout, from the
 chain files of scan stitching and the final netlists, and ``make views`` copies each into its
@@ -311,12 +310,13 @@ shift cycles, inversion and instance. Gate-level checks, Chain definitions, desc
 ``make scan-shift`` shifts through every chain of both levels and checks each element against its
 definition.
 
-The block's chains hold 135 lockup latches. One stands on each side of every slice segment and at
+The block's chains hold 136 lockup latches. One stands on each side of every slice segment and at
 each junction where a top segment changes clock, a ``DLLx1_ASAP7_75t_R`` or, where timing repair
-sized it up, a ``DLLx2_ASAP7_75t_R``. The TAP's ``tap_tdo`` register captures on the falling edge of
-``tck`` and has a latch that is open in the high phase (``DHLx1_ASAP7_75t_R``) ahead of it. Behind
-a rising-edge flop it takes that flop's new value half a cycle later and adds no shift cycle, so
-its chain shifts in one cycle fewer than it has flops. Each scan flop stores the complement of its
+sized it up, a ``DLLx2_ASAP7_75t_R``. The TAP's falling-edge registers (``tap_tdo``, the start
+level and the macro selection) capture on the falling edge of ``tck`` and stand together behind a
+latch that is open in the high phase (``DHLx1_ASAP7_75t_R``). The first of them takes the new value
+of the rising-edge flop ahead of it half a cycle later and adds no shift cycle, so their chain shifts
+in one cycle fewer than it has flops. Each scan flop stores the complement of its
 scan input, so a chain with an odd number of flops delivers its input inverted. The TAP
 controller's state and instruction registers are not in the chains.
 

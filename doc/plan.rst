@@ -257,25 +257,24 @@ channels between slices                                                10.0 um
 =====================================================================  ===============================
 
 Release 1.1 gates most registers and drops their multiplexers, so the slice's cell area falls and
-its core is sized again at 52% routed: about 12,380 um2 (a first core of 116.80 x 104.49 um routed at
-52.6%). At the narrower die that a square-ish slice gives, the top's spine was 45.1 um high, and the
-gated top's ingress queues did not route there (the record of release 1.1). The slice therefore
-keeps the width of release 1.0.2 and gives up height, so the top keeps its die and its spine grows
-to 49.8 um (layouts slice-route-12 and top-final-18):
+its core is sized again at 52% routed. At the narrower die that a square-ish slice gives, the top's
+spine was 45.1 um high, and the gated top's ingress queues did not route there (the record of
+release 1.1). The slice therefore keeps the width of release 1.0.2 and gives up height, so the top
+keeps its die and its spine of 49.8 um. The slice's core margin is two rows (0.54 um), since the
+top's halo of 1.08 um round each slice keeps its pins clear, and the core fills the rest of the die:
 
 =====================================================================  ===============================
-Item                                                                   Figure (release 1.1)
+Item                                                                   Figure
 =====================================================================  ===============================
-synthesized cells                                                      3,418 um2
-scan flop swap                                                         403 um2
-slice core                                                             118.80 x 104.22 um (12,381 um2)
-routed slice utilization                                               51.9%
+synthesized cells                                                      3,510 um2
+scan flop swap                                                         415 um2
+slice core                                                             119.34 x 104.76 um (12,502 um2)
+routed slice utilization                                               52.2%
 slice outline with margins                                             120.42 x 105.84 um (12,745 um2)
 die                                                                    531.68 x 265.84 um (141,344 um2)
 spine                                                                  49.8 um high
 channels between slices                                                10.0 um
 =====================================================================  ===============================
-
 
 Clocks
 ======
@@ -373,46 +372,33 @@ since those stay ungated.
 Test enable
 -----------
 
-Release 1.1 took every gate's test enable from ``scan_mode``, which held every gate open in
-``capture``. Scan then never observed a gate's enable, its latch or the logic that computes the
-enable (case G2 of the design review), so an enable stuck at 0 or 1 passed scan and BIST. Release
-1.2 takes the test enable from ``scan_en``. A gated register whose enable is low holds its value,
-and that is its next state, so it still captures what its logic gives.
+Every gate's test enable is ``scan_en``. In ``shift`` every gate is open, and in ``capture`` each
+gate follows its own enable, so scan observes the enable, the gate's latch and the logic that
+computes the enable (case G2 of the design review). A gated register whose enable is low holds its
+value, and that is its next state, so it still captures what its logic gives.
 
 A gate takes ``scan_en`` wherever capture can set its enable from scanned registers or from pins
 that the tester drives. It would keep ``scan_mode`` only where the constants of ``capture`` hold its
-enable at 0, since its flops would then never capture. Every one of the 2,438 gates of the block
-takes ``scan_en``: each enable is a decode of scanned registers (or of the reset pin, which the
-synchronizers pass in scan mode), no gate runs on ``ring_clk`` or ``tck``, and no enable reads the
-TAP's unscanned state or a macro's read data. The group-by-group table, and how a SAT query on each
-level decides it, are in Ashland-QM test enable of the clock gates.
+enable at 0, since its flops would then never capture. Every gate of the block takes ``scan_en``:
+each enable is a decode of scanned registers (or of the reset pin, which the synchronizers pass in
+scan mode), no gate runs on ``ring_clk`` or ``tck``, and no enable reads the TAP's unscanned state or
+a macro's read data. The group-by-group table, and how a SAT query on each level decides it, are in
+Ashland-QM test enable of the clock gates.
 
 ``scan_en`` falls after the last shift edge and must settle at every gate before the launch edge.
-At SS it settles 405.5 ps after the slice's pin at the farthest slice gate, and 684.6 ps after the
-top's pin at the farthest top gate. It reaches the slices' pins at most 355.1 ps after the top's pin,
-and flat timing across the hierarchy gives 810.0 ps from the top's pin to the farthest gate, in slice
-6. The test protocol therefore holds one
-dead shift cycle (10 ns, no clock pulse) between the fall of ``scan_en`` and the launch edge, and the
-same after capture before ``scan_en`` rises for the next shift. The chain definitions and the
-integration notes carry this.
+At SS it settles 403.8 ps after the slice's pin at the farthest slice gate, and 637.0 ps
+after the top's pin at the farthest top gate. It reaches the slices' pins at most 270.4 ps
+after the top's pin, and flat timing across the hierarchy gives 706.8 ps from the top's pin to
+the farthest gate. The test protocol therefore holds one dead shift cycle (10 ns, no clock pulse)
+between the fall of ``scan_en`` and the launch edge, and the same after capture before ``scan_en``
+rises for the next shift. The chain definitions and the integration notes carry this.
 
 In ``capture`` the enables are timed at 1,176 ps against their gates, through the test points'
-multiplexers, as in ``func``. ``scan_en`` was already a timed input in ``shift`` with its own buffer
-tree to the scan flops, and the gates' test enable pins become loads of that tree. Hold at those pins
-is timed in ``shift``, and slew and capacitance in every mode.
-
-The change is metal-only at both levels. The slice's and the top's ``scan_mode`` trees feed the gates
-through buffers and inverters, and a subtree that feeds gates alone is cut at its first buffer's
-input and joined to the nearest ``scan_en`` net of the same polarity, so its own wires stay. A gate
-on a net that also feeds other loads (the test points' legs, the reset bypasses) is moved alone. A
-``scan_en`` net takes at most four new loads, and none that reaches a slice's pin, so the slice's
-input load stays as its views give. The slice takes 116 joins on 79 nets, and the top 470 joins on
-254 nets, none longer than 7.5 um. The router also reroutes some untouched neighbours, clock leaf
-nets among them. No cell is added, removed, moved or resized. The slice's
-``scan_en`` pin still drives one buffer, but its timing arcs change with the new loads, so the top
-is changed and timed with the changed slice's views. Those views are written from constraints that
-leave the gates' test enables free, since release 1.1's constraints hold them at 0, which would leave
-``scan_en`` untimed into the gates.
+multiplexers, as in ``func``. ``scan_en`` is a timed input in ``shift`` with its own buffer tree to
+the scan flops and the gates' test enable pins. Hold at those pins is timed in ``shift``, and slew
+and capacitance in every mode. The flow times every path at the core clock and holds the test
+enables at 0, and the slice's timing views leave them free, so that the top times ``scan_en`` into
+the slices' gates.
 
 Register polarity
 -----------------
@@ -442,10 +428,10 @@ The slice's cell area falls by about 7%, so its core at 52% routed utilization s
 and the top's outline follows from the slices (2:1, two rows of four, channels at most 12 um, pin
 edges as before).
 
-Measured on the layouts of release 1.1: 4,570 flops behind 248 gates in each slice and 11,790
-behind 454 at the top; 22,253 and 44,228 cells without buffers and ties; 4.53 and 18.89 mW at the
-workload without the link macros. The slice's core shrank by 2% and kept its width, so that the top
-keeps its die (section Floorplan). The record of release 1.1 gives the figures before and after.
+Measured on the release layouts: 4,730 flops behind 256 gates in each slice and 11,790 behind 454
+at the top; 22,636 and 44,701 cells without buffers and ties; 4.53 and 18.17 mW at the workload
+without the link macros. The slice keeps the width and the die of release 1.1, so that the top keeps
+its die (section Floorplan). The record of release 1.1 gives the figures before and after gating.
 
 
 Resets and modes
@@ -707,14 +693,8 @@ scan-mode legs on read data               64            512           4,096
 area                                      about 11 um2  about 90 um2  about 720 um2
 ========================================  ============  ============  =====================
 
-Synthesis gives the slice 25,955 cells against 25,008 before (947 more, with the kept legs and the
-comparator behind them). The slice keeps its outline (120.42 x 108.00 um, the die-area goal), and
-its routed utilization rose from 51.8% to 52.6% (52.1% placed), a miss of the 52% target. The
-slice's core margin is therefore three rows (0.81 um) instead of four, since the top keeps its own
-1.08 um halo round each slice: the core grows to 118.80 x 106.38 um (12,638 um2) in the same die,
-and the slice routes at 52.2% (51.7% placed, run slice-route-11). Each slice chain
-grows by 16 flops, the same in every slice, and no lockup latch is added, because every test
-register runs on the rising edge of ``core_clk``.
+The test points add 128 scanned flops to each slice, 16 to each slice chain, the same in every
+slice, and no lockup latch, because every test register runs on the rising edge of ``core_clk``.
 
 Synthesis shares a collar mux between the banks of one loop where their inputs are equal, so some
 observation registers capture the same net. In ``func`` and ``bist`` the test registers clock in

@@ -37,7 +37,7 @@ Gate groups
 
 Every gate runs on ``core_clk``, and the ring node on ``ring_clk`` and the TAP on ``tck`` have no
 gates. The counts are those of the RTL, before the layout copies gates by place. The first twenty
-groups are the slice's 248 gates and the others the top's 454.
+groups are the slice's 256 gates and the others the top's 454.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ groups are the slice's 248 gates and the others the top's 454.
      - scanned registers set it in capture
    * - ``qm_dequeue_engine``
      - ``g_engine[*].u_engine.g_place[*].g_*.u_place_gate``
-     - 32
+     - 40
      - ``core_clk``
      - a write of that request place, or a pop of the places (every place but the last)
      - ``scan_en``

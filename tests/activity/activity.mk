@@ -6,7 +6,7 @@ ACTIVITY_NETLISTS = build/qm_slice/synth/qm_slice.v build/ashland_qm/synth/ashla
 ACTIVITY_LEVELS = --level 'ashland_qm_tb.dut.u_slice*=build/qm_slice/synth/qm_slice.v' \
   --level 'ashland_qm_tb.dut=build/ashland_qm/synth/ashland_qm.v'
 
-# The workload test of the locked bench runs on the RTL with a monitor bound
+# The workload test of the bench runs on the RTL with a monitor bound
 # into every clock gate. Each gate's share of closed cycles is weighted by
 # the flops that the synthesized netlist hangs behind it.
 .PHONY: gate-activity gate-activity-bad
