@@ -113,4 +113,14 @@ enable-faults-1   b197063  both        gate sims      n/a       n/a       n/a   
 drc-eco-10, 11    072abd6  both        sign-off part  n/a       n/a       n/a     n/a       0    DRC pass, seeds 10, 11       `Release 1.2 <release_1_2.rst>`_
 signoff-slice-16  94eedad  qm_slice    ECO sign-off   \+1.6     0         \+11.3  0         0    SIGNOFF PASS, --release      `Release 1.2 <release_1_2.rst>`_
 signoff-top-9     94eedad  ashland_qm  ECO sign-off   0         0         \+0.9   0         0    SIGNOFF PASS, --release      `Release 1.2 <release_1_2.rst>`_
+copies-old-25     04e2e1f  both        routed repair  0         0         \+10.6  0         0    767 top copies, old split    `Clock gate copies <gate_copies.rst>`_
+record-w1         04e2e1f  both        sign-off       0         0         \+9.1   0         0    slice PASS, top levels miss  `Release 1.3 <release_1_3.rst>`_
+top-route-span25  9dcfd67  ashland_qm  routed         n/a       n/a       n/a     0         yes  1,612 copies, 1,245 faults   `Clock gate copies <gate_copies.rst>`_
+top-route-span40  9dcfd67  ashland_qm  routed repair  0         0         \+10.0  0         0    917 copies at 40 um          `Clock gate copies <gate_copies.rst>`_
+slice-route-m2    d9d739b  qm_slice    routed repair  \+11.8    0         \+11.9  0         0    52.3%, core margin 2 rows    `Release 1.3 <release_1_3.rst>`_
+top-groute-1306   8ea2184  ashland_qm  global route   -15       -32       n/a     41 edges  n/a  1,306 copies, overflow       `Clock gate copies <gate_copies.rst>`_
+record-slice-17   c7f5005  qm_slice    sign-off part  \+3.3     0         \+12.3  0         0    28 passed, recorded          `Release 1.3 <release_1_3.rst>`_
+record-top-10     c7f5005  ashland_qm  sign-off part  0         0         \+8.8   0         n/a  27 passed, recorded, no DRC  `Release 1.3 <release_1_3.rst>`_
+signoff-slice-17  4ae0a74  qm_slice    sign-off       \+3.3     0         \+12.3  0         0    SIGNOFF PASS, --release      `Release 1.3 <release_1_3.rst>`_
+signoff-top-10    4ae0a74  ashland_qm  sign-off       0         0         \+8.8   0         0    SIGNOFF PASS, --release      `Release 1.3 <release_1_3.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================
