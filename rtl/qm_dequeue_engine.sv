@@ -12,6 +12,7 @@ module qm_dequeue_engine
 
   input  logic                          lane_open,
   input  logic                          granted,
+  input  logic                          grant_held,
   input  logic                          link_pending,
   input  logic [CELL_W-1:0]             link_next,
   input  logic                          link_bad,
@@ -228,11 +229,20 @@ module qm_dequeue_engine
   assign wait_cycles = wait_q;
   assign places_waiting = (places_q != '0);
 
-  // A request let in by a ready bit decided now is at the head of the skid
-  // four cycles later, by when an engine that holds at most five cells, or is
-  // dead, can be idle. Each waiting packet holds at least one cell.
-  assign ending_soon = busy_q && (dead_q || ((CELLS_PER_PACKET_W + 1)'(cells_left_q) + (CELLS_PER_PACKET_W + 1)'(places_q)
-                                             <= (CELLS_PER_PACKET_W + 1)'(5)));
+  // A request let in by a ready bit decided now claims the grant slot five
+  // cycles later, so an engine can be idle for it when it holds at most four
+  // cells in all, or five with the grant of this cycle, or is dead. A waiting
+  // packet counts its own length, because the arbiter learns in time of a
+  // bad link that cuts it short.
+  always_comb begin
+    logic [5:0] cells_held;
+    cells_held = (cells_left_q > CELLS_PER_PACKET_W'(5)) ? 6'd6 : 6'(cells_left_q);
+    for (int i = 0; i < REQUEST_PLACES; i++)
+      if (places_q > PLACE_W'(i))
+        cells_held += (place_cells[i] > CELLS_PER_PACKET_W'(5)) ? 6'd6 : 6'(place_cells[i]);
+    ending_soon = busy_q && (dead_q || (cells_held <= 6'd4 + 6'(grant_held)));
+  end
+
   assign held = ($clog2(REQUEST_PLACES+2))'(places_q) + ($clog2(REQUEST_PLACES+2))'(busy_q);
   assign cells_lost = broken ? cells_left_q : '0;
 

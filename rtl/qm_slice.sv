@@ -429,6 +429,7 @@ module qm_slice
       .in_service     (in_service),
       .lane_open      (lane_open),
       .granted        (granted),
+      .grant_held     (grant_valid && grant[p]),
       .link_pending   (link_pending[p]),
       .link_next      (link_next),
       .link_bad       (link_bad),
