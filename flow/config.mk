@@ -124,7 +124,10 @@ export LOCKUP_CELL_HIGH = DHLx1_ASAP7_75t_R
 
 # placement
 qm_slice_PLACE_DENSITY = 0.60
-ashland_qm_PLACE_DENSITY = 0.60
+# At 0.60 the ingress queues piled up in the spine above the second slice
+# column once a new slice netlist changed the top's synthesis, and global
+# routing overflowed there horizontally. 0.55 spreads them along the spine.
+ashland_qm_PLACE_DENSITY = 0.55
 # Sites kept free on each side of every top cell. The top's clock gates and
 # their trees raised the pin density of the ingress queues until the router
 # left 114 spacing faults beside an M5 strap. Two sites beside the gates
