@@ -94,6 +94,7 @@
     check_free_cells("hot port");
     test_eight_ports_streaming();
     test_single_cell_stream();
+    test_streaming_ready_holes();
   endtask
 
   // Every port of slice 7 inside a long packet, with two more packets queued behind each
@@ -128,6 +129,83 @@
       board.fail($sformatf("eight ports streaming: slice 7 took only %0d of %0d requests in %0d cycles",
                            u_scheduler.accepted[7] - accepted_before, 3 * PORTS_PER_SLICE, waited));
     drain("eight ports streaming");
+  endtask
+
+  // Longest run of cycles with sched_req_ready low while every port of a slice streams 36-cell packets
+  localparam int STREAMING_READY_LOW_LIMIT = 40;
+
+  // Idle cycles before a source starts its next packet, at a chance of 0.3 in every cycle
+  function automatic int start_gap();
+    int gap;
+    gap = 0;
+    while ($urandom_range(9) >= 3)
+      gap++;
+    return gap;
+  endfunction
+
+  // Four sources into random ports of slice 3, with a random queue of a ready port requested in every cycle
+  task automatic test_streaming_ready_holes();
+    int s;
+    int low_run;
+    int low_longest;
+    int low_cycles;
+    int sources;
+    longint cells;
+    s = 3;
+    sources = 4;
+    $display("[%0d] hot port: four sources into random ports of slice %0d, 36-cell packets requested at random",
+             board.cycle, s);
+    scheduler_all(0);
+
+    // Open the slice and port thresholds so that admission drops nothing
+    write_threshold(SLICE_THRESHOLD + 8'(s), 4095);
+    for (int p = 0; p < PORTS_PER_SLICE; p++)
+      write_threshold(PORT_THRESHOLD + 8'(s * PORTS_PER_SLICE + p), 2047);
+
+    // Plan more packets than the window takes, each after its own start gap
+    for (int i = 0; i < sources; i++) begin
+      u_ingress.pause[i] = start_gap();
+      for (int k = 0; k < 40; k++)
+        void'(plan_packet(i, s * PORTS_PER_SLICE + $urandom_range(PORTS_PER_SLICE - 1), $urandom_range(CLASSES - 1),
+                          36 * CELL_BYTES, start_gap()));
+    end
+    core_cycles(600);
+
+    // Request at random and time the runs of sched_req_ready low
+    u_scheduler.random_pick = 1;
+    u_scheduler.enabled = 8'(1 << s);
+    mark_counts();
+    low_run = 0;
+    low_longest = 0;
+    low_cycles = 0;
+    repeat (3000) begin
+      @(negedge core_clk);
+      if (sched_req_ready[s]) begin
+        low_run = 0;
+      end else begin
+        low_run++;
+        low_cycles++;
+      end
+      if (low_run > low_longest)
+        low_longest = low_run;
+    end
+    cells = board.dequeued_cells[s] - dequeued_mark[s];
+    $display("[%0d] hot port: slice %0d sched_req_ready low for at most %0d cycles in a row, %0d of 3000 cycles in all, %0d cells sent",
+             board.cycle, s, low_longest, low_cycles, cells);
+    $display("FIGURE streaming_ready_low_run_cycles %0d", low_longest);
+    if (low_longest > STREAMING_READY_LOW_LIMIT)
+      board.fail($sformatf("streaming ready: sched_req_ready of slice %0d low for %0d cycles in a row, above %0d", s,
+                           low_longest, STREAMING_READY_LOW_LIMIT));
+
+    // Stop the sources, then restore the scheduler, gaps and thresholds
+    u_ingress.clear_plans();
+    u_scheduler.random_pick = 0;
+    drain("streaming ready");
+    for (int i = 0; i < sources; i++)
+      u_ingress.pause[i] = 0;
+    write_threshold(SLICE_THRESHOLD + 8'(s), SLICE_THRESHOLD_RESET);
+    for (int p = 0; p < PORTS_PER_SLICE; p++)
+      write_threshold(PORT_THRESHOLD + 8'(s * PORTS_PER_SLICE + p), PORT_THRESHOLD_RESET);
   endtask
 
   // One queue of one-cell packets, requested in every cycle in which its port is ready

@@ -23,6 +23,7 @@ module qm_scheduler_agent #(
   bit [7:0] port_mask[SLICES];
   int lag = 4;
   int request_percent = 100;
+  bit random_pick = 0;
 
   // state
   longint now;
@@ -99,6 +100,22 @@ module qm_scheduler_agent #(
             breaking_now[s] = directed[s][0].ignore_port_ready;
             sched_req_port[s*3 +: 3] <= 3'(directed[s][0].port);
             sched_req_class[s*3 +: 3] <= 3'(directed[s][0].traffic_class);
+          end
+        end else if (random_pick) begin
+
+          // Pick any queue known to hold a packet on a ready port, each with the same chance
+          int choices[$];
+          choices.delete();
+          for (int q = 0; q < QUEUES_PER_SLICE; q++)
+            if (port_mask[s][q / CLASSES] && qstat_port_ready[s*8 + q / CLASSES]
+                && qstat_nonempty[s*QUEUES_PER_SLICE + q] && now - last_request[s][q] >= lag)
+              choices.push_back(q);
+          if (choices.size() > 0) begin
+            int queue_index;
+            queue_index = choices[$urandom_range(choices.size() - 1)];
+            found = 1;
+            sched_req_port[s*3 +: 3] <= 3'(queue_index / CLASSES);
+            sched_req_class[s*3 +: 3] <= 3'(queue_index % CLASSES);
           end
         end else begin
 
