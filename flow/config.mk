@@ -50,10 +50,10 @@ ashland_qm_BLACKBOXES = qm_slice
 export SDC_DIR = /opt/signoff
 
 # floorplan, both levels
-# The margin between die and core. The slice's is two rows: the top keeps
+# The margin between die and core. The slice's is one row: the top keeps
 # a halo of TOP_SLICE_HALO round each slice, so the slice's own margin only
 # holds its edge pins clear of the rows.
-qm_slice_CORE_MARGIN = 0.54
+qm_slice_CORE_MARGIN = 0.27
 ashland_qm_CORE_MARGIN = 1.08
 export TAP_DISTANCE = 25
 export ROW_MIN_WIDTH = 14
@@ -66,8 +66,9 @@ export SLICE_ROUTED_GROWTH = 1.05
 # The slice keeps the width of release 1.0.2, so the top keeps its die and
 # its spine of 49.8 um: at 45.1 um the gated top's ingress queues did not
 # route. The core fills the die (120.42 x 105.84 um) but for the slice's
-# margin, which holds 52% routed with five request places per engine.
-export SLICE_CORE_SIZE = 119.340 104.760
+# margin, which holds 52% routed with five request places per engine and
+# the dequeue engines' count of the cells they hold.
+export SLICE_CORE_SIZE = 119.880 105.300
 export MACRO_CHANNEL = 8.0
 export MACRO_MIN_GAP = 2.0
 export SLICE_PIN_LAYER = M5
