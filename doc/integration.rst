@@ -130,7 +130,8 @@ request waits behind a request for another port. A request that breaks it is not
 the requests behind it, and voids the latency and starvation bounds of the interface.
 
 ``sched_req_ready`` also falls for a cycle or two to give ports with a packet in progress their
-slots, for most of a packet while all eight ports of a slice stream, and while a first packet waits
+slots, for up to 40 cycles in a row while all eight ports of a slice stream 36-cell packets, and
+while a first packet waits
 after ``deq_ready`` was low. Keep the request or choose another in the next cycle.
 ``qstat_nonempty`` and ``qstat_port_ready`` lag the requests that they reflect, and the interface,
 under Scheduler requests and queue status, gives the lag and the condition for a request that is

@@ -256,7 +256,7 @@ The status bits lag the events that they reflect:
 ``sched_req_ready`` is low in reset and in BIST. It also falls to leave slots for ports that have a
 packet in progress, for as many cycles in a row as they need. With one such port that is a cycle
 at a time, with two it can be two cycles in a row, and while every port of the slice streams a
-packet it can stay low for about the length of a packet. It stays low while a first packet waits for the lane (see
+packet it can stay low for up to 40 cycles in a row with 36-cell packets. It stays low while a first packet waits for the lane (see
 `Dequeue`_). A request that is not taken can be kept or replaced in the next cycle.
 
 Dequeue
@@ -635,7 +635,8 @@ The top's register target uses the same ``reg_`` bus as a slice.
 Performance
 ===========
 
-The testbench measures these figures, and the top's limits hold the goals.
+The testbench measures these figures. The top's limits hold the goals, except the last, whose
+bound the hot_port run checks itself.
 
 ==================================  ===================================================================================  ==================================
 Figure                              Run                                                                                  Goal
@@ -646,6 +647,8 @@ Figure                              Run                                         
 ``random_enqueue_cells_per_cycle``  random_dest, each source offering a one-cell packet in each cycle to a random slice  at least 0.92 in every slice
 ``idle_dequeue_latency_cycles``     all runs that measure it                                                             the latency bound in `Dequeue`_
 ``max_continuing_wait_cycles``      starvation                                                                           the starvation bound in `Dequeue`_
+``streaming_ready_low_run_cycles``  hot_port, four sources streaming 36-cell packets into random ports of slice 3, a     the hole bound in
+                                    random queue of a ready port requested in every cycle                                `Scheduler requests and queue status`_
 ==================================  ===================================================================================  ==================================
 
 The workload measures windows of at least 2,000 cycles at 1, 2 and 36 cells a packet, in which all

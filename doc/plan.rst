@@ -553,8 +553,13 @@ kept within its bound by holes in the request stream. A hole decided in cycle *c
 the grant slot at *c*\ +5, which then goes to the continuing engine. The ready also stays low while a
 first packet is pending, that is while a packet claimed for an idle port waits because the lane
 could not take its first cell, and such a packet counts at once as one that needs a slot. A hole is
-needed only in a cycle in which a first cell is possible, which is when an engine is idle, holds at
-most five cells in all, is dead after a bad link, or a bad link is read in that cycle. Wait counts
+needed only in a cycle in which a first cell is possible at *c*\ +5, which is when an engine is idle,
+holds at most four cells in all (five when the grant register serves it in cycle *c*), is dead after
+a bad link, or a bad link is read in that cycle. The cells held count the rest of the current packet
+and the whole length of every waiting packet. A waiting packet that a bad link cuts short shows
+through the last two terms in time. While every port of a slice streams 36-cell packets, an engine
+is served about once in eight cycles, so its last four cells span about 32 cycles, and the bench
+measures runs of at most 38 cycles with ``sched_req_ready`` low. Wait counts
 advance only in cycles in which the output lane can take a cell. After ``deq_ready`` has been low,
 the pending first packets go ahead of new ones, which is why the first-cell bound holds only once
 ``deq_ready`` has stayed high for a while.
