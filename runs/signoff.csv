@@ -7,19 +7,20 @@ ashland_qm,bench_hot_port_cells_per_cycle,1
 ashland_qm,bench_idle_dequeue_latency_cycles,5
 ashland_qm,bench_max_continuing_wait_cycles,8
 ashland_qm,bench_random_enqueue_cells_per_cycle,0.941
-ashland_qm,cell_area_um2,10595.2
+ashland_qm,bench_streaming_ready_low_run_cycles,38
+ashland_qm,cell_area_um2,10655.7
 ashland_qm,core_area_um2,25163
 ashland_qm,die_area_um2,141344
 ashland_qm,excepted_endpoints,24544
 ashland_qm,exceptions,25
-ashland_qm,hold_slack_ns,0.008786
+ashland_qm,hold_slack_ns,0.009081
 ashland_qm,max_delays_ns,31.176
 ashland_qm,period_ns,1.176
-ashland_qm,power_mw,355.808
+ashland_qm,power_mw,357.872
 ashland_qm,setup_slack_ns,0
-ashland_qm,synth_cells,44729
-ashland_qm,timed_endpoints,141701
-ashland_qm,wire_length_um,911162
+ashland_qm,synth_cells,43915
+ashland_qm,timed_endpoints,141938
+ashland_qm,wire_length_um,941966
 ashland_qm-eco,bench_chain_dequeue_cells_per_cycle,1
 ashland_qm-eco,bench_cycles,9605
 ashland_qm-eco,bench_dequeue_cells_per_cycle,1
@@ -49,19 +50,20 @@ qm_slice,bench_hot_port_cells_per_cycle,1
 qm_slice,bench_idle_dequeue_latency_cycles,5
 qm_slice,bench_max_continuing_wait_cycles,8
 qm_slice,bench_random_enqueue_cells_per_cycle,0.941
-qm_slice,cell_area_um2,4249.05
-qm_slice,core_area_um2,8345.45
+qm_slice,bench_streaming_ready_low_run_cycles,38
+qm_slice,cell_area_um2,4326.22
+qm_slice,core_area_um2,8447.94
 qm_slice,die_area_um2,12745.3
 qm_slice,excepted_endpoints,6306
 qm_slice,exceptions,12
-qm_slice,hold_slack_ns,0.012263
+qm_slice,hold_slack_ns,0.012127
 qm_slice,max_delays_ns,21.792
 qm_slice,period_ns,1.176
-qm_slice,power_mw,42.2047
-qm_slice,setup_slack_ns,0.003313
-qm_slice,synth_cells,22738
-qm_slice,timed_endpoints,57172
-qm_slice,wire_length_um,201535
+qm_slice,power_mw,42.3806
+qm_slice,setup_slack_ns,0.002946
+qm_slice,synth_cells,23606
+qm_slice,timed_endpoints,57177
+qm_slice,wire_length_um,207686
 qm_slice-eco,bench_chain_dequeue_cells_per_cycle,1
 qm_slice-eco,bench_cycles,9605
 qm_slice-eco,bench_dequeue_cells_per_cycle,1
