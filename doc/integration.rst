@@ -55,8 +55,8 @@ Clock gates
 
 Most register groups of the block take their clock through an integrated clock gate of the kit
 (``ICGx1_ASAP7_75t_R``, behind the wrapper ``qm_clock_gate``): 256 in each slice and 454 in the
-top, and the layout copies a gate by place where its flops lie far apart (515 copies at the top,
-10 in each slice). The gates' test enable is ``scan_en``, so every gate is open in
+top, and the layout copies a gate by place where its flops lie far apart (563 copies at the top,
+11 in each slice). The gates' test enable is ``scan_en``, so every gate is open in
 ``shift``, and in ``capture`` each gate follows its own enable, which the scan load sets. In ``func``
 and ``bist`` a gate opens only in cycles where its registers load. The gates' enables are timed
 against their clock at SS in every mode, ``capture`` included. Scan therefore observes each gate's
@@ -211,8 +211,8 @@ load at the block.
 =========  ==========  ===========  ==================================================================
 Load       Slice       Block        Run
 =========  ==========  ===========  ==================================================================
-traffic    42.2 mW     356.5 mW     signoff-slice-14, signoff-top-7
-BIST       42.5 mW     349.7 mW     ``make ir-drop-bist`` on slice-route-12 and top-final-18, with the
+traffic    42.4 mW     357.9 mW     signoff-slice-18, signoff-top-11
+BIST       42.7 mW     350.5 mW     ``make ir-drop-bist`` in the release run of release 1.4, with the
                                     activity of the netlist simulation of March C-
 =========  ==========  ===========  ==================================================================
 
@@ -266,10 +266,10 @@ Mode         Clocks                                  Pins
 
 The constraints time ``scan_en`` in ``shift`` and hold it at 0 elsewhere.
 
-``scan_en`` drives the test enable pins of the 2,502 clock gates (3,097 as placed) beside the scan
+``scan_en`` drives the test enable pins of the 2,502 clock gates (3,153 as placed) beside the scan
 flops' enables, through its own buffer tree in each level. At SS it settles at the farthest gate
-403.8 ps after the slice's pin, and at the block's farthest gate 706.8 ps after the top's pin
-(637.0 ps at the top's own gates, 270.4 ps to the slices' pins, flat timing across the hierarchy
+450.5 ps after the slice's pin, and at the block's farthest gate 746.5 ps after the top's pin
+(661.2 ps at the top's own gates, 260.3 ps to the slices' pins, flat timing across the hierarchy
 for the whole). A capture therefore runs as follows:
 
 #. Shift the load with ``scan_en`` at 1.

@@ -260,16 +260,16 @@ Release 1.1 gates most registers and drops their multiplexers, so the slice's ce
 its core is sized again at 52% routed. At the narrower die that a square-ish slice gives, the top's
 spine was 45.1 um high, and the gated top's ingress queues did not route there (the record of
 release 1.1). The slice therefore keeps the width of release 1.0.2 and gives up height, so the top
-keeps its die and its spine of 49.8 um. The slice's core margin is two rows (0.54 um), since the
+keeps its die and its spine of 49.8 um. The slice's core margin is one row (0.27 um), since the
 top's halo of 1.08 um round each slice keeps its pins clear, and the core fills the rest of the die:
 
 =====================================================================  ===============================
 Item                                                                   Figure
 =====================================================================  ===============================
-synthesized cells                                                      3,510 um2
+synthesized cells                                                      3,577 um2
 scan flop swap                                                         415 um2
-slice core                                                             119.34 x 104.76 um (12,502 um2)
-routed slice utilization                                               52.2%
+slice core                                                             119.88 x 105.30 um (12,623 um2)
+routed slice utilization                                               52.3%
 slice outline with margins                                             120.42 x 105.84 um (12,745 um2)
 die                                                                    531.68 x 265.84 um (141,344 um2)
 spine                                                                  49.8 um high
@@ -386,9 +386,9 @@ a macro's read data. The group-by-group table, and how a SAT query on each level
 Ashland-QM test enable of the clock gates.
 
 ``scan_en`` falls after the last shift edge and must settle at every gate before the launch edge.
-At SS it settles 403.8 ps after the slice's pin at the farthest slice gate, and 637.0 ps
-after the top's pin at the farthest top gate. It reaches the slices' pins at most 270.4 ps
-after the top's pin, and flat timing across the hierarchy gives 706.8 ps from the top's pin to
+At SS it settles 450.5 ps after the slice's pin at the farthest slice gate, and 661.2 ps
+after the top's pin at the farthest top gate. It reaches the slices' pins at most 260.3 ps
+after the top's pin, and flat timing across the hierarchy gives 746.5 ps from the top's pin to
 the farthest gate. The test protocol therefore holds one dead shift cycle (10 ns, no clock pulse)
 between the fall of ``scan_en`` and the launch edge, and the same after capture before ``scan_en``
 rises for the next shift. The chain definitions and the integration notes carry this.
@@ -429,7 +429,7 @@ and the top's outline follows from the slices (2:1, two rows of four, channels a
 edges as before).
 
 Measured on the release layouts: 4,730 flops behind 256 gates in each slice and 11,790 behind 454
-at the top; 22,636 and 44,701 cells without buffers and ties; 4.53 and 18.17 mW at the workload
+at the top; 23,543 and 43,881 cells without buffers and ties; 4.70 and 18.83 mW at the workload
 without the link macros. The slice keeps the width and the die of release 1.1, so that the top keeps
 its die (section Floorplan). The record of release 1.1 gives the figures before and after gating.
 
