@@ -123,4 +123,16 @@ record-slice-17   c7f5005  qm_slice    sign-off part  \+3.3     0         \+12.3
 record-top-10     c7f5005  ashland_qm  sign-off part  0         0         \+8.8   0         n/a  27 passed, recorded, no DRC  `Release 1.3 <release_1_3.rst>`_
 signoff-slice-17  4ae0a74  qm_slice    sign-off       \+3.3     0         \+12.3  0         0    SIGNOFF PASS, --release      `Release 1.3 <release_1_3.rst>`_
 signoff-top-10    4ae0a74  ashland_qm  sign-off       0         0         \+8.8   0         0    SIGNOFF PASS, --release      `Release 1.3 <release_1_3.rst>`_
+holes-seeds-1.3   7978cff  both        bench          n/a       n/a       n/a     n/a       n/a  longest low run 4 to 107     `Release 1.4 <release_1_4.rst>`_
+holes-seeds-tri   trial    both        bench          n/a       n/a       n/a     n/a       n/a  longest low run 4 to 46      `Release 1.4 <release_1_4.rst>`_
+top-groute-060    trial    ashland_qm  global route   n/a       n/a       n/a     523 edg.  n/a  43,887 cells, density 0.60   `Release 1.4 <release_1_4.rst>`_
+holes-seeds       5ce6547  both        bench          n/a       n/a       n/a     n/a       n/a  longest low run 35 to 38     `Release 1.4 <release_1_4.rst>`_
+top-route-055     ffce281  ashland_qm  routed repair  0         0         \+9.9   0         0    density 0.55, spine spread   `Release 1.4 <release_1_4.rst>`_
+record-slice-18   535ff65  qm_slice    sign-off       n/a       n/a       n/a     0         0    PASS, routed 52.8% (miss)    `Release 1.4 <release_1_4.rst>`_
+record-top-11     535ff65  ashland_qm  sign-off part  0         0         n/a     0         n/a  19 passed, stopped at DRC    `Release 1.4 <release_1_4.rst>`_
+slice-route-m1    8d0f164  qm_slice    routed repair  \+5.3     0         \+13.0  0         0    52.3%, core margin 1 row     `Release 1.4 <release_1_4.rst>`_
+record-slice-19   7685631  qm_slice    sign-off       \+2.9     0         \+12.1  0         0    SIGNOFF PASS, recorded       `Release 1.4 <release_1_4.rst>`_
+record-top-12     7685631  ashland_qm  sign-off       0         0         \+9.1   0         0    SIGNOFF PASS, recorded       `Release 1.4 <release_1_4.rst>`_
+signoff-slice-18  d8811c1  qm_slice    sign-off       \+2.9     0         \+12.1  0         0    SIGNOFF PASS, --release      `Release 1.4 <release_1_4.rst>`_
+signoff-top-11    d8811c1  ashland_qm  sign-off       0         0         \+9.1   0         0    SIGNOFF PASS, --release      `Release 1.4 <release_1_4.rst>`_
 ================  =======  ==========  =============  ========  ========  ======  ========  ===  ===========================  ========================================

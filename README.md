@@ -12,36 +12,32 @@ observes their enables.
 
 ![Routed top level: eight slices in two rows, the top logic in the spine, the M8 and M9 supply mesh](doc/layout.png)
 
-The picture is the routed top of the release 1.3 layouts (`make picture` in the working build of
-commit c7f5005, whose layouts the release run rebuilt with the same checksums).
+The picture is the routed top of the release 1.4 layouts (`make picture` in the working build of
+commit 7685631, whose layouts the release run rebuilt with the same checksums).
 
 ## Status
 
-Release 1.3 (commit 4ae0a74) is signed off and replaces release 1.2 (commit 94eedad). One
-`make signoff RELEASE=1` on a clean checkout of 4ae0a74 (runs signoff-slice-17 and signoff-top-10,
-`runs/release_1_3.rst`, 80 minutes) built both levels from the RTL and gave **SIGNOFF PASS** under
+Release 1.4 (commit d8811c1) is signed off and replaces release 1.3 (commit 4ae0a74). One
+`make signoff RELEASE=1` on a clean checkout of d8811c1 (runs signoff-slice-18 and signoff-top-11,
+`runs/release_1_4.rst`, 85 minutes) built both levels from the RTL and gave **SIGNOFF PASS** under
 the release bars for `qm_slice` (28 checks passed) and `ashland_qm` (29 passed), and every script of
 the project's own that `make signoff` runs passed. The figures below come from that run; later
 commits change documents and records only.
 
-Release 1.3 lays both levels out again from RTL that mends six faults of release 1.2, with every
-clock gate's test enable on `scan_en` in `rtl/` itself:
+Release 1.4 lays both levels out again from RTL that mends one fault of release 1.3:
 
-| Fault of release 1.2 | Mend | Test |
+| Fault of release 1.3 | Mend | Test |
 |---|---|---|
-| The block threshold stopped nothing once the block counter had passed it, since admission compared a signed room with an unsigned length | the compare is signed; no other compare of the RTL mixes signed and unsigned operands where it matters | bench `admission`: a burst one cycle apart over a counter of 512 and a threshold of 611 admits only the first packet, and a stream stays within the threshold plus 512 |
-| A register write that a core reset met could be acknowledged and then lost, and a read could return the value from before the reset | a synchronizer of the core reset on `ring_clk` clears the ring node's acknowledge and withdraws a response that waits on `ring_out_`, so the request runs again after the reset | bench `resets`: both core reset sweeps across a ring write and a ring read check the written value and the value after the reset at every offset before the response left |
-| One queue of one-cell packets streamed five packets in six cycles | each engine has five request places, sized for the register at the slice pins | bench `hot_port`: one queue of one-cell packets requested in every cycle keeps `qstat_port_ready` high and sends one cell per cycle |
-| The walk arbiter's assertion `first_cell_bound` fired under legal traffic | the arbiter foresees an engine that is dead after a bad link, and waiting first packets and bad links enter the planning of holes | bench `ecc`: a packet cut by an uncorrectable first link with a one-cell packet requested three cycles behind it |
-| The TAP updated its instruction and data registers half a TCK period late | they load on the falling edge of `tck` in Update-IR and Update-DR | bench `bist`: the lanes fall at most 5 core cycles after the falling edge of `tck` in the Update-DR that starts BIST |
-| Clock gate copies stood at the west edge, and the split ignored the y spread | the tree stage reads each flop's x and y, cuts a part along its larger spread, and places each copy at its part's centre | `runs/gate_copies.rst`: copies 0.4 um from their flops after legalization, against 216 um before |
+| While every port of a slice streamed long packets, `sched_req_ready` stayed low for up to 107 cycles in a row (48 at the bench's seed), because a dequeue engine counted each waiting packet as one cell when it forecast whether it could be idle | each engine adds the real length of its current and waiting packets, each up to six cells, and counts as possibly idle at four cells, or five when it is served in that cycle; the dead-engine and bad-link terms stay | bench `hot_port`: four sources stream 36-cell packets into random ports of slice 3 and a random queue of a ready port is requested in every cycle; the longest run with the ready low was 48 cycles before the mend and is 38 after it, against the interface's 40 |
 
-Each test failed on the RTL before its mend and passes after it. The copies' split now follows the
-plan's 40 um and keeps at least 8 flops a copy, since finer splits overflowed the top's routing
-(`runs/gate_copies.rst`), and the slice's core margin is two rows, since the fifth request place
-took the routed slice to 52.8% in the old core. The scripts, patch, configurations and make rules of
-release 1.2's ECO stay in `eco/`, `designs/*_eco.json` and `signoff/*_eco.toml`, outside the build
-and CI; they run at commit 94eedad (`eco/README.rst`).
+The test failed on release 1.3's RTL and passes on the mended one, and no check of the bench was
+removed or loosened. Two flow changes followed. The top's synthesis reads the slice's timing views,
+so the new slice gave a new top netlist, whose ingress queues piled up in the spine at a placement
+density of 0.60 until global routing overflowed; the top now places at 0.55. The engines' count of
+the cells they hold took the routed slice to 52.8%, and the slice's own core margin went from two
+rows to one, so the core is 119.88 x 105.30 um in the same die and routes at 52.3%. The scripts,
+patch, configurations and make rules of release 1.2's ECO stay in `eco/`, `designs/*_eco.json` and
+`signoff/*_eco.toml`, outside the build and CI; they run at commit 94eedad (`eco/README.rst`).
 
 Checked only in part, or open:
 
@@ -51,61 +47,72 @@ Checked only in part, or open:
 * The link macro has only a typical timing and power view, so every macro delay, power and drop
   figure is an estimate (the integration notes list them).
 * Behind a gate that is closed in a pattern, capture does not observe the flops' data inputs: random
-  patterns reach 80.0% of the slice's and 76.5% of the top's drawn data faults. The patterns are
+  patterns reach 81.0% of the slice's and 78.0% of the top's drawn data faults. The patterns are
   random, not targeted, and no stuck-at coverage of the whole netlist was measured. The two-pulse
   capture sequence was timed statically, not simulated with delays.
 * The release bars count only the main bench, under which slice 10 and 92 and top 24 survive and are
-  proved equal to the RTL where it is used (`make mutant-proof`), and top 2, 97, 103 and 108 survive
-  and are caught by the extra bench (`tests/mutants/`) in mutants-only runs. A packet of length
+  proved equal to the RTL where it is used (`make mutant-proof`), and slice 98 and top 2, 97, 103 and
+  108 survive and are caught by the extra bench (`tests/mutants/`) in working runs. A packet of length
   zero, whose outcome the interface defines, would make the block count wrap and kill top 24; no
   test of that case was written (`runs/mutants.rst`).
-* The proof on the former top 107 (next cell) took 44 minutes in the release run, beside the
-  sign-off runs. It took 28 minutes alone in its first run and ran out of the former limit of 45
-  minutes three times in working runs, so it now has 90 minutes in a lane of its own; an engine
-  that decides it faster was not found (PDR and Z3 ran out of 50 and 60 minutes).
-* In random probes shaped like the walk arbiter's input A, on the RTL before the mends (packets of 1
-  to 64 cells, `deq_ready` high three cycles in four), the bench's own checks reported an idle
-  latency of 7 cycles and a wait of 9 cycles with `deq_ready` high. Those probes did not hold the 12
-  open cycles that the interface's bound assumes, and the bench can time an idle-latency sample from
-  a request accepted while `deq_ready` was low. On the mended RTL, probes that held the 12 cycles saw
-  at most 6; the bench's own checks were not run on such probes again, and whether the earlier
-  reports were faults of the RTL was not worked out.
-* The bench's time is 35.9 s for all twelve runs, under the 40 s that the sign-off command asks.
-* The top's gated trees hold 40,391 um of wire and draw 3.25 mW, against 32,622 um and 2.99 mW in
-  release 1.2's layouts, because the split now keeps 8 flops a copy (`runs/gate_copies.rst`).
+* The proof on the former top 107 (next cell) took 39 minutes in the release run, in its own lane of
+  90 minutes; an engine that decides it faster was not found (PDR and Z3 ran out of 50 and 60
+  minutes).
+* The interface's 40 cycles for the longest hole while every port streams is a measured figure, not
+  a proved bound: over 64 seeds of the `hot_port` run the longest run was 35 to 38 cycles at the
+  default parameters and with `NODE_ID` 63 and `VOQ_DEPTH` 3, and runs at other packet lengths were
+  not measured. The ready is still low in about half of the cycles of that input (1,564 of 3,000).
+* In random probes shaped like the walk arbiter's input A, on the RTL before release 1.3's mends
+  (packets of 1 to 64 cells, `deq_ready` high three cycles in four), the bench's own checks reported
+  an idle latency of 7 cycles and a wait of 9 cycles with `deq_ready` high. Those probes did not hold
+  the 12 open cycles that the interface's bound assumes, and the bench can time an idle-latency
+  sample from a request accepted while `deq_ready` was low. On release 1.3's RTL, probes that held the
+  12 cycles saw at most 6; the bench's own checks were not run on such probes again, and whether the
+  earlier reports were faults of the RTL was not worked out.
+* The bench's time for all twelve runs is 34.8 s in the slice's run and 36.0 s in the top's, under
+  the 40 s that the sign-off command asks, with little room left; `design.json` still gives 26 s.
+* The extra bench of `tests/mutants/` still says in its comments and README that an engine holds
+  four request places, and its held-lanes run asks for at least five claims to get in, one fewer than
+  the five places and the current packet allow.
+* The top's gated trees hold 45,056 um of wire and draw 3.55 mW (40,391 um and 3.25 mW in release
+  1.3), and one copy stands 142 um from the centre of its flops (`make gate-copies`).
 * About 1,800 inverters per slice and 7,400 at the top still stand behind flops (`runs/gating.rst`,
   section The inverters behind the flops).
-* Thin margins: the slice's setup slack at sign-off is +3.3 ps, the top's hold slack +8.8 ps.
+* Thin margins: the slice's setup slack at sign-off is +2.9 ps, the top's hold slack +9.1 ps. The
+  top's routing is close to its limit too: the top's synthesis follows the slice's timing views, and
+  the netlist that the new slice gave overflowed global routing at a placement density of 0.60.
 
 `runs/closure.rst` records each class of violation met on the way to release 1.0.2,
-`runs/gating.rst` those of release 1.1, `runs/eco_scan_enable.rst` those of release 1.2 and
-`runs/release_1_3.rst` those of release 1.3; `runs/README.rst` has the table of runs.
+`runs/gating.rst` those of release 1.1, `runs/eco_scan_enable.rst` those of release 1.2,
+`runs/release_1_3.rst` those of release 1.3 and `runs/release_1_4.rst` those of release 1.4;
+`runs/README.rst` has the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +3.3 ps, hold +12.3 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +8.8 ps), timed with the slice's Liberty views | signoff-slice-17, signoff-top-10 |
-| Flat timing across the hierarchy | the same | passes in all four modes at SS and FF: setup 0 ps at a lockup latch that borrows, hold +9.8 ps, every driver annotated, the gated registers timed through their gates in every mode; the gates' enables +108.9 ps (setup, `func` and `bist`), +158.5 ps (`capture`) and +74.7 ps (hold); `scan_en` settles at every gate 706.8 ps after the top's pin | `make flat-timing` in the release run |
+| Core clock, SS 0.63 V 100 C | 1,176 ps, 30 ps setup and 8 ps hold uncertainty, 5% derates | slice: sign-off slack passes in all four modes at SS, TT and FF (setup +2.9 ps, hold +12.1 ps). Top: passes in all four modes and corners (setup 0 ps at a lockup latch that borrows, hold +9.1 ps), timed with the slice's Liberty views | signoff-slice-18, signoff-top-11 |
+| Flat timing across the hierarchy | the same | passes in all four modes at SS and FF: setup 0 ps at a lockup latch that borrows, hold +10.1 ps, every driver annotated, the gated registers timed through their gates in every mode; the gates' enables +138.9 ps (setup, `func` and `bist`), +204.9 ps (`capture`) and +63.6 ps (hold); `scan_en` settles at every gate 746.5 ps after the top's pin | `make flat-timing` in the release run |
 | Enqueue and dequeue per slice | 1 cell per cycle each | 1.00 and 1.00 (lowest over windows and slices) | bench workload |
 | Hot port | 1 cell per cycle | 1.00, and 1.00 for one queue of one-cell packets | bench hot_port |
+| Longest hole in `sched_req_ready` while every port of a slice streams 36-cell packets | at most 40 cycles (the interface) | 38 cycles | bench hot_port |
 | Idle request to first cell | at most 6 cycles | 5 | every bench run |
 | Port with a packet in progress | a cell at least once in 8 cycles | longest wait 8 cycles | bench starvation |
 | Random destinations, per slice | at least 0.92 cells per cycle | 0.941 | bench random_dest |
 | Scan chains | 64, within 5% of the mean, equal share per slice | 64 chains of 935 to 937 flops (0.1% from the mean), 711 or 712 in every slice segment, 136 lockup latches; the shift simulation passes on every chain of both final netlists against the chain definitions, every clock gate open through `scan_en` | `make scan-shift`, `make check-routed` |
 | Scan capture through the link loops | test points reach the corrector, lane select and grant mux | the slice netlist captures what the loops' reference expects; stuck-at faults on a corrector output bit, a lane select and a walk grant change the unload | `make scan-capture` |
-| Clock gate enables under scan | capture observes the gates' enables (review case G2) | 64 random patterns detect 174 of 200 enable faults of 100 drawn slice gates (87.0%) and 182 of 200 at the top (91.0%); 80.0% and 76.5% of the data faults of 100 gated flops; a planted enable fault fails the serial capture check | `make enable-faults`, `make enable-faults-bad` |
-| Scan hop outside crossings | at most 40 um | 34.6 um top, 14.2 um slice | `make check-routed` |
+| Clock gate enables under scan | capture observes the gates' enables (review case G2) | 64 random patterns detect 177 of 200 enable faults of 100 drawn slice gates (88.5%) and 183 of 200 at the top (91.5%); 81.0% and 78.0% of the data faults of 100 gated flops; a planted enable fault fails the serial capture check | `make enable-faults`, `make enable-faults-bad` |
+| Scan hop outside crossings | at most 40 um | 31.9 um top, 11.8 um slice | `make check-routed` |
 | BIST | March C- on all 64 macros through the TAP | passes on the final netlists, and finds a planted stuck bit | `make bist-netlist` |
 | Unknown control outputs after reset | none | none, on the RTL and the final netlists of both levels | `make reset-unknowns` |
-| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um, spine 49.8 um | signoff-top-10 |
-| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 105.84 um (12,745 um2), core 119.34 x 104.76 um; 52.2% routed | signoff-slice-17, `make check-routed` |
+| Outline | 2:1, two rows of four slices, channels at most 12 um | die 531.7 x 265.8 um (141,344 um2, goal 141,400), channels 10.0 um, spine 49.8 um | signoff-top-11 |
+| Slice outline and utilization | 52% routed; die-area goal 13,010 um2 | 120.42 x 105.84 um (12,745 um2), core 119.88 x 105.30 um; 52.3% routed | signoff-slice-18, `make check-routed` |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | held on both routed levels; no router violation at either level | `make check-routed` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458); markers in rules that stock blocks break too are not judged | signoff-slice-17, signoff-top-10 |
-| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the BIST load is the larger at the slice and the workload at the top (355.8 against 349.0 mW). Sign-off: slice 0.26%, top 1.47% at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.31% VDD and 0.39% VSS. Top with each slice's current on its pins: 1.34% and 1.72% at the slice pins, 0.43% and 0.41% at its own cells | signoff-slice-17, signoff-top-10, `make ir-drop-bist`, `make ir-drop-spread` |
-| SLVT share | at most 32% | 5.4% slice, 9.5% top | `make check-routed` |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5% | signoff-slice-17, signoff-top-10 |
-| Mutants | 85% of all, 70% of control | slice 96.7% and 90%; top 93.3% and 85%, with the main bench. Slice 10 and 92 and top 24 are proved equal to the RTL where it is used (`make mutant-proof`); top 2, 97, 103 and 108 are caught by the extra bench (top 96.7% and 100% with it) | signoff-slice-17, signoff-top-10 |
-| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside; release 1.1 at most 227,000 for the block | slice 22,636, top 44,701; the whole block holds 225,789 such cells | signoff-slice-17, signoff-top-10 |
-| Power without the link macros, release 1.1 | at least 25% below release 1.0.2: slice at most 7.9 mW, top at most 20.9 mW | slice 4.53 mW, top 18.17 mW; block 355.8 mW at the workload. Registers 1.75 and 5.51 mW, clock gates 0.15 and 1.46, clock tree 1.72 and 7.26, other logic 0.91 and 3.94 | `make power-split` in the release run |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows that the command draws (36 of the slice's 143, 292 of the top's 1,458); markers in rules that stock blocks break too are not judged | signoff-slice-18, signoff-top-11 |
+| Static IR drop | 0.6% slice, 1.8% top, at the larger of the BIST and workload loads | the BIST load is the larger at the slice and the workload at the top (357.9 against 350.5 mW). Sign-off: slice 0.24%, top 1.48% at the node that carries a slice's current. Each slice fed at the top's M7 crossings: 0.30% VDD and 0.31% VSS. Top with each slice's current on its pins: 1.33% and 1.74% at the slice pins, 0.43% and 0.45% at its own cells | signoff-slice-18, signoff-top-11, `make ir-drop-bist`, `make ir-drop-spread` |
+| SLVT share | at most 32% | 6.8% slice, 13.2% top | `make check-routed` |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5% | signoff-slice-18, signoff-top-11 |
+| Mutants | 85% of all, 70% of control | slice 96.7% and 90%; top 93.3% and 85%, with the main bench. Slice 10 and 92 and top 24 are proved equal to the RTL where it is used (`make mutant-proof`); slice 98 and top 2, 97, 103 and 108 are caught by the extra bench (slice 96.7% and 95%, top 96.7% and 100% with it, runs record-slice-19 and record-top-12) | signoff-slice-18, signoff-top-11 |
+| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside; release 1.1 at most 227,000 for the block | slice 23,543, top 43,881; the whole block holds 232,225 such cells | signoff-slice-18, signoff-top-11 |
+| Power without the link macros, release 1.1 | at least 25% below release 1.0.2: slice at most 7.9 mW, top at most 20.9 mW | slice 4.70 mW, top 18.83 mW; block 357.9 mW at the workload. Registers 1.74 and 5.52 mW, clock gates 0.15 and 1.48, clock tree 1.90 and 7.74, other logic 0.91 and 4.09 | `make power-split` in the release run |
 | Clock gates | the enables timed, every flop shifting in `shift` and capturing what its logic gives in `capture` | 256 gates in each slice over 4,730 flops, 454 at the top over 11,790, every one with its test enable on `scan_en` (SAT query on every enable); in the workload they remove 78.2% of the slice's register clock edges and 67.1% of the top's; the unit bench of the gate fails on a stuck enable and on a stuck test enable | `make gate-activity`, `make capture-enables`, `make unit-qm_clock_gate_faults` |
 
 ## Releases
@@ -121,16 +128,17 @@ repository.
 | 1.1 | c479e75 | 2026-12-25 | `runs/release_1_1.rst` |
 | 1.2 | 94eedad | 2026-12-25 | `runs/release_1_2.rst` |
 | 1.3 | 4ae0a74 | 2026-12-26 | `runs/release_1_3.rst` |
+| 1.4 | d8811c1 | 2026-12-26 | `runs/release_1_4.rst` |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 4ae0a74. Its hand-off views (`make views`, in `build/LEVEL/views/`: the
+Release 1.4 is commit d8811c1. Its hand-off views (`make views`, in `build/LEVEL/views/`: the
 slice's LEF and its Liberty at SS, TT and FF, each written in a session of its own from constraints
 that time `scan_en` into the gates, the GDS of the slice and of the top merged with it, with the link
 macros as black boxes, the netlists, one SPEF per level, the SDC of each mode and the chain
 definitions with the protocol's dead cycle), the TAP and BIST description (`doc/tap_bist.rst`) and the
 integration notes (`doc/integration.rst`) are those of the release layouts. The record
-`runs/release_1_3.rst` gives the release run, its verdicts and scripts, and what was not run.
+`runs/release_1_4.rst` gives the release run, its verdicts and scripts, and what was not run.
 
 The release run is `make signoff RELEASE=1` on a clean checkout. It builds both levels from the RTL,
 runs the sign-off command with `--release` on `signoff/qm_slice.toml` and `signoff/ashland_qm.toml`,
@@ -150,8 +158,8 @@ floorplan, power grid, scan swap, placement and chain stitching), the equivalenc
 slice against the RTL, the early constraint checks at both levels (the top's needs the routed slice's
 abstract, so CI also routes the slice) and the floorplan and scan check. Outside a release, the
 mutant and coverage checks also run the extra bench of `tests/mutants/`. A clean run took 16
-minutes on 15 cores (clean clone of commit 4ae0a74 with an empty `HOME`, beside the release run of
-release 1.3).
+minutes on 15 cores (clean clone of commit d8811c1 with an empty `HOME`, beside the release run of
+release 1.4).
 
 Other targets:
 
