@@ -72,11 +72,12 @@ as before. Routability-driven placement left the placement unchanged. At a densi
 ingress queues spread along the spine, and the top routed clean (run top-route-055).
 
 The cells that count what each engine holds add about 870 cells and 68 um2 of synthesized area to a
-slice, and the routed slice came to 52.8% in the core of release 1.3, against the 52% that
-``make check-routed`` holds to half a percent (run record-slice-18, whose other checks all passed).
-As in release 1.3 the die stays 120.42 x 105.84 um and the slice's own core margin shrinks, from two
-rows to one, so the core grew to 119.88 x 105.30 um. The slice then routed at 52.3% (run
-slice-route-m1).
+slice, which takes the block to 232,225 cells, buffers and ties aside, over the 227,000 that release
+1.1 set (225,789 in release 1.3). The routed slice came to 52.8% in the core of release 1.3, against
+the 52% that ``make check-routed`` holds to half a percent (run record-slice-18, whose other checks
+all passed). As in release 1.3 the die stays 120.42 x 105.84 um and the slice's own core margin
+shrinks, from two rows to one, so the core grew to 119.88 x 105.30 um. The slice then routed at
+52.3% (run slice-route-m1).
 
 Sign-off runs
 =============

@@ -74,6 +74,10 @@ Checked only in part, or open:
 * The extra bench of `tests/mutants/` still says in its comments and README that an engine holds
   four request places, and its held-lanes run asks for at least five claims to get in, one fewer than
   the five places and the current packet allow.
+* The block's cells, buffers and ties aside, are 232,225, over the 227,000 that release 1.1 set
+  (225,789 in release 1.3). The engines' count of the cells they hold adds about 870 cells to each
+  slice, as synthesized: an adder of six lengths per engine. A cheaper count, for instance one that
+  reads only the first waiting packet's length and counts the rest as one cell each, was not tried.
 * The top's gated trees hold 45,056 um of wire and draw 3.55 mW (40,391 um and 3.25 mW in release
   1.3), and one copy stands 142 um from the centre of its flops (`make gate-copies`).
 * About 1,800 inverters per slice and 7,400 at the top still stand behind flops (`runs/gating.rst`,
@@ -111,7 +115,7 @@ Checked only in part, or open:
 | SLVT share | at most 32% | 6.8% slice, 13.2% top | `make check-routed` |
 | Coverage | 90% of lines and branches | slice 100% and 99.4%; top 100% and 99.5% | signoff-slice-18, signoff-top-11 |
 | Mutants | 85% of all, 70% of control | slice 96.7% and 90%; top 93.3% and 85%, with the main bench. Slice 10 and 92 and top 24 are proved equal to the RTL where it is used (`make mutant-proof`); slice 98 and top 2, 97, 103 and 108 are caught by the extra bench (slice 96.7% and 95%, top 96.7% and 100% with it, runs record-slice-19 and record-top-12) | signoff-slice-18, signoff-top-11 |
-| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside; release 1.1 at most 227,000 for the block | slice 23,543, top 43,881; the whole block holds 232,225 such cells | signoff-slice-18, signoff-top-11 |
+| Cells | at most 1.5 times the planned 48,000 (slice) and 120,000 (top), buffers and ties aside; release 1.1 at most 227,000 for the block | slice 23,543, top 43,881; the whole block holds 232,225 such cells, which misses release 1.1's 227,000 by 2.3% (release 1.3: 225,789) | signoff-slice-18, signoff-top-11 |
 | Power without the link macros, release 1.1 | at least 25% below release 1.0.2: slice at most 7.9 mW, top at most 20.9 mW | slice 4.70 mW, top 18.83 mW; block 357.9 mW at the workload. Registers 1.74 and 5.52 mW, clock gates 0.15 and 1.48, clock tree 1.90 and 7.74, other logic 0.91 and 4.09 | `make power-split` in the release run |
 | Clock gates | the enables timed, every flop shifting in `shift` and capturing what its logic gives in `capture` | 256 gates in each slice over 4,730 flops, 454 at the top over 11,790, every one with its test enable on `scan_en` (SAT query on every enable); in the workload they remove 78.2% of the slice's register clock edges and 67.1% of the top's; the unit bench of the gate fails on a stuck enable and on a stuck test enable | `make gate-activity`, `make capture-enables`, `make unit-qm_clock_gate_faults` |
 
