@@ -160,10 +160,10 @@ Each record carries one cell. The buffer writer must keep these rules:
   reset, and each issued pointer is enqueued once.
 
 Records that break these rules are not checked. Two cases have a defined outcome. A packet whose
-class is ``CLASSES`` or more is never linked into a queue, so its cells stay out of the pool and its
-charge stays on the admission counters until the next core reset. A packet with ``enq_length`` 0 is
-walked as one cell, but admission charges it nothing, so its release takes one cell more off the
-counters than was charged.
+class is ``CLASSES`` or more is never linked into a queue, so once admitted its cells stay out of
+the pool and its charge stays on the admission counters until the next core reset. A packet with
+``enq_length`` 0 is walked as one cell, but admission charges it nothing, so its release takes one
+cell more off the counters than was charged.
 
 Records of one source for one slice reach that slice in the order sent. Each slice takes one record
 per cycle from the sources that have one for it. Its arbiter serves full queues first, because a
